@@ -1,0 +1,356 @@
+Warp engine specification
+=========================
+
+The warp engine resamples two source frames at per-pixel flow positions with a
+4x4 bicubic kernel, and blends the two results by an occlusion weight. It is
+the grid-sample unit of the frame-interpolation NPU, hardened as one flat
+block (``warp_engine``) on ASAP7 at 1.0 GHz. The chip carries four copies, one
+per NPU cluster. Eight 256x64 single-port SRAMs (``fakeram_256x64``) hold a
+64x64 window of each source frame, and the engine reads one 4x4 footprint
+from them every cycle. Each flow beat needs a forward and a backward
+footprint, so a blended sample leaves every two cycles.
+
+Ports, registers and the outcome of every collision are specified in
+:doc:`interface`. This document covers the function, the pipeline, the
+clocks and resets, and the physical plan.
+
+Normal operation
+----------------
+
+Software loads a tile description (window origin, tile origin and tile size)
+through the register port and arms it. The DMA feeder fills the window of
+both frames through the refill port. The flow estimator then sends one beat
+per output pixel of the tile, in raster order, on the flow port. Each beat
+carries the forward and backward flow of its pixel and the occlusion weight
+``m``. For every accepted beat exactly one blended sample leaves on the
+sample port, in the order of acceptance.
+
+While a tile runs, software writes the next tile's description and arms it
+again. The engine takes the armed set in the cycle after it accepts the
+current tile's last beat, so the flow port does not stall between tiles.
+
+Pixel positions
+---------------
+
+Beat ``n`` of a tile of width ``W`` and height ``H`` (``0 <= n < W*H``) is the
+output pixel at column ``c = n mod W`` and row ``r = n div W``. Its frame
+position is ``px = TILE_X + c`` and ``py = TILE_Y + r``. The position, the
+window origin and the tile are fixed when the beat is accepted, and nothing
+that happens later (a new tile, a register write) changes them.
+
+Relative to the window, the pixel lies at ``dx = px - WINDOW_X`` and
+``dy = py - WINDOW_Y``. A flow component ``f`` is a signed 16-bit number with
+4 fraction bits (1/16 pixel). It is first clamped to -224..224 (14 pixels).
+The sample position in 1/16 pixel is then::
+
+    X = 16 * dx + clamp(fx, -224, 224)
+    Y = 16 * dy + clamp(fy, -224, 224)
+
+The integer position is ``i = floor(X / 16)`` and the phase ``p = X mod 16``
+(0..15), the same for ``Y``. The forward footprint uses the forward flow
+(``flow_data[31:0]``) on frame 0, and the backward footprint the backward
+flow (``flow_data[63:32]``) on frame 1.
+
+Example: ``TILE_X = 100``, ``WINDOW_X = 80``, column 5 and ``fx = -40``
+(-2.5 pixels) give ``X = 16 * 25 - 40 = 360``, so ``i = 22`` and ``p = 8``.
+
+Fetch box and taps
+------------------
+
+The four taps of an axis are at ``i - 1``, ``i``, ``i + 1`` and ``i + 2``.
+Each tap is clamped to 0..63 on its own, so a tap outside the window repeats
+the border sample. The fetch box origin is ``x0 = clamp(i - 1, 0, 60)``, and
+every clamped tap lies in ``x0 .. x0 + 3``. The same holds for ``y``. The 16
+samples of a footprint are ``S[r][k]``, the window sample at the clamped row
+tap ``r`` and column tap ``k`` of its frame.
+
+A footprint whose taps needed clamping on either axis sets the sticky
+tap-clamped flag, and a flow component outside -224..224 sets the sticky
+flow-clamped flag (see STATUS in :doc:`interface`).
+
+Tile cache
+----------
+
+The window sample at ``(x, y)`` of frame ``f`` lies in bank::
+
+    b = 2 * (y mod 4) + ((x div 4) mod 2)
+
+at word address ``{f, y div 4, x div 8}`` (1, 4 and 3 bits), in bits
+``[16k+15:16k]`` of the word, with ``k = x mod 4``.
+
+The four rows of a box fall in four different row classes ``y mod 4``, and its
+four columns in at most two column groups ``x div 4`` of different parity, so
+a footprint reads each bank exactly once. Bank ``b`` reads the row of the box
+whose class is ``b div 2`` and the column group of the box whose parity is
+``b mod 2``. When the box lies inside one column group (``x0 mod 4 = 0``), the
+bank of the other parity reads group ``x0 div 4 + 1`` and its word is not
+used. At ``x0 = 60`` that group is 16 and its column-block index ``16 div 2``
+wraps to 0 in 3 bits, which is harmless for the same reason.
+
+A refill beat carries one word address (``refill_addr``) and one word for
+each bank: bank ``b`` gets ``refill_data[64b+63:64b]``. All eight banks write
+the same address in one cycle. A beat therefore holds a block of 4 rows and 8
+columns of one frame: sample ``k`` of bank ``b``'s word is the window sample
+at ``x = 8 * (addr mod 8) + 4 * (b mod 2) + k`` and
+``y = 4 * ((addr div 8) mod 16) + b div 2`` of frame ``addr div 128``. The
+whole window of both frames is 256 beats.
+
+Arithmetic
+----------
+
+The kernel is Keys' cubic convolution kernel with ``a = -0.5``. For phase
+``p`` and ``t = p / 16`` the four tap weights are ``w(1 + t)``, ``w(t)``,
+``w(1 - t)`` and ``w(2 - t)``. Each is scaled by 256 and rounded half up
+(``floor(256 w + 1/2)``). Six phases then sum to 255 or 257, and for those
+the difference to 256 is added to the tap nearest the sample position (tap
+``i`` for ``p < 8``, tap ``i + 1`` for ``p > 8``). The model and the RTL use
+this one table. Coefficients lie in -19..256, so they are 10-bit signed.
+
+.. list-table:: Coefficients with 8 fraction bits
+   :header-rows: 1
+
+   * - Phase
+     - Tap i-1
+     - Tap i
+     - Tap i+1
+     - Tap i+2
+     - Corrected
+   * - 0
+     - 0
+     - 256
+     - 0
+     - 0
+     -
+   * - 1
+     - -7
+     - 253
+     - 10
+     - 0
+     - yes
+   * - 2
+     - -12
+     - 247
+     - 23
+     - -2
+     -
+   * - 3
+     - -16
+     - 237
+     - 39
+     - -4
+     - yes
+   * - 4
+     - -18
+     - 222
+     - 58
+     - -6
+     -
+   * - 5
+     - -19
+     - 206
+     - 78
+     - -9
+     - yes
+   * - 6
+     - -19
+     - 186
+     - 100
+     - -11
+     -
+   * - 7
+     - -18
+     - 166
+     - 122
+     - -14
+     -
+   * - 8
+     - -16
+     - 144
+     - 144
+     - -16
+     -
+   * - 9
+     - -14
+     - 122
+     - 166
+     - -18
+     -
+   * - 10
+     - -11
+     - 100
+     - 186
+     - -19
+     -
+   * - 11
+     - -9
+     - 78
+     - 206
+     - -19
+     - yes
+   * - 12
+     - -6
+     - 58
+     - 222
+     - -18
+     -
+   * - 13
+     - -4
+     - 39
+     - 237
+     - -16
+     - yes
+   * - 14
+     - -2
+     - 23
+     - 247
+     - -12
+     -
+   * - 15
+     - 0
+     - 10
+     - 253
+     - -7
+     - yes
+
+With ``cx`` the row of the x phase and ``cy`` the row of the y phase, one
+footprint gives::
+
+    H[r] = sum over k of cx[k] * S[r][k]          (26 bits signed)
+    V    = sum over r of cy[r] * H[r]             (34 bits signed)
+    R    = clamp(floor((V + 2^15) / 2^16), 0, 65535)
+
+Nothing is rounded or truncated before ``R``. The blended sample is::
+
+    out = floor((m * F + (256 - m) * B + 128) / 256)
+
+with ``F`` the forward result, ``B`` the backward result and ``m`` in 0..255
+from ``flow_data[71:64]``. The output is bit-exact against the reference
+model (``model/warp_model.py``).
+
+Pipeline
+--------
+
+Edges count from the edge that accepts a flow beat (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Work
+   * - 0
+     - flow input
+     - input register; the beat takes its pixel position and origins
+   * - 1
+     - coordinate unit
+     - clamp the flow, form ``X`` and ``Y``
+   * - 2
+     - coordinate unit
+     - integer and phase, fetch box, bank addresses, tap selects
+   * - 3
+     - bank ports
+     - address register at each SRAM, refill write
+   * - 4
+     - SRAM
+     - read
+   * - 5
+     - read registers
+     - 512 bits registered at the SRAM pins
+   * - 6
+     - gather crossbar
+     - four row selects, then sixteen 8:1 sample selects
+   * - 7, 8
+     - row lanes
+     - carry-save sum of four products, then carry-propagate add
+   * - 9, 10
+     - vertical pass
+     - the same on the four lane sums
+   * - 11, 12
+     - round and clamp
+     - forward result at 11, backward at 12
+   * - 13, 14
+     - blend
+     - weighted sum, rounded, into the output FIFO
+   * - 15
+     - sample out
+     - ``sample_valid`` from the FIFO head register
+
+A beat's forward footprint leaves the input register at the first free edge
+after acceptance, and its backward footprint at the next edge. Each row lane
+merges its four products into one carry-save tree of radix-4 Booth partial
+products, as described in "FIR Filter Architectures" (Azadet and Nicol),
+section on low-power VLSI implementation, and keeps the sum in carry-save
+form up to one carry-propagate add, as in "Low-power pipelined LMS adaptive
+filter architectures with minimal adaptation delay" (Ramanathan and
+Visvanathan), Section 3.3. Only the two 4-bit phases travel down the
+pipeline; each lane looks up its coefficients from its own copy of the phase
+one stage before use.
+
+Flow control and credits
+------------------------
+
+``flow_ready`` is a register. It is high only when the input register will be
+free at the next edge (empty, or its beat issuing its backward footprint), so
+an accepted beat never waits behind another. A stream that is always valid is
+accepted every second cycle.
+
+Nothing after the bank ports stalls. The issue stage holds one credit per
+flow beat and issues a beat's forward footprint only when a credit is free.
+The credit returns when the beat's sample leaves the sample port. The output
+FIFO holds ``ceil(L / 2)`` samples, where ``L`` is the credit loop in cycles.
+
+Refill has priority over a new forward footprint at the bank ports, and is
+never placed between a beat's two footprints. A refill beat costs exactly one
+issue slot, so one refill every 32 cycles gives 31/32 footprints per cycle.
+
+Latency from the edge that accepts a beat to the edge that raises its
+``sample_valid`` is at most 17 cycles with the sink ready and no refill.
+
+Control
+-------
+
+The enable bit starts and stops the engine. While enable is set and the
+engine holds no tile, it takes an armed set at once. A tile ends when its last
+beat is accepted; the engine then takes the next armed set in the following
+cycle, or with none armed it holds ``flow_ready`` low.
+
+Clearing enable stops flow acceptance at once. Beats already accepted
+complete and their samples are delivered. The rest of the current tile and
+any armed set are discarded. STATUS.busy falls when the last accepted beat's
+sample has left, and software waits for that before it arms a new tile.
+Setting enable again starts from no tile, so the first armed set begins a new
+tile at its pixel 0. SAMPLE_COUNT clears when enable rises.
+
+A CONTROL write arms a set only if its sequence bit differs from the sequence
+bit of the last armed set. Software toggles the bit on each arm. A write that
+repeats after a configuration reset (see :doc:`interface`) is then
+acknowledged but arms nothing.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 1.0 ns
+     - datapath, cache, control and all registers
+   * - ``cfg_clk``
+     - 10 ns, asynchronous
+     - register port handshake
+
+``core_rst_n`` and ``cfg_rst_n`` are synchronous and active low. Each clears
+only its own domain's control state. Datapath registers have no reset. The
+feature bus stages have no reset at all, so ``feature_out_valid`` follows
+``feature_in_valid`` by exactly two cycles whatever either reset does. The
+core side of the register crossing (its request synchronizer and acknowledge
+level) is not cleared by ``core_rst_n`` either.
+
+The modes are ``func`` and ``shift`` (scan shift, both clocks at 100 MHz).
+Every flop is a scan flop. There are 16 chains, 15 on ``core_clk`` and one on
+``cfg_clk``. ``scan_en`` drives the test enable of every clock gate and
+forces the SRAMs' ``ce_in`` and ``we_in`` low. Clock gates are ICG cells,
+one per pipeline group, enabled by the stage's valid bit.

@@ -1,0 +1,16 @@
+// Integrated clock gate of the kit, so synthesis keeps one cell per group
+module clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire scan_en,
+  output wire gated_clk
+);
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(scan_en),
+    .GCLK(gated_clk)
+  );
+
+endmodule
