@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix taken into the specification, and the bench run or flow
+run that covers it. Bench runs are named by their plusargs (see
+``design.json``). A second review of the plan added the cases marked SR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Back-to-back 32x32 tiles with software reading STATUS and toggling
+       enable between tiles idle the engine for over 120 cycles a tile, which
+       gives 0.87 to 0.92 footprints per cycle against 0.95.
+     - serious
+     - The next tile is staged and armed while the current one runs. The
+       engine takes it in the cycle after the last beat is accepted, so
+       ``flow_ready`` does not fall between tiles.
+     - ``test=workload``: four tiles back to back with the register traffic,
+       ``FIGURE footprints_per_cycle``
+   * - DR-2
+     - A two-entry skid buffer that accepts while not full lets a beat wait
+       behind another and reach 18 cycles of latency.
+     - serious
+     - ``flow_ready`` is registered high only when the input register will
+       be free at the next edge; an always-valid stream is accepted every
+       second cycle.
+     - ``test=latency``: back-to-back stream, ``FIGURE latency_cycles``
+   * - DR-3
+     - A registered ready takes a beat at the edge that applies the reset,
+       and the same edge clears the register, so the beat is lost.
+     - serious
+     - Every ready is gated by its domain's reset input, and the reset
+       inputs carry a short input delay.
+     - ``test=resets``: each reset alone at every phase of a transfer, and a
+       transfer in the first cycle after it ends
+   * - DR-4
+     - Clearing the feature bus stages on a core reset drops beats that the
+       neighbours expect two cycles later.
+     - serious
+     - The feature bus stages have no reset.
+     - ``test=resets``: the two-cycle relation checked in every cycle
+       through both resets
+   * - DR-5
+     - A core reset in the acknowledge phase of a register access repeats the
+       access, and the requester runs one access behind.
+     - serious
+     - The core side's request synchronizer and acknowledge level are not
+       cleared by ``core_rst_n``; a request is served once after the reset.
+     - ``test=resets``: core resets of 1 to 20 cycles at every phase of an
+       access, exactly one acknowledge with its own data
+   * - DR-6
+     - A new tile re-bases beats that wait behind back-pressure.
+     - serious
+     - Position and origins are fixed at acceptance; the next tile is taken
+       only after the current tile's last beat is accepted.
+     - ``test=boundary``: sink stalled across a tile boundary with the next
+       tile armed
+   * - DR-7
+     - Reserving two FIFO entries per beat halves the rate, and a spare stage
+       makes 8 entries one short.
+     - minor
+     - One credit per beat, returned when its sample leaves; FIFO depth
+       ``ceil(L/2)`` for a credit loop of ``L`` cycles.
+     - ``test=workload`` rate figure; the depth derivation in the output
+       FIFO
+   * - DR-8
+     - A refill between a beat's two footprints breaks the blend's pairing.
+     - minor
+     - Refill is granted only before a forward footprint.
+     - ``test=workload`` and ``test=refill``: refill beats at every phase,
+       bit-exact
+   * - DR-9
+     - The lane count rule could pick two lanes, which the locked rate goal
+       rejects.
+     - minor
+     - ``ROW_LANES`` stays 4 unless 2 comes nearer 50,000 cells, and such a
+       change halves the rate goal first.
+     - the cell count at the first synthesis
+   * - DR-10
+     - Carrying selects and Booth-encoded coefficients down the pipeline
+       costs about 850 flops that the size table missed.
+     - minor
+     - Only the two phases travel; each lane looks its coefficients up one
+       stage before use.
+     - the flop count at the first synthesis
+   * - DR-11
+     - The cell limit of 100,000 is twice the estimate.
+     - not changed
+     - The 50,000 cells are an estimate, not a bound, and synthesis settings
+       move the count by half; the limit guards against a runaway netlist.
+     - the cell count in the README's target table
+   * - SR-1
+     - A configuration reset while a CONTROL write that arms a tile waits
+       for its acknowledge makes the held request start again after the
+       reset, and the same tile is armed twice.
+     - serious
+     - CONTROL carries a sequence bit; a write arms only if the bit differs
+       from that of the last armed set, so a repeated write arms nothing.
+     - ``test=resets``: configuration reset during an arming write
+   * - SR-2
+     - Clearing enable in mid-tile could mean pause or stop, and software and
+       RTL could each follow the plan and misplace samples.
+     - serious
+     - Clearing enable stops acceptance, drains accepted beats and discards
+       the rest of the tile and any armed set; busy falls after the drain,
+       and the next armed set starts at its pixel 0.
+     - ``test=enable``: enable cleared in mid-tile, then a new tile
