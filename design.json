@@ -15,7 +15,19 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
+      "+test=edges",
+      "+test=registers",
+      "+test=collide",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=tile_stall",
+      "+test=enable_clear"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/warp_model.py",

@@ -40,29 +40,31 @@ run that covers it. Bench runs are named by their plusargs (see
      - serious
      - Every ready is gated by its domain's reset input, and the reset
        inputs carry a short input delay.
-     - ``test=resets``: each reset alone at every phase of a transfer, and a
-       transfer in the first cycle after it ends
+     - ``test=core_reset`` and ``test=cfg_reset``: each reset alone at every
+       phase of a transfer, and a transfer in the first cycle after it ends
    * - DR-4
      - Clearing the feature bus stages on a core reset drops beats that the
        neighbours expect two cycles later.
      - serious
      - The feature bus stages have no reset.
-     - ``test=resets``: the two-cycle relation checked in every cycle
-       through both resets
+     - every run: the two-cycle relation is checked in every cycle, through
+       both resets in ``test=core_reset`` and ``test=cfg_reset``
    * - DR-5
      - A core reset in the acknowledge phase of a register access repeats the
        access, and the requester runs one access behind.
      - serious
      - The core side's request synchronizer and acknowledge level are not
        cleared by ``core_rst_n``; a request is served once after the reset.
-     - ``test=resets``: core resets of 1 to 20 cycles at every phase of an
-       access, exactly one acknowledge with its own data
+     - ``test=core_reset``: core resets of 1 to 20 cycles at every phase of
+       an access, exactly one acknowledge with its own data. A core that
+       cleared its acknowledge level would repeat only the core-side access,
+       which no port shows, so this run covers the visible outcome only
    * - DR-6
      - A new tile re-bases beats that wait behind back-pressure.
      - serious
      - Position and origins are fixed at acceptance; the next tile is taken
        only after the current tile's last beat is accepted.
-     - ``test=boundary``: sink stalled across a tile boundary with the next
+     - ``test=tile_stall``: sink stalled across a tile boundary with the next
        tile armed
    * - DR-7
      - Reserving two FIFO entries per beat halves the rate, and a spare stage
@@ -76,7 +78,7 @@ run that covers it. Bench runs are named by their plusargs (see
      - A refill between a beat's two footprints breaks the blend's pairing.
      - minor
      - Refill is granted only before a forward footprint.
-     - ``test=workload`` and ``test=refill``: refill beats at every phase,
+     - ``test=workload`` and ``test=collide``: refill beats at every phase,
        bit-exact
    * - DR-9
      - The lane count rule could pick two lanes, which the locked rate goal
@@ -105,7 +107,8 @@ run that covers it. Bench runs are named by their plusargs (see
      - serious
      - CONTROL carries a sequence bit; a write arms only if the bit differs
        from that of the last armed set, so a repeated write arms nothing.
-     - ``test=resets``: configuration reset during an arming write
+     - ``test=cfg_reset``: configuration reset during an arming write, the
+       tile armed exactly once
    * - SR-2
      - Clearing enable in mid-tile could mean pause or stop, and software and
        RTL could each follow the plan and misplace samples.
@@ -113,4 +116,4 @@ run that covers it. Bench runs are named by their plusargs (see
      - Clearing enable stops acceptance, drains accepted beats and discards
        the rest of the tile and any armed set; busy falls after the drain,
        and the next armed set starts at its pixel 0.
-     - ``test=enable``: enable cleared in mid-tile, then a new tile
+     - ``test=enable_clear``: enable cleared in mid-tile, then a new tile

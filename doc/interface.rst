@@ -165,6 +165,8 @@ Outputs between transfers
   holds until the next acknowledge.
 * ``flow_ready`` and ``refill_ready`` are 0 in every cycle in which their
   domain's reset input is low.
+* Once ``sample_valid`` is high it stays high, with ``sample_data`` stable,
+  until the sample is taken, unless a core reset intervenes.
 * ``feature_out_valid`` and ``feature_out_data`` equal ``feature_in_valid``
   and ``feature_in_data`` two cycles earlier, in every cycle, whatever the
   resets do. They are unknown only in the first two cycles after power-up.
@@ -241,7 +243,7 @@ is 0, so the first arm uses sequence 1.
 
 STATUS. busy is high while the engine holds a tile or any accepted beat has
 not yet delivered its sample. tile done is set when the sample of a tile's
-last beat leaves. next tile taken is set when the engine takes an armed set.
+last beat leaves; a tile cut short by clearing enable never sets it. next tile taken is set when the engine takes an armed set.
 flow clamped and tap clamped are set as the specification describes. Writing
 1 to bits 1 to 4 clears them; a set in the same cycle wins.
 
@@ -295,7 +297,8 @@ Collisions and ordering
    * - Core reset alone in mid-traffic
      - Every accepted beat not yet delivered is dropped, the output FIFO is
        emptied, the cache contents stay as they are, the registers return to
-       their reset values and enable is 0. No flow or refill transfer
+       their reset values and enable is 0. A refill beat already accepted
+       is still written to the cache. No flow or refill transfer
        completes at an edge where ``core_rst_n`` is low. A sample offered in
        the cycle before the reset edge is delivered if ``sample_ready`` is
        high at that edge. The feature bus is unaffected.

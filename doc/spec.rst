@@ -34,7 +34,8 @@ Pixel positions
 
 Beat ``n`` of a tile of width ``W`` and height ``H`` (``0 <= n < W*H``) is the
 output pixel at column ``c = n mod W`` and row ``r = n div W``. Its frame
-position is ``px = TILE_X + c`` and ``py = TILE_Y + r``. The position, the
+position is ``px = TILE_X + c`` and ``py = TILE_Y + r``, computed in full
+width without wrapping at 4096. The position, the
 window origin and the tile are fixed when the beat is accepted, and nothing
 that happens later (a new tile, a register write) changes them.
 
