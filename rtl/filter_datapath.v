@@ -23,18 +23,18 @@ module filter_datapath (
 
   localparam ROW_LANES = 4;
 
-  wire [255:0]          taps;
+  wire [255:0]            taps;
   wire [26*ROW_LANES-1:0] lane_sums;
-  wire [17:0]           rounded;
-  wire [15:0]           forward_result;
-  wire [15:0]           backward_result;
-  wire                  forward_enable;
-  wire                  backward_enable;
-  wire                  tap_clk;
-  wire                  product_clk;
-  wire                  lane_clk;
-  wire                  vertical_clk;
-  wire                  sum_clk;
+  wire [17:0]             rounded;
+  wire [15:0]             forward_result;
+  wire [15:0]             backward_result;
+  wire                    forward_enable;
+  wire                    backward_enable;
+  wire                    tap_clk;
+  wire                    product_clk;
+  wire                    lane_clk;
+  wire                    vertical_clk;
+  wire                    sum_clk;
 
   // Valid bits, one per stage
   reg tap_valid;
