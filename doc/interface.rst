@@ -241,8 +241,8 @@ in bit 0, 1 in bit 1 while a set is armed and not yet taken, and the sequence
 bit of the last armed set in bit 2. After a core reset the last sequence bit
 is 0, so the first arm uses sequence 1.
 
-STATUS. busy is high while the engine holds a tile or any accepted beat has
-not yet delivered its sample. tile done is set when the sample of a tile's
+STATUS. busy is high while the engine holds a tile, the input register holds
+a beat, or any accepted beat has not yet delivered its sample. tile done is set when the sample of a tile's
 last beat leaves; a tile cut short by clearing enable never sets it. next tile taken is set when the engine takes an armed set.
 flow clamped and tap clamped are set as the specification describes. Writing
 1 to bits 1 to 4 clears them; a set in the same cycle wins.
@@ -271,8 +271,8 @@ Collisions and ordering
      - Outcome
    * - Refill beat and footprint reads in the same cycles
      - The refill takes the next issue slot that does not fall between a
-       beat's two footprints. A flow beat accepted at a later edge than a
-       refill beat reads that refill's data in both footprints.
+       beat's two footprints. A flow beat accepted at the same edge as a
+       refill beat, or later, reads that refill's data in both footprints.
    * - Refill to words that accepted beats still need
      - The order is free: such a beat may read the old or the new word.
        Software must not overwrite words that accepted beats still need.
@@ -283,8 +283,15 @@ Collisions and ordering
    * - Arm while a set is already armed
      - The staged values at the time the engine takes the set are used; the
        armed flag stays set until then.
+   * - Arm write at the edge where the engine takes the armed set
+     - The write wins: the set stays armed, and the staged values run again
+       as a further tile. Software arms again only after STATUS shows the
+       set taken.
+   * - Enable rises at the edge where a sample leaves
+     - SAMPLE_COUNT clears, and that sample is not counted.
    * - Enable falls in mid-tile
-     - Flow acceptance stops, accepted beats drain and deliver their samples,
+     - Flow acceptance stops from the core edge that performs the write,
+       accepted beats drain and deliver their samples,
        the rest of the tile and any armed set are discarded; busy falls after
        the drain.
    * - Sink holds ``sample_ready`` low

@@ -88,7 +88,9 @@ module csr_core_side (
     command_high <= held_data_high;
   end
 
-  wire write = access & command_write;
+  // A write in a reset cycle is overridden by the reset of each register, so
+  // the write decode leaves out the reset input and its late arrival.
+  wire write = command_valid & command_write;
   wire read = access & ~command_write;
 
   // CONTROL
