@@ -24,3 +24,35 @@ SRAMs.
      - n/a
      - n/a
      - 8,778 (3,274 cells, 5,504 SRAMs)
+   * - :doc:`002-floorplan-outline`, the plan's row
+     - global placement
+     - -271.4
+     - -6,292
+     - not run
+     - not run
+     - not run
+     - 9,029 (3,525 cells, 5,504 SRAMs), die 189.0 x 94.5 um, 34.3%
+   * - :doc:`002-floorplan-outline`, pairs back to back
+     - global placement
+     - -23.1
+     - -37.9
+     - not run
+     - not run
+     - not run
+     - 9,029 (3,525 cells, 5,504 SRAMs), die 172.8 x 86.4 um, 45.8%
+   * - :doc:`003-power-grid`
+     - placement, static drop estimate
+     - +0.8
+     - 0
+     - -12.8 (fast, ideal clocks)
+     - 0
+     - not run
+     - 9,270 (3,766 cells, 5,504 SRAMs)
+   * - :doc:`004-placement-repair`
+     - placement (repair, detailed placement)
+     - -2.5
+     - -2.8
+     - -12.6 (fast, ideal clocks)
+     - 0
+     - not run
+     - 9,340 (3,836 cells, 5,504 SRAMs), die 173.9 x 86.9 um

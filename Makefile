@@ -1,0 +1,164 @@
+# Warp engine build: synthesis, floorplan, power grid, scan and placement
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+include flow/config.mk
+include flow/synth.mk
+
+BUILD_DIR := build/flow
+RESULTS_DIR := $(BUILD_DIR)/results
+LOG_DIR := $(BUILD_DIR)/logs
+REPORT_DIR := $(BUILD_DIR)/reports
+STAMP_DIR := $(BUILD_DIR)/stamps
+SCRIPT_DIR := flow/scripts
+
+NETLIST := $(SYNTH_NETLIST)
+SDC := constraints/func.sdc
+
+# Libraries of the threshold voltages that synthesis used
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+liberty = $(foreach vt,$(ASAP7_USE_VT), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(ADDITIONAL_LIBS)
+vt_tag = $(patsubst %VT,%,$(1))
+PRIMARY_VT_TAG := $(call vt_tag,$(firstword $(ASAP7_USE_VT)))
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
+  $(ADDITIONAL_LEFS)
+
+# Floorplan
+# Neighbouring SRAM pairs stand back to back, and the row keeps only its
+# halos at the ends. With 3 um between pairs and 6 um end columns the row
+# alone set the outline, at 34% in place of 46%.
+CORE_UTILIZATION := 0.46
+MACRO_HALO := 1.5
+SRAM_CHANNEL := 8.0
+SRAM_PAIR_GAP := 0.0
+SRAM_ROW_END := 1.5
+PLACE_SITE := asap7sc7p5t
+TAP_CELL := TAPCELL_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# Routing layers: signals on M2 to M7, M8 and M9 for the power mesh only
+MIN_ROUTING_LAYER := M2
+MIN_CLOCK_ROUTING_LAYER := M4
+MAX_ROUTING_LAYER := M7
+ROUTING_LAYER_ADJUSTMENT := 0.25
+
+# Placement and repair
+# DFFHQx4 has no scan twin, and SDFH and ICG cells are placed by our own
+# scripts only.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+PLACE_DENSITY := 0.60
+SETUP_SLACK_MARGIN := 0
+SLVT_LIMIT := 0.28
+
+STAGE_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' DESIGN_NAME='$(DESIGN_NAME)' \
+  RESULTS_DIR='$(RESULTS_DIR)' REPORT_DIR='$(REPORT_DIR)' \
+  NETLIST='$(NETLIST)' SDC_FILE='$(SDC)' LEF_FILES='$(strip $(LEF_FILES))' \
+  SLOW_LIBERTY='$(strip $(call liberty,SS))' FAST_LIBERTY='$(strip $(call liberty,FF))' \
+  CORE_UTILIZATION='$(CORE_UTILIZATION)' MACRO_HALO='$(MACRO_HALO)' \
+  SRAM_CHANNEL='$(SRAM_CHANNEL)' SRAM_PAIR_GAP='$(SRAM_PAIR_GAP)' SRAM_ROW_END='$(SRAM_ROW_END)' \
+  PLACE_SITE='$(PLACE_SITE)' TAP_CELL='$(TAP_CELL)' \
+  MIN_ROUTING_LAYER='$(MIN_ROUTING_LAYER)' MAX_ROUTING_LAYER='$(MAX_ROUTING_LAYER)' \
+  MIN_CLOCK_ROUTING_LAYER='$(MIN_CLOCK_ROUTING_LAYER)' \
+  ROUTING_LAYER_ADJUSTMENT='$(ROUTING_LAYER_ADJUSTMENT)' \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY='$(PLACE_DENSITY)' \
+  SETUP_SLACK_MARGIN='$(SETUP_SLACK_MARGIN)' SLVT_LIMIT='$(SLVT_LIMIT)'
+
+PYTHON_EXE ?= python3
+OPENROAD := openroad -no_init -no_splash -threads 8 -exit
+
+# A stage runs its script and keeps the log. On a failure the log's end is shown.
+define run_stage
+	@mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORT_DIR)
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(STAGE_ENV) $(2) $(OPENROAD) $(SCRIPT_DIR)/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -40 $(LOG_DIR)/$(1).log; exit 1; }; \
+	echo "   $$(( $$(date +%s) - start )) s, log in $(LOG_DIR)/$(1).log"
+endef
+
+# Content stamps
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# stamp holds a checksum of its scripts, its settings and the stamp of the
+# stage before it.
+STAMP_INPUTS_floorplan = $(NETLIST) $(SDC) $(SCRIPT_DIR)/load.tcl $(SCRIPT_DIR)/floorplan.tcl
+STAMP_INPUTS_power_grid = $(STAMP_DIR)/floorplan.sum $(SCRIPT_DIR)/power_grid.tcl
+STAMP_INPUTS_scan_replace = $(STAMP_DIR)/power_grid.sum $(SCRIPT_DIR)/scan_replace.tcl
+STAMP_INPUTS_global_place = $(STAMP_DIR)/scan_replace.sum $(SCRIPT_DIR)/global_place.tcl \
+  $(SCRIPT_DIR)/scan_stitch.tcl
+STAMP_INPUTS_place = $(STAMP_DIR)/global_place.sum $(SCRIPT_DIR)/place.tcl
+
+$(STAMP_DIR)/floorplan.sum: $(NETLIST)
+$(STAMP_DIR)/power_grid.sum: $(STAMP_DIR)/floorplan.sum
+$(STAMP_DIR)/scan_replace.sum: $(STAMP_DIR)/power_grid.sum
+$(STAMP_DIR)/global_place.sum: $(STAMP_DIR)/scan_replace.sum
+$(STAMP_DIR)/place.sum: $(STAMP_DIR)/global_place.sum
+
+$(STAMP_DIR)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(STAGE_ENV)"; cat $(STAMP_INPUTS_$*); } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# Stages
+$(RESULTS_DIR)/2_1_floorplan.odb: $(STAMP_DIR)/floorplan.sum
+	$(call run_stage,floorplan)
+
+$(RESULTS_DIR)/2_2_power_grid.odb: $(STAMP_DIR)/power_grid.sum $(RESULTS_DIR)/2_1_floorplan.odb
+	$(call run_stage,power_grid)
+
+$(RESULTS_DIR)/2_3_scan.odb: $(STAMP_DIR)/scan_replace.sum $(RESULTS_DIR)/2_2_power_grid.odb
+	$(call run_stage,scan_replace)
+
+$(RESULTS_DIR)/3_1_global_place.odb: $(STAMP_DIR)/global_place.sum $(RESULTS_DIR)/2_3_scan.odb
+	$(call run_stage,global_place)
+
+$(RESULTS_DIR)/3_2_place.odb: $(STAMP_DIR)/place.sum $(RESULTS_DIR)/3_1_global_place.odb
+	$(call run_stage,place)
+
+.PHONY: floorplan power_grid scan place global_place report check ci-flow clean_place
+floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
+power_grid: $(RESULTS_DIR)/2_2_power_grid.odb
+scan: $(RESULTS_DIR)/2_3_scan.odb
+global_place: $(RESULTS_DIR)/3_1_global_place.odb
+place: $(RESULTS_DIR)/3_2_place.odb
+
+report: $(RESULTS_DIR)/3_2_place.odb
+	$(call run_stage,report)
+	$(PYTHON_EXE) $(SCRIPT_DIR)/placement_picture.py $(REPORT_DIR)/placed_cells.txt $(REPORT_DIR)/placed.png
+
+# Floorplan and scan targets on a placed database
+check_floorplan = @echo "== check_floorplan $(1)"; $(STAGE_ENV) DESIGN_DB='$(1)' $(OPENROAD) scripts/check_floorplan.tcl
+
+check: $(RESULTS_DIR)/3_2_place.odb
+	$(call check_floorplan,$<)
+
+ci-flow: $(RESULTS_DIR)/3_1_global_place.odb
+	$(call check_floorplan,$<)
+
+# Continuous integration: sources, bench, the flow through global placement
+# and the constraints on the placed database
+SIGNOFF_CONFIG := signoff/warp_engine.toml
+.PHONY: ci signoff-quick signoff-early
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/signoff
+
+signoff-early: $(RESULTS_DIR)/3_1_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/ci/early
+
+ci: signoff-quick ci-flow signoff-early
+
+clean_place:
+	rm -rf $(RESULTS_DIR)/2_*.odb $(RESULTS_DIR)/3_*.odb $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
+
+# Clock tree, routing, GDS and sign-off
+include flow/back_end.mk

@@ -1,0 +1,139 @@
+# Warp engine back end: clock tree, repair, routing, fill, GDS and sign-off.
+# Included by the Makefile after its own stages.
+
+# Clock tree
+# Registers hang on a BUFx12 tree. Branches are then balanced with small
+# buffers to within CLOCK_TRIM_TOLERANCE ps of the latest one, and the
+# SRAMs get a branch of their own that leads the registers' mean arrival
+# by SRAM_CLOCK_LEAD ps.
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+CTS_BUFFERS := BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+CTS_CLUSTER_SIZE := 20
+CTS_CLUSTER_DIAMETER := 50
+CLOCK_TRIM_BUFFER := BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+CLOCK_TRIM_LEAF_BUFFER := BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+CLOCK_TRIM_TOLERANCE := 8
+CLOCK_TRIM_STEP := 14
+SRAM_CLOCK_LEAD := 60
+SRAM_TRUNK_BUFFER := BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+SRAM_LEAF_BUFFER := BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+SRAM_DELAY_BUFFER := BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# Repair after the tree and at global route. Hold repair may use the
+# RVT delay cells, which the platform's list of cells not to use bars.
+HOLD_SLACK_MARGIN := 5
+HOLD_DELAY_CELLS := */HB*xp67_ASAP7_75t_R
+PORT_BUFFER := BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# Detailed route
+DETAILED_ROUTE_END_ITERATION := 64
+
+# Fill and extraction
+FILL_CELLS := FILLER_ASAP7_75t_$(PRIMARY_VT_TAG) FILLERxp5_ASAP7_75t_$(PRIMARY_VT_TAG)
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS: the cells of every threshold voltage in use, streamed with the
+# platform's layer map. The SRAM abstract has no layout.
+GDS_FILES := $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+KLAYOUT_TECH := $(BUILD_DIR)/objects/klayout.lyt
+
+BACK_END_ENV = CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CTS_BUFFERS='$(CTS_BUFFERS)' \
+  CTS_CLUSTER_SIZE='$(CTS_CLUSTER_SIZE)' CTS_CLUSTER_DIAMETER='$(CTS_CLUSTER_DIAMETER)' \
+  CLOCK_TRIM_BUFFER='$(CLOCK_TRIM_BUFFER)' CLOCK_TRIM_LEAF_BUFFER='$(CLOCK_TRIM_LEAF_BUFFER)' \
+  CLOCK_TRIM_TOLERANCE='$(CLOCK_TRIM_TOLERANCE)' CLOCK_TRIM_STEP='$(CLOCK_TRIM_STEP)' \
+  SRAM_CLOCK_LEAD='$(SRAM_CLOCK_LEAD)' SRAM_TRUNK_BUFFER='$(SRAM_TRUNK_BUFFER)' \
+  SRAM_LEAF_BUFFER='$(SRAM_LEAF_BUFFER)' SRAM_DELAY_BUFFER='$(SRAM_DELAY_BUFFER)' \
+  HOLD_SLACK_MARGIN='$(HOLD_SLACK_MARGIN)' HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
+  PORT_BUFFER='$(PORT_BUFFER)' \
+  DETAILED_ROUTE_END_ITERATION='$(DETAILED_ROUTE_END_ITERATION)' \
+  FILL_CELLS='$(FILL_CELLS)' RCX_RULES='$(RCX_RULES)' \
+  TYPICAL_LIBERTY='$(strip $(call liberty,TT))'
+
+# Clock figures of one corner in a session of its own
+# $(1) database, $(2) corner, $(3) log name
+define clock_report
+	@$(STAGE_ENV) $(BACK_END_ENV) CLOCK_REPORT_DB='$(1)' CLOCK_REPORT_CORNER='$(2)' \
+	  $(OPENROAD) $(SCRIPT_DIR)/clock_report.tcl > $(LOG_DIR)/$(3).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/$(3).log; exit 1; }
+	@sed -n '/^Clock sinks/,$$p' $(LOG_DIR)/$(3).log
+endef
+
+# Content stamps, as for the stages before
+BACK_END_STAGES := cts cts_repair global_route detail_route finish
+REPORT_SCRIPTS := $(SCRIPT_DIR)/clock_report.tcl $(SCRIPT_DIR)/timing_summary.tcl
+STAMP_INPUTS_cts = $(STAMP_DIR)/place.sum $(SCRIPT_DIR)/cts.tcl $(SCRIPT_DIR)/clock_report.tcl
+STAMP_INPUTS_cts_repair = $(STAMP_DIR)/cts.sum $(SCRIPT_DIR)/cts_repair.tcl $(REPORT_SCRIPTS)
+STAMP_INPUTS_global_route = $(STAMP_DIR)/cts_repair.sum $(SCRIPT_DIR)/global_route.tcl $(REPORT_SCRIPTS)
+STAMP_INPUTS_detail_route = $(STAMP_DIR)/global_route.sum $(SCRIPT_DIR)/detail_route.tcl
+STAMP_INPUTS_finish = $(STAMP_DIR)/detail_route.sum $(SCRIPT_DIR)/finish.tcl $(REPORT_SCRIPTS)
+
+$(STAMP_DIR)/cts.sum: $(STAMP_DIR)/place.sum
+$(STAMP_DIR)/cts_repair.sum: $(STAMP_DIR)/cts.sum
+$(STAMP_DIR)/global_route.sum: $(STAMP_DIR)/cts_repair.sum
+$(STAMP_DIR)/detail_route.sum: $(STAMP_DIR)/global_route.sum
+$(STAMP_DIR)/finish.sum: $(STAMP_DIR)/detail_route.sum
+
+$(foreach stage,$(BACK_END_STAGES),$(STAMP_DIR)/$(stage).sum): $(STAMP_DIR)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(STAGE_ENV) $(BACK_END_ENV)"; cat $(STAMP_INPUTS_$*); } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Stages
+$(RESULTS_DIR)/4_1_cts.odb: $(STAMP_DIR)/cts.sum $(RESULTS_DIR)/3_2_place.odb
+	$(call run_stage,cts,$(BACK_END_ENV))
+	$(call clock_report,$@,typical,cts_clocks_typical)
+
+$(RESULTS_DIR)/4_2_cts_repair.odb: $(STAMP_DIR)/cts_repair.sum $(RESULTS_DIR)/4_1_cts.odb
+	$(call run_stage,cts_repair,$(BACK_END_ENV))
+
+$(RESULTS_DIR)/5_1_global_route.odb: $(STAMP_DIR)/global_route.sum $(RESULTS_DIR)/4_2_cts_repair.odb
+	$(call run_stage,global_route,$(BACK_END_ENV))
+
+$(RESULTS_DIR)/5_2_detail_route.odb: $(STAMP_DIR)/detail_route.sum $(RESULTS_DIR)/5_1_global_route.odb
+	$(call run_stage,detail_route,$(BACK_END_ENV))
+
+$(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def &: $(STAMP_DIR)/finish.sum \
+  $(RESULTS_DIR)/5_2_detail_route.odb
+	$(call run_stage,finish,$(BACK_END_ENV))
+	$(call clock_report,$(RESULTS_DIR)/final.odb,slow,final_clocks_slow)
+	$(call clock_report,$(RESULTS_DIR)/final.odb,typical,final_clocks_typical)
+	$(call clock_report,$(RESULTS_DIR)/final.odb,fast,final_clocks_fast)
+
+# The technology file names its LEFs relative to the DEF's folder, or the
+# GDS would lose its vias with only a warning.
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEF_FILES) --reference-dir $(RESULTS_DIR)
+
+# A GDS always comes from the current DEF, so every edit of the database is
+# streamed again.
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(KLAYOUT_TECH)
+	@echo "== gds"
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$< \
+	  -rd in_files='$(GDS_FILES)' -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@grep -q "No orphan cells" $(LOG_DIR)/gds.log || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+
+.PHONY: cts cts_repair global_route detail_route finish gds
+cts: $(RESULTS_DIR)/4_1_cts.odb
+cts_repair: $(RESULTS_DIR)/4_2_cts_repair.odb
+global_route: $(RESULTS_DIR)/5_1_global_route.odb
+detail_route: $(RESULTS_DIR)/5_2_detail_route.odb
+finish: $(RESULTS_DIR)/final.odb
+gds: $(RESULTS_DIR)/final.gds
+
+# Sign-off from a clean checkout: the layout to GDS, the whole signoff run,
+# then the project's own checks. Every step runs, and the target fails if
+# any of them failed.
+SIGNOFF_OUT := build/signoff/warp_engine
+.PHONY: signoff
+signoff: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.odb $(NETLIST)
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -3 $(SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory check || status=1; \
+	sh tests/reset_xcheck/run.sh || status=1; \
+	exit $$status

@@ -1,0 +1,30 @@
+# Detailed route on M2 to M7
+
+source [file dirname [info script]]/load.tcl
+load_design $::env(RESULTS_DIR)/5_1_global_route.odb
+set reports $::env(REPORT_DIR)
+
+if { ![grt::have_routes] } {
+  error "the database holds no global route"
+}
+
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -output_drc $reports/detail_route_drc.rpt -verbose 1
+
+# The router's own markers must be gone, and every net routed
+set markers 0
+if { [file exists $reports/detail_route_drc.rpt] } {
+  set report [open $reports/detail_route_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "Detailed route: $markers violations left"
+if { $markers > 0 } {
+  write_db $::env(RESULTS_DIR)/5_2_detail_route_failed.odb
+  error "$markers routing violations left, listed in $reports/detail_route_drc.rpt"
+}
+check_antennas -report_file $reports/detail_route_antennas.rpt
+
+write_db $::env(RESULTS_DIR)/5_2_detail_route.odb
