@@ -145,17 +145,21 @@ check: $(RESULTS_DIR)/3_2_place.odb
 ci-flow: $(RESULTS_DIR)/3_1_global_place.odb
 	$(call check_floorplan,$<)
 
-# Continuous integration: sources, bench, the flow through global placement
-# and the constraints on the placed database
+# Continuous integration: sources, bench, coverage and mutants, the four-state
+# reset check, the flow through global placement and the constraints on the
+# placed database
 SIGNOFF_CONFIG := signoff/warp_engine.toml
-.PHONY: ci signoff-quick signoff-early
+.PHONY: ci signoff-quick signoff-early reset-xcheck
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/signoff
 
 signoff-early: $(RESULTS_DIR)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/ci/early
 
-ci: signoff-quick ci-flow signoff-early
+reset-xcheck:
+	sh tests/reset_xcheck/run.sh rtl build/ci/reset_xcheck
+
+ci: signoff-quick reset-xcheck ci-flow signoff-early
 
 clean_place:
 	rm -rf $(RESULTS_DIR)/2_*.odb $(RESULTS_DIR)/3_*.odb $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)

@@ -71,6 +71,28 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Scan pins in functional mode: scan_en is 0 and the tester holds them, so
+# half a cycle of each chain's clock keeps the chain ends constrained.
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
 # Scan pins of the tester, 40% of the shift cycle on each side
 [[timing.port]]
 name = "scan_in*"
