@@ -149,7 +149,7 @@ ci-flow: $(RESULTS_DIR)/3_1_global_place.odb
 # reset check, the flow through global placement and the constraints on the
 # placed database
 SIGNOFF_CONFIG := signoff/warp_engine.toml
-.PHONY: ci signoff-quick signoff-early reset-xcheck
+.PHONY: ci signoff-quick signoff-early reset-xcheck model-check scan-shift
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/signoff
 
@@ -159,7 +159,21 @@ signoff-early: $(RESULTS_DIR)/3_1_global_place.odb
 reset-xcheck:
 	sh tests/reset_xcheck/run.sh rtl build/ci/reset_xcheck
 
-ci: signoff-quick reset-xcheck ci-flow signoff-early
+# The model checks itself, and the committed cases equal freshly generated ones
+model-check:
+	python3 model/warp_model.py selftest
+	mkdir -p build/ci/cases
+	python3 model/warp_model.py cases --out build/ci/cases
+	for file in tests/cases/*.hex; do \
+	  tail -n +2 $$file | cmp -s - <(tail -n +2 build/ci/cases/$$(basename $$file)) \
+	    || { echo "$$file differs from the model's output"; exit 1; }; \
+	done
+
+# A pattern shifted through every scan chain of the stitched netlist
+scan-shift: $(RESULTS_DIR)/3_1_global_place.odb
+	bash tests/scan_shift/run.sh $< build/ci/scan_shift
+
+ci: model-check signoff-quick reset-xcheck ci-flow signoff-early scan-shift
 
 clean_place:
 	rm -rf $(RESULTS_DIR)/2_*.odb $(RESULTS_DIR)/3_*.odb $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
