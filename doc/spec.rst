@@ -355,3 +355,137 @@ Every flop is a scan flop. There are 16 chains, 15 on ``core_clk`` and one on
 ``cfg_clk``. ``scan_en`` drives the test enable of every clock gate and
 forces the SRAMs' ``ce_in`` and ``we_in`` low. Clock gates are ICG cells,
 one per pipeline group, enabled by the stage's valid bit.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long side east-west, sized so that the
+standard cells after scan replacement fill 46% of the core area left by the
+SRAMs and their 1.5 um halos. The floorplan script computes it from the
+netlist and prints the arithmetic. For the netlist of run 004:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard-cell area after scan replacement (3,458 SDFH flops)
+     - 3,564.1 um2
+   * - Free core area needed at 46%
+     - 3,564.1 / 0.46 = 7,748.1 um2
+   * - SRAMs with their halos
+     - 6,487.8 um2
+   * - Die
+     - 173.880 x 86.940 um
+   * - Core
+     - (1.080, 1.080) to (172.800, 84.240), 14,280.2 um2
+   * - Free core area and starting utilization
+     - 14,280.2 - 6,487.8 = 7,792.5 um2, 45.7%
+
+The plan's estimate of 190 x 95 um assumed about 5,100 um2 of cells. The
+netlist holds a third less, and the plan's SRAM row with 3 um between pairs
+and end columns would have set the outline at 189 x 94.5 um and 34%
+utilization. Neighbouring pairs therefore stand back to back, so their halos
+overlap, and the row keeps its halos only at the ends. The row is 165.76 um
+wide and fits the 171.7 um core.
+
+The eight SRAMs form one row flush with the core's north edge (y = 42.24 to
+84.24 um), in four face-to-face pairs at a pitch of 41.472 um. Bank ``2k`` is
+mirrored so its pins face east, bank ``2k + 1`` is unrotated so its pins face
+west, and the two share a channel of 7.904 um. The channel holds that pair's
+address, write-data and read registers. The south band below the row holds
+the datapath: flow input and coordinate unit in the west near the flow pins,
+the gather crossbar under the middle of the row where the four channels'
+read data meet, the row lanes and vertical pass from the centre east, and
+round, blend and the output FIFO in the east near the sample pins. The
+register port and the ``cfg_clk`` domain sit in the north-west corner. The
+feature bus's first register stage lies at the west end of the row and its
+second at the east end, and the bus between them crosses over the SRAMs on
+M5 to M7, which the SRAMs leave free. Global routing of the placed design
+found no overflow, so no region, soft blockage or density setting is used.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - north
+     - ``refill_data`` over its bank (bits ``[64b+63:64b]`` above bank ``b``)
+     - M5
+   * - north, centre
+     - ``refill_valid``, ``refill_addr``, ``refill_ready``, ``core_clk``,
+       ``core_rst_n``, ``scan_en``
+     - M7
+   * - north, west
+     - ``csr_*``, ``cfg_clk``, ``cfg_rst_n``, scan chain 15
+     - M7
+   * - north
+     - ``scan_in[i]`` and ``scan_out[i]`` at the middle of chain ``i``'s strip
+     - M7
+   * - west
+     - ``feature_in_*`` level with the SRAM row
+     - M4 and M6, alternating
+   * - west
+     - ``flow_*``, below the SRAM row
+     - M4
+   * - east
+     - ``feature_out_*`` level with the SRAM row
+     - M4 and M6, alternating
+   * - east
+     - ``sample_*``, in the south band
+     - M4
+
+``core_rst_n`` stays at the centre of the north edge: it gates both ready
+outputs, and the path from it to ``refill_ready`` has 170 ps inside the
+block (1000 ps less 300 ps of input delay, 500 ps of output delay and 30 ps
+of uncertainty).
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.288 um)
+at a pitch of 5.4 um, M7 risers (0.544 um) under the M9 straps, and an M8 and
+M9 mesh of 1.6 um straps at a pitch of 10.08 um. The M9 straps are the
+block's ``VDD`` and ``VSS`` pins. A macro grid joins each SRAM's M4 supply
+pins to the M5 straps. Signals route on M1 to M7, and M8 and M9 carry power
+only.
+
+The pitch follows from the 3% bound, 21 mV at 0.7 V. We budget 40 mW of
+logic over the 7,068 um2 south of the SRAM row (5.7 W/mm2) and 2 mW for each
+SRAM, and add the drop of each strap level between the straps of the level
+above (``J p r L^2 / 8``) and of the via arrays::
+
+    M6 straps between M7 risers        0.73 mV
+    M7 risers between M8 straps        0.76 mV
+    M8 straps between M9 pins          0.26 mV
+    total                              5.06 mV of 21.0 mV
+
+The budget is about five times the power that OpenROAD computes at an
+activity of 0.2 on every output, which read 0.50% of drop on the placed
+design (run 003). The sign-off figure comes from the workload's activity.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value and derivation
+   * - Latency
+     - 15 edges from acceptance to ``sample_valid``, against 17
+   * - Credit loop ``L``
+     - credit taken at edge 1, sample leaves at edge 16, credit free again at
+       edge 17: 16 cycles
+   * - Output FIFO
+     - ``ceil(16 / 2) = 8`` samples, the head register and seven entries
+   * - Rate with one refill per 32 cycles
+     - ``31/32 = 0.969`` footprints per cycle, against 0.95
+   * - Row-lane sum
+     - -2.1e6 to 1.9e7, 26 bits signed
+   * - Vertical sum
+     - 34 bits signed
+   * - Scan chains
+     - 15 ``core_clk`` chains of 226 or 227 flops and one ``cfg_clk`` chain
+       of 65 flops

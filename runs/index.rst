@@ -56,3 +56,11 @@ SRAMs.
      - 0
      - not run
      - 9,340 (3,836 cells, 5,504 SRAMs), die 173.9 x 86.9 um
+   * - :doc:`005-reset-ready-paths`
+     - placement (repair, detailed placement)
+     - +18.5
+     - 0
+     - not run
+     - 0
+     - not run
+     - 8,982 (3,478 cells, 5,504 SRAMs), die 171.2 x 85.6 um

@@ -201,12 +201,14 @@ set cfg_pins [concat cfg_clk cfg_rst_n csr_req csr_write [bus csr_addr 4] [bus c
   csr_ack [bus csr_rdata 32] {scan_in[15]} {scan_out[15]}]
 want_pins $cfg_pins N M7 [expr { $core_x0 + 0.5 }] [expr { [lindex $sram_x 1] }]
 
-# core_rst_n gates refill_ready, whose logic sits by the banks, and
-# flow_ready on the west edge, with 170 and 220 ps between the pins. Both
-# reset and refill_ready stay in the middle, which served these paths
-# better than the north-west corner.
+# core_rst_n gates refill_ready and flow_ready, with 170 and 220 ps between
+# the pins. The reset and the refill handshake sit over the channel of pair
+# 1, west of the middle, so that the gates and the reset's first buffers can
+# stand right under the pins; the middle of the row is two SRAMs back to back.
+set channel_x [expr { [lindex $sram_x 2] + $sram_width + \
+  ([lindex $sram_x 3] - [lindex $sram_x 2] - $sram_width) / 2 }]
 set centre_pins [concat refill_valid [bus refill_addr 8] refill_ready core_clk core_rst_n scan_en]
-want_pins $centre_pins N M7 [expr { $centre_x - 4.0 }] [expr { $centre_x + 4.0 }]
+want_pins $centre_pins N M7 [expr { $channel_x - 3.5 }] [expr { $channel_x + 3.5 }]
 set strip [expr { ($core_x1 - $core_x0) / 15.0 }]
 for { set chain 0 } { $chain < 15 } { incr chain } {
   set x [expr { $core_x0 + ($chain + 0.5) * $strip }]
