@@ -362,32 +362,38 @@ Floorplan
 The outline is a 2:1 rectangle, long side east-west, sized so that the
 standard cells after scan replacement fill 46% of the core area left by the
 SRAMs and their 1.5 um halos. The floorplan script computes it from the
-netlist and prints the arithmetic. For the netlist of run 004:
+netlist and prints the arithmetic. For the netlist of run 005:
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Standard-cell area after scan replacement (3,458 SDFH flops)
-     - 3,564.1 um2
+   * - Standard-cell area after scan replacement (3,405 SDFH flops)
+     - 3,435.6 um2
    * - Free core area needed at 46%
-     - 3,564.1 / 0.46 = 7,748.1 um2
+     - 3,435.6 / 0.46 = 7,468.8 um2
    * - SRAMs with their halos
      - 6,487.8 um2
+   * - Core height for that area at 2:1, and for the SRAM row
+     - 85.32 um and 85.59 um, so the SRAM row sets the height
    * - Die
-     - 173.880 x 86.940 um
+     - 171.180 x 85.590 um
    * - Core
-     - (1.080, 1.080) to (172.800, 84.240), 14,280.2 um2
+     - (1.080, 1.080) to (170.100, 84.240), 14,055.7 um2
    * - Free core area and starting utilization
-     - 14,280.2 - 6,487.8 = 7,792.5 um2, 45.7%
+     - 14,055.7 - 6,487.8 = 7,567.9 um2, 45.4%
+
+The SRAM row, 165.76 um wide with its end halos, needs a die 171.18 um wide,
+and at 2:1 that is 85.59 um tall, 0.27 um more than the utilization needs.
+The starting utilization is therefore 0.6 points below 46%.
 
 The plan's estimate of 190 x 95 um assumed about 5,100 um2 of cells. The
 netlist holds a third less, and the plan's SRAM row with 3 um between pairs
 and end columns would have set the outline at 189 x 94.5 um and 34%
 utilization. Neighbouring pairs therefore stand back to back, so their halos
 overlap, and the row keeps its halos only at the ends. The row is 165.76 um
-wide and fits the 171.7 um core.
+wide and fits the 169.0 um core.
 
 The eight SRAMs form one row flush with the core's north edge (y = 42.24 to
 84.24 um), in four face-to-face pairs at a pitch of 41.472 um. Bank ``2k`` is
@@ -413,7 +419,7 @@ found no overflow, so no region, soft blockage or density setting is used.
    * - north
      - ``refill_data`` over its bank (bits ``[64b+63:64b]`` above bank ``b``)
      - M5
-   * - north, centre
+   * - north, over the channel of pair 1
      - ``refill_valid``, ``refill_addr``, ``refill_ready``, ``core_clk``,
        ``core_rst_n``, ``scan_en``
      - M7
@@ -436,10 +442,12 @@ found no overflow, so no region, soft blockage or density setting is used.
      - ``sample_*``, in the south band
      - M4
 
-``core_rst_n`` stays at the centre of the north edge: it gates both ready
-outputs, and the path from it to ``refill_ready`` has 170 ps inside the
-block (1000 ps less 300 ps of input delay, 500 ps of output delay and 30 ps
-of uncertainty).
+``core_rst_n`` gates both ready outputs, and the path from it to
+``refill_ready`` has 170 ps inside the block (1000 ps less 300 ps of input
+delay, 500 ps of output delay and 30 ps of uncertainty). Its pin stands over
+the channel of pair 1, where the ready gate and two buffers, one for the
+registers' synchronous clears and one towards ``flow_ready``, stand right
+under it (run 005).
 
 Power grid
 ----------
