@@ -10,13 +10,13 @@ copies. The RTL is Verilog-2005, synthesis runs through
 OpenROAD-flow-scripts, and the stages from floorplan on are the project's own
 Tcl scripts.
 
-**Status: not signed off.** The trial netlist is placed with timing within
-3 ps of the slow corner. The clock tree, routing and a whole sign-off run are
-the work in progress (see Open items).
+**Status: not signed off.** The full-size netlist is placed and meets setup
+at the slow corner with ideal clocks. The clock tree, routing and a whole
+sign-off run are the work in progress (see Closed and open).
 
 ![Placed layout](runs/placed.png)
 
-Placed layout of run 004 (commit 7de4ada): the SRAM row along the north edge
+Placed layout of run 005 (commit 114a15b): the SRAM row along the north edge
 in four face-to-face pairs, with the bank ports in the channels and the
 datapath in the south band.
 
@@ -24,26 +24,27 @@ datapath in the south band.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS 0.63 V 100 C | placed WNS -2.5 ps, TNS -2.8 ps (ideal clocks) | run 004, 7de4ada |
-| Sustained rate, one refill every 32 cycles | at least 0.95 footprints per cycle | 0.9672 | signoff bench, `test=workload`, 07b70e1 |
-| Latency, beat accepted to sample valid | at most 17 cycles | 15 | signoff bench, `test=latency`, 07b70e1 |
-| Placed cells | about 50,000 (estimate); limit 100,000 | 25,021 after placement, 24,375 after synthesis | runs 004 and 001, 7de4ada |
-| Flops | about 3,600 (plan) | 3,458 | run 004, 7de4ada |
-| Starting utilization outside SRAM halos | 46% | 45.7% | run 004, 7de4ada |
-| Outline | 2:1, long side east-west | 173.880 x 86.940 um | run 004, 7de4ada |
-| SLVT share of cells | at most 28% | 27.0% | run 004, 7de4ada |
-| Static IR drop per rail | at most 3% | 0.50% estimate (OpenROAD, activity 0.2, 2 mW per SRAM) | run 003, 7de4ada |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants, 6b0fcc1 |
-| Line and branch coverage | 90% | passes | signoff coverage, 07b70e1 |
+| Clock | 1.0 GHz at SS 0.63 V 100 C | placed WNS +18.5 ps, TNS 0 (ideal clocks) | run 005, 114a15b |
+| Sustained rate, one refill every 32 cycles | at least 0.95 footprints per cycle | 0.9672 | signoff bench, `test=workload`, 7e56f42 |
+| Latency, beat accepted to sample valid | at most 17 cycles | 15 | signoff bench, `test=latency`, 7e56f42 |
+| Placed cells | about 50,000 (estimate); limit 100,000 | 23,564 after placement (2,680 tap cells besides) | run 005, 114a15b |
+| Flops | about 3,600 (plan) | 3,405 | run 005, 114a15b |
+| Starting utilization outside SRAM halos | 46% | 45.4% (the SRAM row sets the width) | run 005, 114a15b |
+| Outline | 2:1, long side east-west | 171.180 x 85.590 um | run 005, 114a15b |
+| SLVT share of cells | at most 28% | 26.5% | run 005, 114a15b |
+| Static IR drop per rail | at most 3% | 0.50% estimate (OpenROAD, activity 0.2, 2 mW per SRAM) | run 005 report stage, 114a15b |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants in CI, 7e56f42 |
+| Line and branch coverage | 90% | passes | signoff coverage in CI, 7e56f42 |
 | Sign-off | SIGNOFF PASS at every level | not run whole yet | |
 
 The placed figures rest on ideal clocks and estimated wires. The SRAM's
 Liberty view is typical-only, so every SRAM timing figure is an estimate
 carrying a 10% derate.
 
-`ROW_LANES` is 4. The first synthesis gave 24,375 cells with four lanes; two
-lanes would come further from the 50,000-cell estimate and would halve the
-rate, so four stays (design review DR-9).
+`ROW_LANES` is 4. The first synthesis gave 24,375 cells with four lanes, about
+half the 50,000-cell estimate; two lanes would come further from it and would
+halve the rate, so four stays (design review DR-9). The estimate was high,
+not the function short: every unit is at full size.
 
 ## Closed and open
 
@@ -54,12 +55,13 @@ Closed:
 - Full RTL, and the self-checking bench with eleven runs passing under
   `signoff --only lock,design,bench,coverage,mutants`.
 - Constraints by mode, synthesis, floorplan, power grid, scan flop swap and
-  stitching, placement and repair, with placed slow-corner timing within
-  5% of the period.
+  stitching, placement and repair, with placed slow-corner setup met.
+- The project's own checks (`doc/verification.rst`), each seen to fail once
+  on a bad input: model self-test and cases, four-state reset simulation,
+  scan shift through all 16 chains, floorplan and scan targets.
 
 Open:
 - Clock tree, routing, GDS and a whole `signoff run`.
-- Scan shift simulation through every chain on the netlist.
 - RTL freeze and the fixed outline as a limit.
 - Hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC).
 
