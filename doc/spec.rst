@@ -497,3 +497,29 @@ Sizes and margins
    * - Scan chains
      - 15 ``core_clk`` chains of 226 or 227 flops and one ``cfg_clk`` chain
        of 65 flops
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit 07b70e1, the last commit that
+changed ``rtl/``. The bench, coverage and mutants pass on it, and the placed
+netlist of run 005 passes signoff's size, structure, equivalence, crossing
+and gate-level checks. From the frozen netlist's cell area (3,435.6 um2 after
+scan replacement) the outline derived above is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 171.180 x 85.590 um, 14,651.3 um2
+   * - Core
+     - (1.080, 1.080) to (170.100, 84.240), 169.020 x 83.160 um, 14,055.7 um2
+   * - SRAMs with halos
+     - 6,487.8 um2
+   * - Starting utilization outside the SRAM halos
+     - 45.4%
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and the floorplan script must still give this outline.
