@@ -64,3 +64,11 @@ SRAMs.
      - 0
      - not run
      - 8,982 (3,478 cells, 5,504 SRAMs), die 171.2 x 85.6 um
+   * - :doc:`007-placed-logic-checks`
+     - placement; signoff size, structure, equiv, crossings, gatesim pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as run 005

@@ -60,9 +60,15 @@ Closed:
   on a bad input: model self-test and cases, four-state reset simulation,
   scan shift through all 16 chains, floorplan and scan targets.
 
+- RTL freeze at commit 07b70e1, with the outline fixed at 171.180 x 85.590
+  um (specification, section RTL freeze). signoff's size, structure,
+  equivalence, crossing and gate-level checks pass on the placed netlist
+  (run 007).
+
 Open:
 - Clock tree, routing, GDS and a whole `signoff run`.
-- RTL freeze and the fixed outline as a limit.
+- The fixed outline is not yet a locked limit, and the floorplan check does
+  not hold the die to it.
 - Hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC).
 
 ## Use
