@@ -3,18 +3,20 @@
 
 # Clock tree
 # Registers hang on a BUFx12 tree. Branches are then balanced with small
-# buffers to within CLOCK_TRIM_TOLERANCE ps of the latest one, and the
-# SRAMs get a branch of their own that leads the registers' mean arrival
-# by SRAM_CLOCK_LEAD ps.
+# buffers to within CLOCK_TRIM_TOLERANCE ps of the latest one, leaves fed
+# only by input ports PORT_INPUT_LEAD ps earlier, and the SRAMs get a
+# branch of their own that leads the registers' mean arrival by
+# SRAM_CLOCK_LEAD ps.
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 CTS_BUFFERS := BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_DIAMETER := 50
 CLOCK_TRIM_BUFFER := BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
-CLOCK_TRIM_LEAF_BUFFER := BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+CLOCK_TRIM_LEAF_BUFFER := BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 CLOCK_TRIM_TOLERANCE := 8
 CLOCK_TRIM_STEP := 14
 SRAM_CLOCK_LEAD := 60
+PORT_INPUT_LEAD := 10
 SRAM_TRUNK_BUFFER := BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 SRAM_LEAF_BUFFER := BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 SRAM_DELAY_BUFFER := BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
@@ -23,9 +25,10 @@ SRAM_DELAY_BUFFER := BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 # RVT delay cells, which the platform's list of cells not to use bars.
 HOLD_SLACK_MARGIN := 5
 HOLD_DELAY_CELLS := */HB*xp67_ASAP7_75t_R
-PORT_BUFFER := BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+PORT_DELAY_SETUP_SLACK := 100
 
-# Detailed route
+# Routing
+GLOBAL_ROUTE_ADJUSTMENT := 0.12
 DETAILED_ROUTE_END_ITERATION := 64
 
 # Fill and extraction
@@ -41,10 +44,12 @@ BACK_END_ENV = CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CTS_BUFFERS='$(CTS_BUFFERS)'
   CTS_CLUSTER_SIZE='$(CTS_CLUSTER_SIZE)' CTS_CLUSTER_DIAMETER='$(CTS_CLUSTER_DIAMETER)' \
   CLOCK_TRIM_BUFFER='$(CLOCK_TRIM_BUFFER)' CLOCK_TRIM_LEAF_BUFFER='$(CLOCK_TRIM_LEAF_BUFFER)' \
   CLOCK_TRIM_TOLERANCE='$(CLOCK_TRIM_TOLERANCE)' CLOCK_TRIM_STEP='$(CLOCK_TRIM_STEP)' \
-  SRAM_CLOCK_LEAD='$(SRAM_CLOCK_LEAD)' SRAM_TRUNK_BUFFER='$(SRAM_TRUNK_BUFFER)' \
+  SRAM_CLOCK_LEAD='$(SRAM_CLOCK_LEAD)' PORT_INPUT_LEAD='$(PORT_INPUT_LEAD)' \
+  SRAM_TRUNK_BUFFER='$(SRAM_TRUNK_BUFFER)' \
   SRAM_LEAF_BUFFER='$(SRAM_LEAF_BUFFER)' SRAM_DELAY_BUFFER='$(SRAM_DELAY_BUFFER)' \
   HOLD_SLACK_MARGIN='$(HOLD_SLACK_MARGIN)' HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
-  PORT_BUFFER='$(PORT_BUFFER)' \
+  PORT_DELAY_SETUP_SLACK='$(PORT_DELAY_SETUP_SLACK)' \
+  GLOBAL_ROUTE_ADJUSTMENT='$(GLOBAL_ROUTE_ADJUSTMENT)' \
   DETAILED_ROUTE_END_ITERATION='$(DETAILED_ROUTE_END_ITERATION)' \
   FILL_CELLS='$(FILL_CELLS)' RCX_RULES='$(RCX_RULES)' \
   TYPICAL_LIBERTY='$(strip $(call liberty,TT))'
@@ -60,12 +65,13 @@ endef
 
 # Content stamps, as for the stages before
 BACK_END_STAGES := cts cts_repair global_route detail_route finish
-REPORT_SCRIPTS := $(SCRIPT_DIR)/clock_report.tcl $(SCRIPT_DIR)/timing_summary.tcl
+HELPER_SCRIPTS := $(SCRIPT_DIR)/clock_report.tcl $(SCRIPT_DIR)/timing_summary.tcl \
+  $(SCRIPT_DIR)/legalize.tcl
 STAMP_INPUTS_cts = $(STAMP_DIR)/place.sum $(SCRIPT_DIR)/cts.tcl $(SCRIPT_DIR)/clock_report.tcl
-STAMP_INPUTS_cts_repair = $(STAMP_DIR)/cts.sum $(SCRIPT_DIR)/cts_repair.tcl $(REPORT_SCRIPTS)
-STAMP_INPUTS_global_route = $(STAMP_DIR)/cts_repair.sum $(SCRIPT_DIR)/global_route.tcl $(REPORT_SCRIPTS)
+STAMP_INPUTS_cts_repair = $(STAMP_DIR)/cts.sum $(SCRIPT_DIR)/cts_repair.tcl $(HELPER_SCRIPTS)
+STAMP_INPUTS_global_route = $(STAMP_DIR)/cts_repair.sum $(SCRIPT_DIR)/global_route.tcl $(HELPER_SCRIPTS)
 STAMP_INPUTS_detail_route = $(STAMP_DIR)/global_route.sum $(SCRIPT_DIR)/detail_route.tcl
-STAMP_INPUTS_finish = $(STAMP_DIR)/detail_route.sum $(SCRIPT_DIR)/finish.tcl $(REPORT_SCRIPTS)
+STAMP_INPUTS_finish = $(STAMP_DIR)/detail_route.sum $(SCRIPT_DIR)/finish.tcl $(HELPER_SCRIPTS)
 
 $(STAMP_DIR)/cts.sum: $(STAMP_DIR)/place.sum
 $(STAMP_DIR)/cts_repair.sum: $(STAMP_DIR)/cts.sum
@@ -124,16 +130,21 @@ detail_route: $(RESULTS_DIR)/5_2_detail_route.odb
 finish: $(RESULTS_DIR)/final.odb
 gds: $(RESULTS_DIR)/final.gds
 
-# Sign-off from a clean checkout: the layout to GDS, the whole signoff run,
-# then the project's own checks. Every step runs, and the target fails if
-# any of them failed.
+# Sign-off from a clean checkout: the layout to GDS, the whole signoff run
+# with its output in a log, then the project's own checks (floorplan and
+# scan targets, the four-state reset check and the scan shift simulation
+# on the final database). Every step runs, each exit status is kept, and
+# the target fails if any of them failed. The signoff run stays on a line
+# of its own without $(MAKE), so that make -n does not start it.
 SIGNOFF_OUT := build/signoff/warp_engine
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.odb $(NETLIST)
-	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
-	tail -3 $(SIGNOFF_OUT).log; \
-	$(MAKE) --no-print-directory check || status=1; \
-	sh tests/reset_xcheck/run.sh || status=1; \
-	exit $$status
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@echo "== signoff run, log in $(SIGNOFF_OUT).log"
+	@signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	  echo "signoff $$?" > $(SIGNOFF_OUT).status; tail -1 $(SIGNOFF_OUT).log
+	@$(MAKE) --no-print-directory -k check reset-xcheck; echo "project checks $$?" >> $(SIGNOFF_OUT).status
+	@bash tests/scan_shift/run.sh $(RESULTS_DIR)/final.odb $(dir $(SIGNOFF_OUT))scan_shift; \
+	  echo "scan shift $$?" >> $(SIGNOFF_OUT).status
+	@cat $(SIGNOFF_OUT).status
+	@! grep -qv ' 0$$' $(SIGNOFF_OUT).status

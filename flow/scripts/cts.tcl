@@ -156,6 +156,25 @@ set leaf_kinds [dict create]
 foreach pin $registers {
   dict set register_names [get_full_name $pin] 1
 }
+# Ungated leaves whose registers all take their data straight from an
+# input port are balanced early by PORT_INPUT_LEAD. These ports have a
+# minimum delay of 0 from the registers' mean arrival, and the hold
+# buffers that they needed crowded the rows beside the west feature pins
+# until global routing overflowed there.
+set sources {}
+foreach port [all_inputs] {
+  if { [get_full_name $port] ni {core_clk cfg_clk scan_en} } {
+    lappend sources $port
+  }
+}
+set input_registers [dict create]
+foreach pin [get_fanout -flat -endpoints_only -from $sources] {
+  if { ![$pin is_top_level_port] && [get_property $pin lib_pin_name] eq "D" } {
+    dict set input_registers [get_full_name [$pin instance]] 1
+  }
+}
+set input_lead $::env(PORT_INPUT_LEAD)
+
 set trims [dict create]
 set moves [dict create]
 set states [dict create]
@@ -167,6 +186,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
   set branches [dict create]
   set load_pins [dict create]
   set trim_cells [dict create]
+  set goals [dict create]
   set arrivals {}
   foreach pin $registers {
     set arrival [expr { [clock_arrival $pin slow] / $time_unit }]
@@ -175,6 +195,11 @@ for { set round 1 } { $round <= 8 } { incr round } {
     dict lappend branches $branch $arrival
     dict lappend load_pins $branch $load
     dict set trim_cells $branch $cell
+    set early [expr { [string match "leaf *" $branch] \
+      && [dict exists $input_registers [get_full_name [$pin instance]]] }]
+    if { ![dict exists $goals $branch] || !$early } {
+      dict set goals $branch [expr { $early ? -$input_lead : 0.0 }]
+    }
   }
   if { $round == 1 } {
     set latest 0.0
@@ -202,7 +227,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
   set additions {}
   set changes 0
   dict for { branch times } $branches {
-    set error [expr { [mean $times] - $target }]
+    set error [expr { [mean $times] - $target - [dict get $goals $branch] }]
     set step [expr { [dict exists $steps $branch] ? [dict get $steps $branch] : $default_step }]
     set history [expr { [dict exists $moves $branch] ? [dict get $moves $branch] : {} }]
     set last [expr { [llength $history] ? [lindex $history end] : 0 }]

@@ -3,47 +3,8 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/timing_summary.tcl
+source [file dirname [info script]]/legalize.tcl
 load_design $::env(RESULTS_DIR)/4_1_cts.odb
-
-# Legalization of new cells
-# The rows beside the west feature pins are full, and their hold buffers
-# did not fit within the legalizer's default reach of 27 um. A longer
-# reach for every cell moved flops away from their clock leaves (port
-# registers up to 74 ps late), so the cells placed before a repair are
-# locked while the new ones find room.
-proc legalize_new_cells { old_cells } {
-  foreach inst $old_cells {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement -max_displacement {60 60}
-  foreach inst $old_cells {
-    $inst setPlacementStatus PLACED
-  }
-}
-proc movable_cells {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      lappend cells $inst
-    }
-  }
-  return $cells
-}
-
-# Scan enable tree
-# buffer_ports leaves out inputs under case analysis, and repair_design
-# leaves out constant nets, so scan_en still drives every scan flop and
-# clock gate from its port (slew near 20 ns). It gets its port buffer and
-# a repaired tree here, with the case analysis lifted for the repair.
-estimate_parasitics -placement
-set placed [movable_cells]
-set scan_enable [get_nets [[[[ord::get_db_block] findBTerm scan_en] getNet] getName]]
-if { [llength [get_pins -of_objects $scan_enable -filter "direction == input"]] > 1 } {
-  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net $scan_enable -buffer_name scan_en_input
-}
-unset_case_analysis [get_ports scan_en]
-repair_design -verbose
-legalize_new_cells $placed
 
 # Constraints of the built tree
 # The port budgets count from the registers' mean arrival, which exists
@@ -56,6 +17,44 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 report_corner_timing "Before repair"
+
+# Slew and capacitance
+set placed [movable_cells]
+repair_design -verbose
+legalize_new_cells $placed
+estimate_parasitics -placement
+
+# Port buffers as delay cells
+# About 850 input ports drive a single flop through their port buffer and
+# miss hold, because their minimum input delay is 0 from the registers'
+# mean arrival. A port buffer with setup to spare becomes the delay cell
+# of the same width (BUFx2 and HB2xp67 are both 0.27 um wide), which fixes
+# most of them with no new cell or net in the full rows beside the pins.
+set time_unit [sta::unit_scale time]
+set swapped 0
+foreach port [all_inputs] {
+  if { [get_full_name $port] in {core_clk cfg_clk scan_en} } {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] \
+    -filter "direction == input"]
+  if { [llength $loads] != 1 } {
+    continue
+  }
+  set buffer [[lindex $loads 0] instance]
+  if { ![regexp {^BUFx([234])_ASAP7_75t_[A-Z]+$} [[$buffer cell] name] -> size] } {
+    continue
+  }
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  if { [get_property $output slack_min] < 0
+       && [get_property $output slack_max] > $::env(PORT_DELAY_SETUP_SLACK) } {
+    replace_cell $buffer HB${size}xp67_ASAP7_75t_R
+    incr swapped
+  }
+}
+puts "Port buffers swapped for delay cells: $swapped"
+estimate_parasitics -placement
+report_corner_timing "After the port buffer swap"
 
 # The platform bars every fractional-drive (xp) cell, the kit's delay
 # cells among them. With small buffers alone the port inputs took some

@@ -8,12 +8,11 @@ if { ![grt::have_routes] } {
   error "the database holds no global route"
 }
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+# The layers are those of set_routing_layers in the loading code
+detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -output_drc $reports/detail_route_drc.rpt -verbose 1
 
-# The router's own markers must be gone, and every net routed
+# The router's own markers must be gone
 set markers 0
 if { [file exists $reports/detail_route_drc.rpt] } {
   set report [open $reports/detail_route_drc.rpt]

@@ -3,8 +3,15 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/timing_summary.tcl
+source [file dirname [info script]]/legalize.tcl
 load_design $::env(RESULTS_DIR)/4_2_cts_repair.odb
 set reports $::env(REPORT_DIR)
+
+# The end columns of the SRAM row carry every west and east port on few
+# rows, and overflowed there with the platform's 25% of each layer held
+# back. The router itself proposed 12% (GRT-0704).
+set_global_routing_layer_adjustment \
+  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
 
 # Congestion is judged at the end of the route: any overflow left stops
 # the stage (GRT-0116), so detailed routing never starts on it.
@@ -26,9 +33,11 @@ unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+detailed_placement
+set placed [movable_cells]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-detailed_placement
+legalize_new_cells $placed
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
 
