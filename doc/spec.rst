@@ -495,7 +495,7 @@ Sizes and margins
    * - Vertical sum
      - 34 bits signed
    * - Scan chains
-     - 15 ``core_clk`` chains of 226 or 227 flops and one ``cfg_clk`` chain
+     - 15 ``core_clk`` chains of 222 or 223 flops and one ``cfg_clk`` chain
        of 65 flops
 
 RTL freeze

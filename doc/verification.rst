@@ -85,12 +85,13 @@ Own checks
      - a netlist with the scan inputs of two flops on different chains
        swapped; one with a chain cut; one with chain 15 ending on a
        synchronizer's first stage
-   * - Floorplan and scan targets on the placed database: utilization,
-       halos, pin edges and layers, macro orientation and place, routing
-       layers, SLVT share, scan flops and chains
+   * - Floorplan and scan targets on the placed database: the outline
+       fixed at RTL freeze, utilization, halos, pin edges and layers,
+       macro orientation and place, routing layers, SLVT share, scan flops
+       and chains
      - ``make check``
      - an SRAM rotated to R180; a wire on M8 on a signal net; the SLVT
-       limit set to 20%
+       limit set to 20%; the die widened by 2.16 um and raised by 1.08 um
    * - A constraint that matches nothing
      - every stage (``flow/scripts/load.tcl``)
      - a misspelled port in the SDC

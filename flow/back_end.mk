@@ -64,20 +64,23 @@ define clock_report
 endef
 
 # Content stamps, as for the stages before
-BACK_END_STAGES := cts cts_repair global_route detail_route finish
+BACK_END_STAGES := cts cts_repair global_route detail_route eco finish
 HELPER_SCRIPTS := $(SCRIPT_DIR)/clock_report.tcl $(SCRIPT_DIR)/timing_summary.tcl \
   $(SCRIPT_DIR)/legalize.tcl
 STAMP_INPUTS_cts = $(STAMP_DIR)/place.sum $(SCRIPT_DIR)/cts.tcl $(SCRIPT_DIR)/clock_report.tcl
 STAMP_INPUTS_cts_repair = $(STAMP_DIR)/cts.sum $(SCRIPT_DIR)/cts_repair.tcl $(HELPER_SCRIPTS)
 STAMP_INPUTS_global_route = $(STAMP_DIR)/cts_repair.sum $(SCRIPT_DIR)/global_route.tcl $(HELPER_SCRIPTS)
 STAMP_INPUTS_detail_route = $(STAMP_DIR)/global_route.sum $(SCRIPT_DIR)/detail_route.tcl
-STAMP_INPUTS_finish = $(STAMP_DIR)/detail_route.sum $(SCRIPT_DIR)/finish.tcl $(HELPER_SCRIPTS)
+STAMP_INPUTS_eco = $(STAMP_DIR)/detail_route.sum $(SCRIPT_DIR)/extract.tcl $(SCRIPT_DIR)/eco.tcl \
+  $(HELPER_SCRIPTS)
+STAMP_INPUTS_finish = $(STAMP_DIR)/eco.sum $(SCRIPT_DIR)/finish.tcl $(HELPER_SCRIPTS)
 
 $(STAMP_DIR)/cts.sum: $(STAMP_DIR)/place.sum
 $(STAMP_DIR)/cts_repair.sum: $(STAMP_DIR)/cts.sum
 $(STAMP_DIR)/global_route.sum: $(STAMP_DIR)/cts_repair.sum
 $(STAMP_DIR)/detail_route.sum: $(STAMP_DIR)/global_route.sum
-$(STAMP_DIR)/finish.sum: $(STAMP_DIR)/detail_route.sum
+$(STAMP_DIR)/eco.sum: $(STAMP_DIR)/detail_route.sum
+$(STAMP_DIR)/finish.sum: $(STAMP_DIR)/eco.sum
 
 $(foreach stage,$(BACK_END_STAGES),$(STAMP_DIR)/$(stage).sum): $(STAMP_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -98,8 +101,15 @@ $(RESULTS_DIR)/5_1_global_route.odb: $(STAMP_DIR)/global_route.sum $(RESULTS_DIR
 $(RESULTS_DIR)/5_2_detail_route.odb: $(STAMP_DIR)/detail_route.sum $(RESULTS_DIR)/5_1_global_route.odb
 	$(call run_stage,detail_route,$(BACK_END_ENV))
 
+# The last setup and hold misses are repaired on the routed database, on
+# parasitics extracted in a session of their own.
+$(RESULTS_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sum $(RESULTS_DIR)/5_2_detail_route.odb
+	$(call run_stage,extract,$(BACK_END_ENV) EXTRACT_DB='$(RESULTS_DIR)/5_2_detail_route.odb' \
+	  EXTRACT_SPEF='$(RESULTS_DIR)/5_2_detail_route.spef')
+	$(call run_stage,eco,$(BACK_END_ENV))
+
 $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def &: $(STAMP_DIR)/finish.sum \
-  $(RESULTS_DIR)/5_2_detail_route.odb
+  $(RESULTS_DIR)/5_3_eco.odb
 	$(call run_stage,finish,$(BACK_END_ENV))
 	$(call clock_report,$(RESULTS_DIR)/final.odb,slow,final_clocks_slow)
 	$(call clock_report,$(RESULTS_DIR)/final.odb,typical,final_clocks_typical)
@@ -122,11 +132,12 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(KLAYOUT_TECH)
 	  || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	@grep -q "No orphan cells" $(LOG_DIR)/gds.log || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
-.PHONY: cts cts_repair global_route detail_route finish gds
+.PHONY: cts cts_repair global_route detail_route eco finish gds
 cts: $(RESULTS_DIR)/4_1_cts.odb
 cts_repair: $(RESULTS_DIR)/4_2_cts_repair.odb
 global_route: $(RESULTS_DIR)/5_1_global_route.odb
 detail_route: $(RESULTS_DIR)/5_2_detail_route.odb
+eco: $(RESULTS_DIR)/5_3_eco.odb
 finish: $(RESULTS_DIR)/final.odb
 gds: $(RESULTS_DIR)/final.gds
 

@@ -10,6 +10,8 @@ set core_chains 15
 set chains 16
 # Placed cells may grow past the starting utilization by repair, up to here
 set utilization_ceiling 0.60
+# Outline fixed at RTL freeze, in um
+set frozen_die {171.180 85.590}
 
 set failures 0
 proc judge { ok item detail } {
@@ -49,6 +51,10 @@ judge [expr { $::env(SLVT_LIMIT) <= $slvt_limit }] "setting SLVT_LIMIT" $::env(S
 # Outline
 judge [expr { [$die dx] == 2 * [$die dy] }] "outline 2:1, long side east-west" \
   [format "%.3f x %.3f um" [microns [$die dx]] [microns [$die dy]]]
+
+judge [expr { abs([microns [$die dx]] - [lindex $frozen_die 0]) < 0.0005 \
+  && abs([microns [$die dy]] - [lindex $frozen_die 1]) < 0.0005 }] "outline fixed at RTL freeze" \
+  [format "%.3f x %.3f um, frozen %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]] {*}$frozen_die]
 
 # SRAMs, found by their master and the bank index in their name
 set srams {}

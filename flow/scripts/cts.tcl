@@ -257,7 +257,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
     set location [center_of $pins]
     for {} { $count > 0 } { incr count -1 } {
       set buffer [insert_buffer -buffer_cell [dict get $trim_cells $branch] -load_pins $pins \
-        -location $location -buffer_name clock_trim_$serial -net_name clock_trim_$serial]
+        -location $location -buffer_name clock_trim_$serial -net_name clock_trim_net_$serial]
       dict lappend trims $branch [get_full_name $buffer]
       incr serial
       incr changes
@@ -289,9 +289,11 @@ report_clock_groups slow
 proc center { box } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
+# An instance takes its output net's name with a suffix: a net and an
+# instance of one name make the written netlist invalid Verilog.
 proc add_buffer { name master_name location input output } {
   global db block
-  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] ${name}_buffer]
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/timing_summary.tcl
-load_design $::env(RESULTS_DIR)/5_2_detail_route.odb
+load_design $::env(RESULTS_DIR)/5_3_eco.odb
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORT_DIR)
 
