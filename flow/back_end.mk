@@ -32,7 +32,10 @@ GLOBAL_ROUTE_ADJUSTMENT := 0.12
 DETAILED_ROUTE_END_ITERATION := 64
 
 # Fill and extraction
-FILL_CELLS := FILLER_ASAP7_75t_$(PRIMARY_VT_TAG) FILLERxp5_ASAP7_75t_$(PRIMARY_VT_TAG)
+# Fill follows the implant of its neighbours, so every flavour in use has
+# its fillers.
+FILL_CELLS := $(foreach vt,$(ASAP7_USE_VT),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) \
+  FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # GDS: the cells of every threshold voltage in use, streamed with the
@@ -51,7 +54,7 @@ BACK_END_ENV = CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CTS_BUFFERS='$(CTS_BUFFERS)'
   PORT_DELAY_SETUP_SLACK='$(PORT_DELAY_SETUP_SLACK)' \
   GLOBAL_ROUTE_ADJUSTMENT='$(GLOBAL_ROUTE_ADJUSTMENT)' \
   DETAILED_ROUTE_END_ITERATION='$(DETAILED_ROUTE_END_ITERATION)' \
-  FILL_CELLS='$(FILL_CELLS)' RCX_RULES='$(RCX_RULES)' \
+  RCX_RULES='$(RCX_RULES)' \
   TYPICAL_LIBERTY='$(strip $(call liberty,TT))'
 
 # Clock figures of one corner in a session of its own
@@ -74,6 +77,14 @@ STAMP_INPUTS_detail_route = $(STAMP_DIR)/global_route.sum $(SCRIPT_DIR)/detail_r
 STAMP_INPUTS_eco = $(STAMP_DIR)/detail_route.sum $(SCRIPT_DIR)/extract.tcl $(SCRIPT_DIR)/eco.tcl \
   $(HELPER_SCRIPTS)
 STAMP_INPUTS_finish = $(STAMP_DIR)/eco.sum $(SCRIPT_DIR)/finish.tcl $(HELPER_SCRIPTS)
+# Settings of one stage only
+# The ECO aims 10 ps past zero setup slack, which signoff's timing read
+# 3 ps worse than the flow's on the same extraction.
+ECO_SETUP_MARGIN := 10
+ECO_ENV = ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)'
+STAMP_ENV_eco = $(ECO_ENV)
+FINISH_ENV = FILL_CELLS='$(FILL_CELLS)'
+STAMP_ENV_finish = $(FINISH_ENV)
 
 $(STAMP_DIR)/cts.sum: $(STAMP_DIR)/place.sum
 $(STAMP_DIR)/cts_repair.sum: $(STAMP_DIR)/cts.sum
@@ -84,7 +95,7 @@ $(STAMP_DIR)/finish.sum: $(STAMP_DIR)/eco.sum
 
 $(foreach stage,$(BACK_END_STAGES),$(STAMP_DIR)/$(stage).sum): $(STAMP_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(STAGE_ENV) $(BACK_END_ENV)"; cat $(STAMP_INPUTS_$*); } | sha1sum > $@.new
+	@{ echo "$(STAGE_ENV) $(BACK_END_ENV) $(STAMP_ENV_$*)"; cat $(STAMP_INPUTS_$*); } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Stages
@@ -106,11 +117,11 @@ $(RESULTS_DIR)/5_2_detail_route.odb: $(STAMP_DIR)/detail_route.sum $(RESULTS_DIR
 $(RESULTS_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sum $(RESULTS_DIR)/5_2_detail_route.odb
 	$(call run_stage,extract,$(BACK_END_ENV) EXTRACT_DB='$(RESULTS_DIR)/5_2_detail_route.odb' \
 	  EXTRACT_SPEF='$(RESULTS_DIR)/5_2_detail_route.spef')
-	$(call run_stage,eco,$(BACK_END_ENV))
+	$(call run_stage,eco,$(BACK_END_ENV) $(ECO_ENV))
 
 $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def &: $(STAMP_DIR)/finish.sum \
   $(RESULTS_DIR)/5_3_eco.odb
-	$(call run_stage,finish,$(BACK_END_ENV))
+	$(call run_stage,finish,$(BACK_END_ENV) $(FINISH_ENV))
 	$(call clock_report,$(RESULTS_DIR)/final.odb,slow,final_clocks_slow)
 	$(call clock_report,$(RESULTS_DIR)/final.odb,typical,final_clocks_typical)
 	$(call clock_report,$(RESULTS_DIR)/final.odb,fast,final_clocks_fast)
@@ -132,6 +143,16 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(KLAYOUT_TECH)
 	  || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	@grep -q "No orphan cells" $(LOG_DIR)/gds.log || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
+# Picture of the routed layout for the README
+.PHONY: picture
+picture: $(RESULTS_DIR)/final.gds
+	$(PYTHON_EXE) $(SCRIPT_DIR)/layout_picture.py $< $(REPORT_DIR)/routed.png
+
+# Floorplan and scan targets on the final database as well
+.PHONY: check-final
+check-final: $(RESULTS_DIR)/final.odb
+	$(call check_floorplan,$<)
+
 .PHONY: cts cts_repair global_route detail_route eco finish gds
 cts: $(RESULTS_DIR)/4_1_cts.odb
 cts_repair: $(RESULTS_DIR)/4_2_cts_repair.odb
@@ -148,13 +169,15 @@ gds: $(RESULTS_DIR)/final.gds
 # the target fails if any of them failed. The signoff run stays on a line
 # of its own without $(MAKE), so that make -n does not start it.
 SIGNOFF_OUT := build/signoff/warp_engine
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS :=
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.odb $(NETLIST)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@echo "== signoff run, log in $(SIGNOFF_OUT).log"
-	@signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	@signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	  echo "signoff $$?" > $(SIGNOFF_OUT).status; tail -1 $(SIGNOFF_OUT).log
-	@$(MAKE) --no-print-directory -k check reset-xcheck; echo "project checks $$?" >> $(SIGNOFF_OUT).status
+	@$(MAKE) --no-print-directory -k check check-final reset-xcheck; echo "project checks $$?" >> $(SIGNOFF_OUT).status
 	@bash tests/scan_shift/run.sh $(RESULTS_DIR)/final.odb $(dir $(SIGNOFF_OUT))scan_shift; \
 	  echo "scan shift $$?" >> $(SIGNOFF_OUT).status
 	@cat $(SIGNOFF_OUT).status

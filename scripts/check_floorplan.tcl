@@ -342,6 +342,9 @@ foreach clock {core_clk cfg_clk} {
   set nets [list [[$block findBTerm $clock] getNet]]
   while { [llength $nets] > 0 } {
     set nets [lassign $nets net]
+    if { $net == "NULL" } {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if { [$iterm getIoType] != "INPUT" } {
         continue

@@ -1,21 +1,15 @@
-# Timing repair on the routed database, on extracted parasitics
+# Timing repair on the routed database by threshold-voltage swaps
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/timing_summary.tcl
-source [file dirname [info script]]/legalize.tcl
 load_design $::env(RESULTS_DIR)/5_2_detail_route.odb
 set block [ord::get_db_block]
-set reports $::env(REPORT_DIR)
 
 # Extracted parasitics
 # Extraction drops the router's patches from the database, so the SPEF
-# comes from a session of its own. Nets that the repair changes fall back
-# to the placement estimate, so the estimate is made first and the SPEF
-# read over it.
+# comes from a session of its own.
 set spef $::env(RESULTS_DIR)/5_2_detail_route.spef
-set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 foreach corner {slow fast} {
@@ -23,79 +17,218 @@ foreach corner {slow fast} {
 }
 report_corner_timing "Before the ECO"
 
-# Cells and their nets before the repair
-proc signal_nets { inst } {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      lappend nets [$net getName]
+# Only swaps between the threshold-voltage flavours of a cell, which share
+# footprint and pins, so the routing stays as it is. Routing the changed
+# nets again took the router longer than the first route, and it stalled
+# at some 560 spacing markers on M1 and M2. The resizer's own swaps also
+# change drive strength and turn delay cells into buffers, whose pins
+# differ, so the swaps are made here.
+proc flavour { master_name } {
+  if { [regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem vt] } {
+    return [list $stem $vt]
+  }
+  return {}
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# A swap on a database with global routes stops the router's change
+# tracking (signal 11 in addDirtyNet) unless incremental routing has
+# started. It is never ended, since no net is routed again.
+global_route -start_incremental
+
+# Cells on the worst path of each failing endpoint move one flavour at a
+# time, and a round that makes the other check worse is taken back.
+set unit [sta::unit_scale time]
+set faster { R L L SL }
+set slower { SL L L R }
+proc path_cells { path_delay slack_max corner } {
+  set lists {}
+  foreach path [find_timing_paths -path_delay $path_delay -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $slack_max -corner $corner] {
+    set start [get_full_name [get_property $path startpoint]]
+    set in_data 0
+    set pins {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_full_name $pin] eq $start } {
+        set in_data 1
+      }
+      if { $in_data && [get_property $pin direction] eq "output" } {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    lappend lists $pins
+  }
+  return $lists
+}
+proc worst { corner path_delay } {
+  return [expr { [sta::worst_slack_scene [sta::find_scene $corner] $path_delay] / [sta::unit_scale time] }]
+}
+proc swap_all { picks steps } {
+  set undo {}
+  dict for { name inst } $picks {
+    set master [[$inst cell] name]
+    lassign [flavour $master] stem vt
+    replace_cell $inst ${stem}[dict get $steps $vt]
+    lappend undo $inst $master
+  }
+  return $undo
+}
+proc take_back { undo } {
+  foreach { inst master } $undo {
+    replace_cell $inst $master
+  }
+}
+
+# Setup
+# Every cell of the path that has a faster flavour moves one step, within
+# the SLVT share of the specification.
+set slvt_limit [expr { int($::env(SLVT_LIMIT) * [llength [get_cells *]]) }]
+for { set round 1 } { $round <= 6 } { incr round } {
+  set before_setup [worst slow max]
+  set before_hold [worst fast min]
+  if { $before_setup >= $::env(ECO_SETUP_MARGIN) } {
+    break
+  }
+  set picks [dict create]
+  foreach pins [path_cells max $::env(ECO_SETUP_MARGIN) slow] {
+    foreach name $pins {
+      set inst [[get_pins $name] instance]
+      set parts [flavour [[$inst cell] name]]
+      if { $parts ne "" && [lindex $parts 1] ne "SL" && ![string match SDFH* [[$inst cell] name]] } {
+        dict set picks [get_full_name $inst] $inst
+      }
     }
   }
-  return $nets
+  set slvt [llength [get_cells -filter "ref_name =~ *_SL"]]
+  if { [dict size $picks] == 0 || $slvt + [dict size $picks] > $slvt_limit } {
+    break
+  }
+  set undo [swap_all $picks $faster]
+  puts [format "Setup round %d: %d swaps, slow setup %.1f -> %.1f ps, fast hold %.1f -> %.1f ps" \
+    $round [dict size $picks] $before_setup [worst slow max] $before_hold [worst fast min]]
+  if { [worst slow max] <= $before_setup || [worst fast min] < min($before_hold, 0) } {
+    take_back $undo
+    puts "  taken back"
+    break
+  }
 }
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-    [$inst getOrient] [signal_nets $inst]]
+report_corner_timing "After the setup swaps"
+
+# Slew
+# The driver of each net over the slew limit moves to a faster flavour.
+for { set round 1 } { $round <= 2 } { incr round } {
+  set before_hold [worst fast min]
+  set picks [dict create]
+  sta::with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  foreach { line name } [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      set pin [get_ports $name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [$driver instance]
+      set parts [flavour [[$inst cell] name]]
+      if { $parts ne "" && [lindex $parts 1] ne "SL" } {
+        dict set picks [get_full_name $inst] $inst
+      }
+    }
+  }
+  set slvt [llength [get_cells -filter "ref_name =~ *_SL"]]
+  if { [dict size $picks] == 0 || $slvt + [dict size $picks] > $slvt_limit } {
+    break
+  }
+  set undo [swap_all $picks $faster]
+  puts [format "Slew round %d: %d swaps, fast hold %.1f -> %.1f ps" \
+    $round [dict size $picks] $before_hold [worst fast min]]
+  if { [worst fast min] < min($before_hold, 0) } {
+    take_back $undo
+    puts "  taken back"
+    break
+  }
 }
+report_check_types -max_slew -violators
 
-# Repair
-# Setup first, then hold without giving setup back, with the delay cells
-# freed as in the stages before.
-global_route -start_incremental
-unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-set placed [movable_cells]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-legalize_new_cells $placed
-check_placement -verbose
+# Hold
+# The cell of the path with the most setup slack moves to a slower
+# flavour, the launching flop of a scan path too. Cells with no setup path
+# stay as they are.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup_reserve 15
+for { set round 1 } { $round <= 8 } { incr round } {
+  set before_setup [worst slow max]
+  set before_hold [worst fast min]
+  if { $before_hold >= $hold_margin } {
+    break
+  }
+  set picks [dict create]
+  foreach pins [path_cells min $hold_margin fast] {
+    set best ""
+    set best_slack 0
+    foreach name $pins {
+      set pin [get_pins $name]
+      set inst [$pin instance]
+      set master [[$inst cell] name]
+      set parts [flavour $master]
+      if { $parts eq "" || [lindex $parts 1] eq "R" } {
+        continue
+      }
+      set slack [expr { [get_property $pin slack_max] / $unit }]
+      if { $slack > $setup_reserve && $slack < 1e6 && $slack > $best_slack } {
+        set best $inst
+        set best_slack $slack
+      }
+    }
+    if { $best ne "" } {
+      dict set picks [get_full_name $best] $best
+    }
+  }
+  if { [dict size $picks] == 0 } {
+    break
+  }
+  set undo [swap_all $picks $slower]
+  puts [format "Hold round %d: %d swaps, fast hold %.1f -> %.1f ps, slow setup %.1f -> %.1f ps" \
+    $round [dict size $picks] $before_hold [worst fast min] $before_setup [worst slow max]]
+  if { [worst fast min] <= $before_hold
+       || [worst slow max] < min($before_setup, $::env(ECO_SETUP_MARGIN)) } {
+    take_back $undo
+    puts "  taken back"
+    break
+  }
+}
+report_corner_timing "After the hold swaps"
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set touched [dict create]
+# Every change must be a swap of flavour in place
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [signal_nets $inst]]
-  if { ![dict exists $before $name] || [dict get $before $name] ne $now } {
-    foreach net [concat [signal_nets $inst] \
-                   [expr { [dict exists $before $name] ? [lindex [dict get $before $name] 3] : {} }]] {
-      dict set touched $net 1
+  if { ![dict exists $masters_before $name] } {
+    error "the ECO added $name"
+  }
+  set before [dict get $masters_before $name]
+  set after [[$inst getMaster] getName]
+  if { $before ne $after } {
+    if { [lindex [flavour $before] 0] ne [lindex [flavour $after] 0] } {
+      error "the ECO changed $name from $before to $after"
     }
-  }
-  dict unset before $name
-}
-dict for { name state } $before {
-  foreach net [lindex $state 3] {
-    dict set touched $net 1
+    puts "  $name: $before -> $after"
+    incr changed
   }
 }
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+if { [$block getInsts] ne "" && [llength [$block getInsts]] != [dict size $masters_before] } {
+  error "the ECO removed cells"
 }
-puts "ECO: [dict size $before] cells removed, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -output_drc $reports/eco_route_drc.rpt -verbose 1
-set markers 0
-if { [file exists $reports/eco_route_drc.rpt] } {
-  set report [open $reports/eco_route_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $report]]
-  close $report
-}
-puts "ECO route: $markers violations left"
-if { $markers > 0 } {
-  write_db $::env(RESULTS_DIR)/5_3_eco_failed.odb
-  error "$markers routing violations left, listed in $reports/eco_route_drc.rpt"
-}
-check_antennas -report_file $reports/eco_antennas.rpt
-
+puts "ECO: $changed cells swapped"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 write_db $::env(RESULTS_DIR)/5_3_eco.odb
