@@ -183,3 +183,4 @@ clean_place:
 
 # Clock tree, routing, GDS and sign-off
 include flow/back_end.mk
+include flow/views.mk

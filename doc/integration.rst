@@ -123,3 +123,39 @@ The static IR-drop bound of 3% of the supply is the block's own share, fed
 at its M9 pins, with 2 mW assumed for each SRAM because the SRAM abstract
 carries no power. The cluster grid's drop adds to it, so the cluster budget
 must leave room for both.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into
+``build/flow/views``, each Liberty corner in a session of its own, and reads
+them back against the block's ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``warp_engine.lef``
+     - abstract with the signal pins on M4 to M7, ``VDD`` and ``VSS`` on M9,
+       and M1 to M9 blocked over the whole outline
+   * - ``warp_engine_ss.lib``, ``warp_engine_ff.lib``
+     - timing models at SS and FF on the extracted parasitics, functional
+       mode
+   * - ``warp_engine.v``, ``warp_engine_pg.v``
+     - netlist without taps and fillers, and with supply pins and every
+       cell for LVS
+   * - ``warp_engine.spef``
+     - extracted parasitics of the final database
+   * - ``warp_engine.sdc``
+     - the functional constraints as the block was timed
+   * - ``final.gds`` (in ``build/flow/results``)
+     - the layout; the SRAMs are abstracts without layout
+
+The models are written without the input driving cell, which the model
+writer would otherwise count into every arc. They carry the block's own
+derates (5% on cells and wires, 10% on the SRAMs), so a cluster that
+derates its own cells should not derate the block's arcs again. In the
+models, ``VDD`` and ``VSS`` appear as plain pins, and the area is the cell
+area, not the outline. The scan shift mode has no model, and the SDC names
+internal register clock pins, so it serves only with this netlist.

@@ -473,6 +473,27 @@ The budget is about five times the power that OpenROAD computes at an
 activity of 0.2 on every output, which read 0.50% of drop on the placed
 design (run 003). The sign-off figure comes from the workload's activity.
 
+Clock tree
+----------
+
+The registers of ``core_clk`` hang on a tree of BUFx12 buffers, clusters of
+up to 20 sinks within 50 um. Each clock gate's subtree, and each leaf of the
+ungated registers, is then raised to within 8 ps of the latest branch by a
+chain of BUFx2 at its input. Leaves whose registers all take their data
+straight from an input port are balanced 10 ps early, which moves hold
+margin to the port paths. The port budgets count from the registers' mean
+arrival, so port registers must stay within 30 ps of it.
+
+The SRAM clock pins are taken off the tree and put on a branch of their
+own: a BUFx12 for each pair between the two clock pins that face the
+channel, a BUFx12 trunk in the channel nearest the clock port, and a chain
+of BUFx2 ahead of the trunk that makes the SRAMs lead the registers' mean by
+60 ps on the placement estimate. The estimate counts clock wires at M5's
+resistance. On extracted parasitics the registers' insertion delay is some
+100 ps shorter, and the lead falls to about 11 ps (run 008).
+
+``cfg_clk`` has a small tree of its own for its 65 registers.
+
 Sizes and margins
 -----------------
 

@@ -92,6 +92,12 @@ Own checks
      - ``make check``
      - an SRAM rotated to R180; a wire on M8 on a signal net; the SLVT
        limit set to 20%; the die widened by 2.16 um and raised by 1.08 um
+   * - Hand-off views read back: LEF and both Liberty models against the
+       block's ports, pin directions and clocks, every fast clock-to-output
+       below the slow one
+     - ``make check-views``
+     - a truncated SS model (``STA-1866``); ``sample_valid`` taken out of
+       the LEF and the FF model; a model script that writes nothing
    * - A constraint that matches nothing
      - every stage (``flow/scripts/load.tcl``)
      - a misspelled port in the SDC

@@ -162,8 +162,9 @@ eco: $(RESULTS_DIR)/5_3_eco.odb
 finish: $(RESULTS_DIR)/final.odb
 gds: $(RESULTS_DIR)/final.gds
 
-# Sign-off from a clean checkout: the layout to GDS, the whole signoff run
-# with its output in a log, then the project's own checks (floorplan and
+# Sign-off from a clean checkout: the layout to GDS and the hand-off views,
+# the whole signoff run with its output in a log, then the project's own
+# checks (floorplan and
 # scan targets, the four-state reset check and the scan shift simulation
 # on the final database). Every step runs, each exit status is kept, and
 # the target fails if any of them failed. The signoff run stays on a line
@@ -172,7 +173,7 @@ SIGNOFF_OUT := build/signoff/warp_engine
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS :=
 .PHONY: signoff
-signoff: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.odb $(NETLIST)
+signoff: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.odb $(NETLIST) views picture
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@echo "== signoff run, log in $(SIGNOFF_OUT).log"
 	@signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \

@@ -64,6 +64,14 @@ SRAMs.
      - 0
      - not run
      - 8,982 (3,478 cells, 5,504 SRAMs), die 171.2 x 85.6 um
+   * - :doc:`006-clock-tree`
+     - clock tree and repair on the built tree (placement parasitics)
+     - +4.0
+     - 0
+     - +3.7 (fast)
+     - n/a
+     - not run
+     - 9,416 (3,912 cells, 5,504 SRAMs)
    * - :doc:`007-placed-logic-checks`
      - placement; signoff size, structure, equiv, crossings, gatesim pass
      - n/a
@@ -72,3 +80,11 @@ SRAMs.
      - n/a
      - n/a
      - as run 005
+   * - :doc:`008-route`
+     - routed, ECO, fill, GDS; whole signoff run: SIGNOFF PASS
+     - +10.6 (signoff +7.4)
+     - 0
+     - +0.5 fast (signoff +0.8)
+     - 0 (global route)
+     - 0 (router and signoff deck)
+     - 9,255 (3,751 cells, 5,504 SRAMs), 49.6% outside the halos

@@ -41,7 +41,6 @@ global_route -start_incremental
 
 # Cells on the worst path of each failing endpoint move one flavour at a
 # time, and a round that makes the other check worse is taken back.
-set unit [sta::unit_scale time]
 set faster { R L L SL }
 set slower { SL L L R }
 proc path_cells { path_delay slack_max corner } {
@@ -182,7 +181,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
       if { $parts eq "" || [lindex $parts 1] eq "R" } {
         continue
       }
-      set slack [expr { [get_property $pin slack_max] / $unit }]
+      set slack [get_property $pin slack_max]
       if { $slack > $setup_reserve && $slack < 1e6 && $slack > $best_slack } {
         set best $inst
         set best_slack $slack

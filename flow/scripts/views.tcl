@@ -1,0 +1,42 @@
+# Abstract, netlists and constraints of the routed block
+
+source [file dirname [info script]]/load.tcl
+load_design $::env(VIEW_DB)
+set block [ord::get_db_block]
+set views $::env(VIEW_DIR)
+set design $::env(DESIGN_NAME)
+
+# Abstract
+# Every occupied layer is blocked over the bounding box of the block's
+# shapes. The south edge has no pins and the rows start 1.08 um in, so an
+# M1 obstruction over the die, made in this session only, makes the
+# blockage reach every edge of the block.
+set die [$block getDieArea]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M1] \
+  [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+# Netlists
+# The plain netlist leaves out taps, fillers and decaps. The one with
+# supply pins keeps every cell, as LVS needs it.
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set type [$master getType]
+    if { $type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type] } {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $views/$design.v
+write_verilog -include_pwr_gnd $views/${design}_pg.v
+
+# Constraints of the built tree
+# The port budgets are taken from the register nearest the mean clock
+# arrival, so the extracted parasitics are read before the constraints.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(VIEW_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+write_sdc -no_timestamp $views/$design.sdc
