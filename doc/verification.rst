@@ -4,6 +4,8 @@ Verification
 The machine's ``signoff`` command judges the bench, coverage, mutants,
 netlists, timing, layout and decks. The project's own short checks cover
 what it does not measure. Each was run once on a bad input and seen to fail.
+``make signoff`` runs them after the whole signoff run, on the final
+database where they read a layout, and fails if any of them fails.
 
 Bench
 -----

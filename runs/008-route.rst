@@ -242,3 +242,8 @@ clock tree stage's database was lost when an edit of the fill settings
 changed the stamps of every back-end stage; it was built again from the
 same placement with the same script and gave the same figures (balance
 mean 280.7 ps, SRAM lead 55.0 ps), and the later databases were kept.
+
+The stages ran one after another in one build folder, and the ECO, fill,
+GDS and signoff were repeated as the ECO script changed. A single
+``make signoff`` from a clean checkout, which would take about two hours,
+was not run in this form.

@@ -90,6 +90,8 @@ Open:
   (run 008).
 - On extracted parasitics the SRAM clock branch leads the registers by
   11 ps, not the 60 ps it was built for on the placement estimate (run 008).
+- A single `make signoff` from a clean checkout was not run end to end;
+  run 008 ran its stages one after another in one build folder.
 - The fixed outline is not yet a locked limit of the specification.
 - Cells are 25,686 against an estimate of about 50,000 with four row lanes,
   the most the requirements allow.
