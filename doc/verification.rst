@@ -100,6 +100,10 @@ Own checks
      - ``make check-views``
      - a truncated SS model (``STA-1866``); ``sample_valid`` taken out of
        the LEF and the FF model; a model script that writes nothing
+   * - The ECO changes cells only between flavours of one cell
+     - ECO stage (``flow/scripts/eco.tcl``)
+     - repair_timing's own swaps, which turned a BUFx2 into a BUFx3 and an
+       HB4xp67 delay cell into a BUFx4 (run 008)
    * - A constraint that matches nothing
      - every stage (``flow/scripts/load.tcl``)
      - a misspelled port in the SDC
