@@ -48,9 +48,10 @@ $(VIEW_DIR)/$(DESIGN_NAME).spef: $(VIEW_SPEF)
 	@test -s $@ || { echo "$@ is missing or empty"; exit 1; }
 
 # The views read back against the routed block's ports
-.PHONY: views check-views
+.PHONY: views view-files check-views
 views: check-views
+view-files: $(VIEW_FILES)
 
-check-views: $(VIEW_FILES)
+check-views: view-files
 	@echo "== check_views"
 	@$(STAGE_ENV) $(VIEW_ENV) $(OPENROAD) scripts/check_views.tcl

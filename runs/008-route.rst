@@ -247,3 +247,8 @@ The stages ran one after another in one build folder, and the ECO, fill,
 GDS and signoff were repeated as the ECO script changed. A single
 ``make signoff`` from a clean checkout, which would take about two hours,
 was not run in this form.
+
+After the signoff run, the ECO's SLVT guard was made to count cells as the
+floorplan check counts them (taps and SRAMs aside). The ECO, fill and DEF
+were run again with it: the ECO log matched line for line and the final
+DEF was byte for byte the same, so the signed-off layout stands.

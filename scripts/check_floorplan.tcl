@@ -13,16 +13,7 @@ set utilization_ceiling 0.60
 # Outline fixed at RTL freeze, in um
 set frozen_die {171.180 85.590}
 
-set failures 0
-proc judge { ok item detail } {
-  global failures
-  if { $ok } {
-    puts "PASS  $item: $detail"
-  } else {
-    puts "FAIL  $item: $detail"
-    incr failures
-  }
-}
+source [file dirname [info script]]/judge.tcl
 proc microns { value } {
   return [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }

@@ -1,15 +1,6 @@
 # Reads the hand-off views back and holds them to the routed block's ports
 
-set failures 0
-proc judge { ok item detail } {
-  global failures
-  if { $ok } {
-    puts "PASS  $item: $detail"
-  } else {
-    puts "FAIL  $item: $detail"
-    incr failures
-  }
-}
+source [file dirname [info script]]/judge.tcl
 
 # Ports of the routed block
 read_db $::env(VIEW_DB)

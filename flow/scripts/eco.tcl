@@ -82,10 +82,16 @@ proc take_back { undo } {
   }
 }
 
+# Flavour changes toward SLVT stop short of the specification's share,
+# counted over the logic cells as the floorplan check counts it.
+proc slvt_room { picks } {
+  set cells [get_cells -filter "ref_name !~ TAPCELL* && ref_name !~ fakeram*"]
+  set slvt [llength [get_cells -filter "ref_name =~ *_SL && ref_name !~ TAPCELL*"]]
+  return [expr { $slvt + [dict size $picks] <= int($::env(SLVT_LIMIT) * [llength $cells]) }]
+}
+
 # Setup
-# Every cell of the path that has a faster flavour moves one step, within
-# the SLVT share of the specification.
-set slvt_limit [expr { int($::env(SLVT_LIMIT) * [llength [get_cells *]]) }]
+# Every cell of the path that has a faster flavour moves one step.
 for { set round 1 } { $round <= 6 } { incr round } {
   set before_setup [worst slow max]
   set before_hold [worst fast min]
@@ -102,8 +108,7 @@ for { set round 1 } { $round <= 6 } { incr round } {
       }
     }
   }
-  set slvt [llength [get_cells -filter "ref_name =~ *_SL"]]
-  if { [dict size $picks] == 0 || $slvt + [dict size $picks] > $slvt_limit } {
+  if { [dict size $picks] == 0 || ![slvt_room $picks] } {
     break
   }
   set undo [swap_all $picks $faster]
@@ -142,8 +147,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
       }
     }
   }
-  set slvt [llength [get_cells -filter "ref_name =~ *_SL"]]
-  if { [dict size $picks] == 0 || $slvt + [dict size $picks] > $slvt_limit } {
+  if { [dict size $picks] == 0 || ![slvt_room $picks] } {
     break
   }
   set undo [swap_all $picks $faster]

@@ -6,7 +6,8 @@ M2 is left out, since its rails cover the rows.
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from placement_picture import save_picture
 
 # GDS layer, colour, dither pattern (0 solid, 1 hollow)
 LAYERS = [
@@ -30,21 +31,7 @@ def main(gds, picture):
         if instance.cell.name.startswith("fakeram"):
             top.shapes(outline).insert(instance.bbox())
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#000000")
-    view.set_config("grid-visible", "false")
-    index = view.show_layout(layout, False)
-    view.clear_layers()
-    for source, colour, pattern in LAYERS + [("1000/0", 0xFFFFFF, 1)]:
-        node = lay.LayerPropertiesNode()
-        node.source = f"{source}@{index + 1}"
-        node.fill_color = colour
-        node.frame_color = colour
-        node.dither_pattern = pattern
-        view.insert_layer(view.end_layers(), node)
-    view.max_hier()
-    view.zoom_fit()
-    view.save_image(picture, 1200, 620)
+    save_picture(layout, LAYERS + [("1000/0", 0xFFFFFF, 1)], picture)
 
 
 if __name__ == "__main__":

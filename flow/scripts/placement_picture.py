@@ -46,13 +46,18 @@ def main(dump, picture):
                 index = next(i for i, (prefix, _) in enumerate(UNITS) if name.startswith(prefix))
                 top.shapes(unit_layers[index]).insert(shape)
 
+    sources = [("1/0", 0xC0C0C0, 0), ("2/0", 0x506070, 0)]
+    sources += [(f"{10 + i}/0", colour, 0) for i, (_, colour) in enumerate(UNITS)]
+    save_picture(layout, sources, picture)
+
+
+def save_picture(layout, sources, picture):
+    """Draws the layers (source, colour, dither pattern) of a layout on black."""
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
     view.clear_layers()
-    sources = [("1/0", 0xC0C0C0, 0), ("2/0", 0x506070, 0)]
-    sources += [(f"{10 + i}/0", colour, 0) for i, (_, colour) in enumerate(UNITS)]
     for source, colour, pattern in sources:
         node = lay.LayerPropertiesNode()
         node.source = source

@@ -27,7 +27,8 @@ datapath in the south band.
 ## Targets and results
 
 Figures of the whole `signoff` run on run 008 come from `runs/signoff.csv`
-(recorded with `make signoff SIGNOFF_FLAGS=--record`, commit 965ce88).
+(recorded with `make signoff SIGNOFF_FLAGS=--record`, commit 965ce88). The
+later commits rebuild the same final DEF byte for byte.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
@@ -35,11 +36,11 @@ Figures of the whole `signoff` run on run 008 come from `runs/signoff.csv`
 | Setup and hold on extracted parasitics | 0 | slow setup +10.6 ps, fast hold +0.5 ps (flow's own timing, functional mode) | run 008, 965ce88 |
 | Sustained rate, one refill every 32 cycles | at least 0.95 footprints per cycle | 0.9672 | signoff bench, `test=workload`, 965ce88 |
 | Latency, beat accepted to sample valid | at most 17 cycles | 15 | signoff bench, `test=latency`, 965ce88 |
-| Cells | about 50,000 (estimate); limit 100,000 | 23,045 synthesized; 25,686 routed, taps and fillers aside | signoff size; run 008 |
+| Cells | about 50,000 (estimate); limit 100,000 | 23,045 synthesized; 25,686 routed, taps and fillers aside | signoff size on run 008, 965ce88 |
 | Flops | about 3,600 (plan) | 3,405 | run 005, 114a15b |
-| Starting utilization outside SRAM halos | 46% | 45.4% (the SRAM row sets the width); 49.6% routed | run 005; run 008 |
+| Starting utilization outside SRAM halos | 46% | 45.4% (the SRAM row sets the width); 49.6% routed | run 005, 114a15b; run 008, 965ce88 |
 | Outline | 2:1, long side east-west, fixed at RTL freeze | 171.180 x 85.590 um, 14,651 um2 | run 008, 965ce88 |
-| SLVT share of cells | at most 28% | 25.0% (6,412 of 25,686 cells) | `make check-final`, run 008 |
+| SLVT share of cells | at most 28% | 25.0% (6,412 of 25,686 cells) | `make check-final` on run 008, 965ce88 |
 | Static IR drop per rail | at most 3% | 1.24% VDD, 1.33% VSS (9.3 mV), workload activity, 2 mW per SRAM | signoff ir on run 008, 965ce88 |
 | Power on the workload | no bound | 56.2 mW at TT, of which the SRAMs are an estimate | signoff power on run 008, 965ce88 |
 | Clock tree | port registers within 50 ps of the mean (signoff); clock-pin slew at most 60 ps (typical) | 18.7 ps; 47.3 ps | signoff clocks on run 008, 965ce88 |
