@@ -95,11 +95,13 @@ run that covers it. Bench runs are named by their plusargs (see
        stage before use.
      - the flop count at the first synthesis
    * - DR-11
-     - The cell limit of 100,000 is twice the estimate.
-     - not changed
-     - The 50,000 cells are an estimate, not a bound, and synthesis settings
-       move the count by half; the limit guards against a runaway netlist.
-     - the cell count in the README's target table
+     - The cell limit of 100,000 was twice the first estimate of 50,000
+       cells, which the netlist never came near.
+     - changed
+     - The limit is now 50,000, twice the planned size of about 25,000 cells
+       that the first synthesis with four row lanes set; a die-area goal of
+       14,650 to 14,652 um2 holds the outline fixed at RTL freeze.
+     - signoff's size and die-area figures on the closing run
    * - SR-1
      - A configuration reset while a CONTROL write that arms a tile waits
        for its acknowledge makes the held request start again after the

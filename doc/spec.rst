@@ -518,6 +518,13 @@ Sizes and margins
    * - Scan chains
      - 15 ``core_clk`` chains of 222 or 223 flops and one ``cfg_clk`` chain
        of 65 flops
+   * - Cells
+     - about 25,000 planned, set by the first synthesis with four row lanes
+       (24,375 cells) in place of the first estimate of 50,000; the limit is
+       50,000, twice the planned size
+   * - Die area
+     - 14,651.3 um2 (171.180 x 85.590 um, fixed at RTL freeze); the limit
+       holds it between 14,650 and 14,652 um2
 
 RTL freeze
 ----------

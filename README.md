@@ -36,10 +36,10 @@ later commits rebuild the same final DEF byte for byte.
 | Setup and hold on extracted parasitics | 0 | slow setup +10.6 ps, fast hold +0.5 ps (flow's own timing, functional mode) | run 008, 965ce88 |
 | Sustained rate, one refill every 32 cycles | at least 0.95 footprints per cycle | 0.9672 | signoff bench, `test=workload`, 965ce88 |
 | Latency, beat accepted to sample valid | at most 17 cycles | 15 | signoff bench, `test=latency`, 965ce88 |
-| Cells | about 50,000 (estimate); limit 100,000 | 23,045 synthesized; 25,686 routed, taps and fillers aside | signoff size on run 008, 965ce88 |
+| Cells | about 25,000 (planned size, set by the first synthesis with four row lanes); limit 50,000 | 23,045 synthesized; 25,686 routed, taps and fillers aside | signoff size on run 008, 965ce88 |
 | Flops | about 3,600 (plan) | 3,405 | run 005, 114a15b |
 | Starting utilization outside SRAM halos | 46% | 45.4% (the SRAM row sets the width); 49.6% routed | run 005, 114a15b; run 008, 965ce88 |
-| Outline | 2:1, long side east-west, fixed at RTL freeze | 171.180 x 85.590 um, 14,651 um2 | run 008, 965ce88 |
+| Outline | 2:1, long side east-west, fixed at RTL freeze; die area 14,650 to 14,652 um2 (locked goal) | 171.180 x 85.590 um, 14,651 um2 | run 008, 965ce88 |
 | SLVT share of cells | at most 28% | 25.0% (6,412 of 25,686 cells) | `make check-final` on run 008, 965ce88 |
 | Static IR drop per rail | at most 3% | 1.24% VDD, 1.33% VSS (9.3 mV), workload activity, 2 mW per SRAM | signoff ir on run 008, 965ce88 |
 | Power on the workload | no bound | 56.2 mW at TT, of which the SRAMs are an estimate | signoff power on run 008, 965ce88 |
@@ -93,9 +93,6 @@ Open:
   11 ps, not the 60 ps it was built for on the placement estimate (run 008).
 - A single `make signoff` from a clean checkout was not run end to end;
   run 008 ran its stages one after another in one build folder.
-- The fixed outline is not yet a locked limit of the specification.
-- Cells are 25,686 against an estimate of about 50,000 with four row lanes,
-  the most the requirements allow.
 
 ## Use
 
