@@ -88,3 +88,13 @@ SRAMs.
      - 0 (global route)
      - 0 (router and signoff deck)
      - 9,255 (3,751 cells, 5,504 SRAMs), 49.6% outside the halos
+   * - :doc:`009-clean-build`
+     - one clean ``make signoff`` of run 008's scripts: SIGNOFF PASS, the
+       same final DEF; estimate against extraction
+     - +10.6 (signoff +7.4); global route -24.4, extracted -91.2 before the
+       ECO
+     - 0
+     - +0.5 fast (signoff +0.8)
+     - 0 (global route)
+     - 0 (router and signoff deck)
+     - 9,255 (3,751 cells, 5,504 SRAMs)
