@@ -55,7 +55,10 @@ ROUTING_LAYER_ADJUSTMENT := 0.25
 # scripts only.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 PLACE_DENSITY := 0.60
-SETUP_SLACK_MARGIN := 0
+# The repairs before routing aim 10 ps above zero, since extraction read
+# setup 26 ps below global route once the port hold delays stood beside
+# their registers (run 009 study).
+SETUP_SLACK_MARGIN := 10
 SLVT_LIMIT := 0.28
 # Drives the synchronous clears of core_rst_n apart from the two ready gates
 RESET_BUFFER := BUFx16f_ASAP7_75t_$(PRIMARY_VT_TAG)
@@ -135,9 +138,19 @@ scan: $(RESULTS_DIR)/2_3_scan.odb
 global_place: $(RESULTS_DIR)/3_1_global_place.odb
 place: $(RESULTS_DIR)/3_2_place.odb
 
+# Cells coloured by unit: a dump of the database, then the picture
+# $(1) database, $(2) name of the dump and the picture in the reports
+define unit_picture
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	@CELL_DUMP_DB='$(1)' CELL_DUMP_FILE='$(REPORT_DIR)/$(2)_cells.txt' \
+	  $(OPENROAD) $(SCRIPT_DIR)/cell_dump.tcl > $(LOG_DIR)/$(2)_cells.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/$(2)_cells.log; exit 1; }
+	$(PYTHON_EXE) $(SCRIPT_DIR)/placement_picture.py $(REPORT_DIR)/$(2)_cells.txt $(REPORT_DIR)/$(2).png
+endef
+
 report: $(RESULTS_DIR)/3_2_place.odb
 	$(call run_stage,report)
-	$(PYTHON_EXE) $(SCRIPT_DIR)/placement_picture.py $(REPORT_DIR)/placed_cells.txt $(REPORT_DIR)/placed.png
+	$(call unit_picture,$<,placed)
 
 # Floorplan and scan targets on a placed database
 check_floorplan = @echo "== check_floorplan $(1)"; $(STAGE_ENV) DESIGN_DB='$(1)' $(OPENROAD) scripts/check_floorplan.tcl
