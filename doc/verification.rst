@@ -117,3 +117,197 @@ Own checks
    * - Offered sample held until taken (bench)
      - every bench run
      - an output FIFO whose head drops ``sample_valid`` when the sink waits
+
+Hand-off views
+--------------
+
+``make views RUN=label`` writes every view of the routed block into
+``build/flow/views``, the folder that goes to the cluster, and
+``MANIFEST.json`` beside them. The manifest gives each file's SHA-256, the
+commit (``git rev-parse HEAD``, with ``-dirty`` when the working tree has
+changes), the run label (``unrecorded`` unless the command line gives one)
+and the corner and mode of each timing view. The GDS is a copy of
+``final.gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner and mode
+   * - ``warp_engine.gds``, ``warp_engine.lef``
+     - none
+   * - ``warp_engine.v``, ``warp_engine_pg.v``
+     - none
+   * - ``warp_engine.spef``
+     - both corners (the kit has one set of extraction rules)
+   * - ``warp_engine_ss.lib``, ``warp_engine_ss.sdc``
+     - SS (0.63 V, 100 C), functional
+   * - ``warp_engine_ff.lib``, ``warp_engine_ff.sdc``
+     - FF (0.77 V, 0 C), functional
+   * - ``warp_engine_shift_ss.lib``, ``warp_engine_shift_ss.sdc``
+     - SS, scan shift at 100 MHz
+   * - ``warp_engine_shift_ff.lib``, ``warp_engine_shift_ff.sdc``
+     - FF, scan shift at 100 MHz
+
+Each model and its SDC come from one OpenROAD session with one corner
+loaded, as signoff times them, so the port budgets in the SDC count from
+the same register that signoff chooses at that corner. The model's area is
+the outline (171.180 x 85.590 um, 14,651.296 um2), and ``VDD`` and ``VSS``
+are ``pg_pin`` entries with a ``voltage_map`` at the voltage of the kit's
+libraries for that corner. Two settings of the model session are not
+obvious. The outputs are unloaded while the model is written, because
+``write_timing_model`` adds each table load to the load already on the
+port (with the SDC's 4 fF in place every output table was 4 fF off). Each
+input keeps, as an input transition, the slew that its BUFx4 driver gave
+it, since the driver itself must come off the inputs.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Seen to fail on
+   * - Abstract, models and GDS read back against the final database:
+       pins, directions and clocks of all four models, model area equal to
+       the outline, supplies as ``pg_pin`` at the kit's voltage, and every
+       pin shape and label of the GDS equal to the database's and the
+       abstract's in name, layer and rectangle
+     - ``make check-views``
+     - the run 009 models of the earlier script (area 9,254.898 um2,
+       ``VDD`` and ``VSS`` signal pins); a GDS with the ``sample_valid``
+       label renamed, one ``flow_data[0]`` shape moved by 2 nm and the
+       ``refill_valid`` shape removed
+   * - Each model against the flat netlist and SPEF, per port, in the
+       boundary context
+     - ``make check-model``
+     - the SS model without the clock-to-output arc of ``sample_valid``
+       (also a listed fault), with 20 ps added to one setup arc of
+       ``flow_valid``, and without the pin ``sample_ready``
+   * - The delivered netlist, SPEF and functional SDC in a plain OpenSTA
+       session give signoff's worst setup and hold slack within 1 ps
+     - ``make check-sdc``
+     - an SS SDC with 2 ps more input delay on ``refill_data[112]``
+
+``make signoff`` runs ``check-model`` and ``check-sdc`` after the signoff
+run, whose report gives the figures for ``check-sdc``. Neither builds
+anything, and a missing view or report fails them.
+
+Model accuracy
+~~~~~~~~~~~~~~
+
+For each model, ``scripts/check_model.tcl`` times the block twice in plain
+OpenSTA at the model's corner: once flat, from ``warp_engine.v``, the SPEF
+and the SDC of that corner and mode, and once as one instance of the model
+on a top level with the same ports. Both sessions have the same clocks,
+uncertainty, case analysis, BUFx4 drivers on the inputs, 4 fF on the
+outputs and port budgets. The SDC's budgets count from a register's clock
+pin, which the model does not have. The flat session therefore adds that
+register's clock arrival to each budget, and both sessions read the same
+numbers. The check compares, per port, the worst setup and hold slack of
+each input and the late and early slack of each output. A port that exists
+or is timed on one side only fails.
+
+``write_timing_model`` runs the same delay calculation as the flat session,
+so the two can differ only where their set-ups differ:
+
+- Derates. The writer sets the session's derates aside, so the arcs carry
+  none, and both sessions are timed without them. A small netlist written
+  with derates of 0.5 and 2.0, and the routed block with its own 5%, gave
+  the same models as without. The cluster must derate the block's arcs as
+  its own.
+- Loads. Output tables are indexed by load, and at 4 fF the interpolation
+  error is below 0.1 ps.
+- Pins. In front of the model, the neighbour's BUFx4 drives the pin's whole
+  net as one capacitance, and inside the model the first cells see a ramp
+  with the driver's slew. In the flat timing the buffer drives the
+  extracted network. The clock pin's share moves every arc of its clock
+  alike, and the outputs' late slack shows it as 2.3 to 4.3 ps at SS and
+  1.3 to 3.9 ps at FF in run 009. A data pin's share adds to it or offsets
+  it, and is largest on a long net into a slow first cell. At
+  ``feature_in_data[238]``, 13 fF of wire into a hold delay cell, the hold
+  slack differs by 8.0 ps at SS.
+- Early clock-to-output. The model holds one table per arc and edge, the
+  late one, while the flat timing's early arrival at an output is lower by
+  the kit's smaller minimum pin capacitances and slews. The early slack of
+  an output is therefore compared with the flat one plus that spread (the
+  late less the early arrival from a register).
+
+The pin share is the only term above a picosecond, so the bound is set from
+it, with 15 to 25% margin over run 009, at 10 ps at SS and 6 ps at FF (1%
+and 0.6% of the core period). Note that the check samples the output tables
+at 4 fF only, so an error along the load axis can hide there. The models of
+the earlier script had two errors (outputs loaded twice with 4 fF, and a
+clock pin without slew), which cancel at 4 fF, so their arcs pass this
+check. They fail it on ``VDD`` and ``VSS``, which were signal pins.
+
+.. list-table:: Model against flat timing, run 009
+   :header-rows: 1
+
+   * - Model
+     - Slacks compared
+     - Worst difference
+     - Early clock-to-output above the flat one, worst
+   * - ``warp_engine_ss.lib``
+     - 2,452
+     - +8.02 ps, ``feature_in_data[238]`` hold
+     - 21.26 ps, ``scan_out[7]``
+   * - ``warp_engine_ff.lib``
+     - 2,452
+     - +5.20 ps, ``csr_wdata[27]`` hold
+     - 10.87 ps, ``scan_out[7]``
+   * - ``warp_engine_shift_ss.lib``
+     - 1,076
+     - +8.02 ps, ``feature_in_data[238]`` hold
+     - 19.54 ps, ``refill_ready``
+   * - ``warp_engine_shift_ff.lib``
+     - 1,076
+     - +4.91 ps, ``feature_in_data[238]`` hold
+     - 9.72 ps, ``refill_ready``
+
+The last column is the model's optimism for hold at a receiver of the
+block's outputs, at most 5.2% of the late clock-to-output in the functional
+models of run 009 (19.75 ps of 378.75 ps at ``sample_data[9]``, SS). The
+cluster must cover it, for example with an early derate of 0.94 on the
+block's clock-to-output arcs. In shift mode most functional inputs reach no
+register, so 1,392 slacks are untimed on both sides.
+
+Delivered constraints in plain OpenSTA
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_sdc.tcl`` reads the kit's cell libraries of one corner,
+``fakeram_256x64.lib``, ``warp_engine.v``, the SPEF and
+``warp_engine_ss.sdc`` or ``warp_engine_ff.sdc``, nothing else, and
+compares the worst setup and hold slack with ``setup_slack_func_SS_ns``,
+``hold_slack_func_SS_ns`` and the FF figures of signoff's ``report.json``.
+Those figures include the output paths.
+
+.. list-table:: Plain OpenSTA against signoff, run 009
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack
+     - Hold slack
+     - Apart
+   * - SS
+     - 7.350 ps
+     - 9.307 ps
+     - 0.000 ps
+   * - FF
+     - 93.012 ps
+     - 0.825 ps
+     - 0.000 ps
+
+``write_sdc`` resolves signoff's ``at_mean_arrival`` into a
+``-reference_pin`` on the chosen register, so the SDC needs neither
+``/opt/signoff/sdc.tcl`` nor ``clock_tree_built``, and signoff's SPEF of
+run 009 equals ``warp_engine.spef`` but for its date. The integrator
+supplies only the kit's SS or FF libraries of the LVT, RVT and SLVT cells
+with ``fakeram_256x64.lib``, one corner a session, and reads the SDC of
+that corner. The SDC names internal register pins, so it serves with
+``warp_engine.v`` only, never with the Liberty models. The earlier single
+SDC, written with both corners loaded, counted from registers whose clock
+arrival differs from signoff's choice by up to 0.12 ps at either corner,
+which moved the SS setup slack by 0.031 ps.

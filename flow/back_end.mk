@@ -143,10 +143,12 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(KLAYOUT_TECH)
 	  || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	@grep -q "No orphan cells" $(LOG_DIR)/gds.log || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
-# Picture of the routed layout for the README
+# Pictures for the README: the routed layout from the GDS, and the cells
+# of the final database coloured by unit
 .PHONY: picture
-picture: $(RESULTS_DIR)/final.gds
+picture: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.odb
 	$(PYTHON_EXE) $(SCRIPT_DIR)/layout_picture.py $< $(REPORT_DIR)/routed.png
+	$(call unit_picture,$(RESULTS_DIR)/final.odb,floorplan)
 
 # Floorplan and scan targets on the final database as well
 .PHONY: check-final
@@ -179,6 +181,7 @@ signoff: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.odb $(NETLIST) view-files
 	@signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	  echo "signoff $$?" > $(SIGNOFF_OUT).status; tail -1 $(SIGNOFF_OUT).log
 	@$(MAKE) --no-print-directory -k check check-final check-views reset-xcheck; echo "project checks $$?" >> $(SIGNOFF_OUT).status
+	@$(MAKE) --no-print-directory -k check-model check-sdc; echo "view checks $$?" >> $(SIGNOFF_OUT).status
 	@bash tests/scan_shift/run.sh $(RESULTS_DIR)/final.odb $(dir $(SIGNOFF_OUT))scan_shift; \
 	  echo "scan shift $$?" >> $(SIGNOFF_OUT).status
 	@cat $(SIGNOFF_OUT).status

@@ -1,15 +1,26 @@
-# Hand-off views of the routed block for the cluster: abstract, timing
-# models at SS and FF, netlists, parasitics and constraints.
+# Hand-off views of the routed block for the cluster: layout, abstract,
+# timing models and constraints at SS and FF in both modes, netlists and
+# parasitics, all in one folder with a manifest.
 # Included by the Makefile after the back end.
 
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_DB := $(RESULTS_DIR)/final.odb
 VIEW_SPEF := $(RESULTS_DIR)/final.spef
-VIEW_ENV = VIEW_DB='$(VIEW_DB)' VIEW_SPEF='$(VIEW_SPEF)' VIEW_DIR='$(VIEW_DIR)'
+VIEW_GDS := $(RESULTS_DIR)/final.gds
+SHIFT_SDC := constraints/shift.sdc
+VIEW_ENV = VIEW_DB='$(VIEW_DB)' VIEW_SPEF='$(VIEW_SPEF)' VIEW_DIR='$(VIEW_DIR)' \
+  PYTHON_EXE='$(PYTHON_EXE)'
 
-VIEW_LAYOUT := $(addprefix $(VIEW_DIR)/$(DESIGN_NAME),.lef .v _pg.v .sdc)
-VIEW_MODELS := $(addprefix $(VIEW_DIR)/$(DESIGN_NAME),_ss.lib _ff.lib)
-VIEW_FILES := $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_DIR)/$(DESIGN_NAME).spef
+# The manifest names the run only when the command line does (make views RUN=009).
+VIEW_RUN := $(if $(filter command line,$(origin RUN)),$(RUN),unrecorded)
+
+VIEW_LAYOUT := $(addprefix $(VIEW_DIR)/$(DESIGN_NAME),.lef .v _pg.v)
+VIEW_TAGS := ss ff shift_ss shift_ff
+VIEW_MODELS := $(foreach tag,$(VIEW_TAGS),$(VIEW_DIR)/$(DESIGN_NAME)_$(tag).lib)
+VIEW_SDCS := $(foreach tag,$(VIEW_TAGS),$(VIEW_DIR)/$(DESIGN_NAME)_$(tag).sdc)
+VIEW_FILES := $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_SDCS) \
+  $(addprefix $(VIEW_DIR)/$(DESIGN_NAME),.spef .gds)
+VIEW_MANIFEST := $(VIEW_DIR)/MANIFEST.json
 
 # A view runs its script in a session of its own and keeps the log. Its
 # outputs are removed first and must come back with content, or the log's
@@ -32,26 +43,81 @@ endef
 $(VIEW_SPEF): $(VIEW_DB)
 	@test -s $@ || { echo "$@ is missing or empty"; exit 1; }
 
-$(VIEW_LAYOUT) &: $(VIEW_DB) $(VIEW_SPEF) $(SDC) $(SCRIPT_DIR)/views.tcl $(SCRIPT_DIR)/load.tcl
+$(VIEW_LAYOUT) &: $(VIEW_DB) $(SCRIPT_DIR)/views.tcl $(SCRIPT_DIR)/load.tcl
 	$(call run_view,views,views,$(VIEW_LAYOUT))
 
-$(VIEW_DIR)/$(DESIGN_NAME)_ss.lib: $(VIEW_DB) $(VIEW_SPEF) $(SDC) $(SCRIPT_DIR)/timing_model.tcl
-	$(call run_view,timing_model,timing_model_ss,$@,VIEW_CORNER=slow)
-
-$(VIEW_DIR)/$(DESIGN_NAME)_ff.lib: $(VIEW_DB) $(VIEW_SPEF) $(SDC) $(SCRIPT_DIR)/timing_model.tcl
-	$(call run_view,timing_model,timing_model_ff,$@,VIEW_CORNER=fast)
+# Timing model and the constraints it was written with, one corner and one
+# mode a session
+# $(1) tag, $(2) corner, $(3) mode, $(4) constraints
+define timing_view
+$(VIEW_DIR)/$(DESIGN_NAME)_$(1).lib $(VIEW_DIR)/$(DESIGN_NAME)_$(1).sdc &: $(VIEW_DB) $(VIEW_SPEF) $(4) \
+  $(SCRIPT_DIR)/timing_model.tcl
+	$$(call run_view,timing_model,timing_model_$(1),$(VIEW_DIR)/$(DESIGN_NAME)_$(1).lib $(VIEW_DIR)/$(DESIGN_NAME)_$(1).sdc,VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_SDC=$(4))
+endef
+$(eval $(call timing_view,ss,slow,func,$(SDC)))
+$(eval $(call timing_view,ff,fast,func,$(SDC)))
+$(eval $(call timing_view,shift_ss,slow,shift,$(SHIFT_SDC)))
+$(eval $(call timing_view,shift_ff,fast,shift,$(SHIFT_SDC)))
 
 $(VIEW_DIR)/$(DESIGN_NAME).spef: $(VIEW_SPEF)
+$(VIEW_DIR)/$(DESIGN_NAME).gds: $(VIEW_GDS)
+$(VIEW_DIR)/$(DESIGN_NAME).spef $(VIEW_DIR)/$(DESIGN_NAME).gds:
 	@mkdir -p $(@D)
-	@echo "== spef"
+	@echo "== $(notdir $@)"
 	@cp $< $@
 	@test -s $@ || { echo "$@ is missing or empty"; exit 1; }
 
-# The views read back against the routed block's ports
-.PHONY: views view-files check-views
+# Written on every run, as the commit and the run label can change without
+# any view changing
+$(VIEW_MANIFEST): $(VIEW_FILES) FORCE
+	@$(PYTHON_EXE) scripts/view_manifest.py $(VIEW_DIR) --design $(DESIGN_NAME) --run '$(VIEW_RUN)' \
+	  $(DESIGN_NAME).gds:layout $(DESIGN_NAME).lef:abstract \
+	  $(DESIGN_NAME).v:netlist $(DESIGN_NAME)_pg.v:netlist $(DESIGN_NAME).spef:parasitics \
+	  $(foreach tag,$(VIEW_TAGS),$(DESIGN_NAME)_$(tag).lib:liberty:$(lastword $(subst _, ,$(tag))):$(if $(findstring shift,$(tag)),shift,func) \
+	    $(DESIGN_NAME)_$(tag).sdc:sdc:$(lastword $(subst _, ,$(tag))):$(if $(findstring shift,$(tag)),shift,func))
+
+# The views read back against the routed block's ports and its GDS
+.PHONY: views view-files check-views check-model check-sdc
 views: check-views
-view-files: $(VIEW_FILES)
+view-files: $(VIEW_MANIFEST)
 
 check-views: view-files
 	@echo "== check_views"
 	@$(STAGE_ENV) $(VIEW_ENV) $(OPENROAD) scripts/check_views.tcl
+
+# Each timing model against the flat netlist with its parasitics in the
+# same boundary context, both in plain OpenSTA. The checks build nothing
+# and fail on a missing view.
+MODEL_CHECK_DIR := $(BUILD_DIR)/model_check
+STA := sta -no_init -no_splash -exit
+check-model:
+	@echo "== check_model"
+	@mkdir -p $(MODEL_CHECK_DIR)
+	@status=0; \
+	for tag in $(VIEW_TAGS); do \
+	  corner=$$(case $$tag in *ss) echo slow;; *) echo fast;; esac); \
+	  mode=$$(case $$tag in shift*) echo shift;; *) echo func;; esac); \
+	  settings="MODEL_CORNER=$$corner MODEL_MODE=$$mode MODEL_CHECK_DIR=$(MODEL_CHECK_DIR)"; \
+	  env $(STAGE_ENV) $(VIEW_ENV) $$settings MODEL_SIDE=flat $(STA) scripts/check_model.tcl \
+	    > $(MODEL_CHECK_DIR)/flat_$$tag.log 2>&1 \
+	    || { tail -5 $(MODEL_CHECK_DIR)/flat_$$tag.log; echo "FAIL  $$tag flat timing did not run"; status=1; continue; }; \
+	  env $(STAGE_ENV) $(VIEW_ENV) $$settings MODEL_SIDE=model $(STA) scripts/check_model.tcl \
+	    > $(MODEL_CHECK_DIR)/model_$$tag.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) |^      |^Error' $(MODEL_CHECK_DIR)/model_$$tag.log \
+	    || { tail -5 $(MODEL_CHECK_DIR)/model_$$tag.log; status=1; }; \
+	done; \
+	exit $$status
+
+# The delivered functional constraints at SS and FF against the signoff
+# run's figures
+check-sdc:
+	@echo "== check_sdc"
+	@mkdir -p $(MODEL_CHECK_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  env $(STAGE_ENV) $(VIEW_ENV) SDC_CORNER=$$corner SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+	    $(STA) scripts/check_sdc.tcl > $(MODEL_CHECK_DIR)/sdc_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) |^Error' $(MODEL_CHECK_DIR)/sdc_$$corner.log \
+	    || { tail -5 $(MODEL_CHECK_DIR)/sdc_$$corner.log; status=1; }; \
+	done; \
+	exit $$status

@@ -97,6 +97,88 @@ if { $master eq "NULL" } {
     "layers not blocked whole: [expr { [llength $open_layers] ? $open_layers : {none} }]"
 }
 
+# Layout: pin shapes and labels of the GDS against the database and the
+# abstract, in name, layer and rectangle. The GDS labels a supply net on one
+# of its pin shapes only, so a shape without a label is matched by layer and
+# rectangle, and each port needs a label on one of its shapes.
+proc pin_shapes { terms kind } {
+  set found [dict create]
+  foreach term $terms {
+    set boxes {}
+    if { $kind eq "database" } {
+      foreach bpin [$term getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+      }
+    } else {
+      foreach mpin [$term getMPins] {
+        lappend boxes {*}[$mpin getGeometry]
+      }
+    }
+    foreach box [box_list $boxes] {
+      dict set found $box [$term getName]
+    }
+  }
+  return $found
+}
+
+set technology $::env(PLATFORM_DIR)/KLayout/asap7.lyt
+set microns [$block getDbUnitsPerMicron]
+if { [catch { exec -ignorestderr $::env(PYTHON_EXE) [file dirname [info script]]/gds_pins.py \
+                $views/$design.gds $technology $design } lines] } {
+  judge 0 "GDS pins read" [lindex [split $lines \n] end]
+} else {
+  set layout_pins [dict create]
+  set stray {}
+  foreach line [split $lines \n] {
+    if { [lindex $line 0] eq "label" } {
+      lappend stray [lrange $line 1 2]
+      continue
+    }
+    if { [llength $line] != 6 } {
+      error "gds_pins.py: unparsed line '$line'"
+    }
+    lassign $line name layer x0 y0 x1 y1
+    set box [list $layer]
+    foreach value [list $x0 $y0 $x1 $y1] {
+      lappend box [expr { round($value * $microns) }]
+    }
+    dict set layout_pins $box $name
+  }
+
+  set sides [list database [pin_shapes [$block getBTerms] database]]
+  if { $master ne "NULL" } {
+    lappend sides abstract [pin_shapes [$master getMTerms] abstract]
+  }
+  foreach { side pins } $sides {
+    set wrong {}
+    set labelled [dict create]
+    dict for { box name } $layout_pins {
+      if { ![dict exists $pins $box] } {
+        lappend wrong "$name [lrange $box 0 2] only in the GDS"
+      } elseif { $name ne "-" && $name ne [dict get $pins $box] } {
+        lappend wrong "$name [lrange $box 0 2] is [dict get $pins $box] in the $side"
+      } elseif { $name ne "-" } {
+        dict set labelled $name 1
+      }
+    }
+    dict for { box name } $pins {
+      if { ![dict exists $layout_pins $box] } {
+        lappend wrong "$name [lrange $box 0 2] not in the GDS"
+      }
+    }
+    foreach name [lsort -unique [dict values $pins]] {
+      if { ![dict exists $labelled $name] } {
+        lappend wrong "$name has no label"
+      }
+    }
+    foreach label $stray {
+      lappend wrong "label $label off every pin shape"
+    }
+    judge [expr { [dict size $layout_pins] > 0 && [llength $wrong] == 0 }] "GDS pins against the $side" \
+      "[dict size $layout_pins] shapes, [dict size $labelled] ports labelled, [llength $wrong] wrong [lrange $wrong 0 3]"
+  }
+}
+
 # Clock-to-output of each output pin: the first entry of its rising-edge
 # tables, the later of rise and fall
 proc clock_to_output { file } {
@@ -123,11 +205,36 @@ proc clock_to_output { file } {
   return $found
 }
 
-# Timing models: parse, pins and directions as the layout's ports, and
-# exactly the two clock ports marked as clocks
+# Supply voltage of a corner, as the kit's cell libraries give it
+proc kit_voltage { variable } {
+  foreach library $::env($variable) {
+    set channel [open $library]
+    if { [file extension $library] eq ".gz" } {
+      zlib push gunzip $channel
+    }
+    set head [read $channel 8000]
+    close $channel
+    if { [regexp {voltage_map\s*\(\s*VDD\s*,\s*([0-9.]+)\s*\)} $head -> voltage] } {
+      return $voltage
+    }
+  }
+  error "no voltage_map of VDD in $variable"
+}
+
+# Timing models: parse, pins and directions as the layout's ports, exactly
+# the two clock ports marked as clocks, the outline as area, and the
+# supplies as pg_pin entries at the corner's voltage
 set clock_ports {core_clk cfg_clk}
+set outline [expr { double([$die dx]) * [$die dy] / [$block getDbUnitsPerMicron] ** 2 }]
+set supplies [dict create]
+foreach bterm [$block getBTerms] {
+  set type [$bterm getSigType]
+  if { $type in {POWER GROUND} } {
+    dict set supplies [$bterm getName] [dict get {POWER primary_power GROUND primary_ground} $type]
+  }
+}
 set delays [dict create]
-foreach tag {ss ff} {
+foreach tag {ss ff shift_ss shift_ff} {
   set file $views/${design}_$tag.lib
   if { [catch { read_liberty $file } message] } {
     judge 0 "$tag model reads" $message
@@ -152,7 +259,9 @@ foreach tag {ss ff} {
     }
     set bterm [dict get $ports $name]
     set direction [string toupper [get_property $pin direction]]
-    if { [$bterm getSigType] ni {POWER GROUND} && $direction ne [$bterm getIoType] } {
+    if { [dict exists $supplies $name] } {
+      lappend wrong "$name is a signal pin"
+    } elseif { $direction ne [$bterm getIoType] } {
       lappend wrong "$name is $direction"
     }
     if { [get_property $pin is_clock] != ($name in $clock_ports) } {
@@ -160,30 +269,59 @@ foreach tag {ss ff} {
     }
   }
   foreach name [dict keys $ports] {
-    if { [llength [get_lib_pins -quiet ${design}_$tag/$design/$name]] == 0 } {
+    if { ![dict exists $supplies $name] && [llength [get_lib_pins -quiet ${design}_$tag/$design/$name]] == 0 } {
       lappend wrong "$name is missing"
     }
   }
   judge [expr { [llength $wrong] == 0 }] "$tag model pins" \
     "$bits pins, [llength $wrong] wrong [lrange $wrong 0 4]"
+
+  set area [get_property $cell area]
+  judge [expr { abs($area - $outline) < 0.01 }] "$tag model area" \
+    [format "%.3f um2 against the outline's %.3f um2" $area $outline]
+
+  # OpenSTA keeps no pg_pin as a library pin, so the entries are read as text.
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set voltage [kit_voltage [dict get {ss SLOW_LIBERTY ff FAST_LIBERTY} [lindex [split $tag _] end]]]
+  set wrong {}
+  dict for { name type } $supplies {
+    set expected [expr { $type eq "primary_power" ? $voltage : 0 }]
+    if { ![regexp "pg_pin\\(\"$name\"\\)\\s*\\{(\[^{}\]*)\\}" $text -> body] } {
+      lappend wrong "$name is no pg_pin"
+    } elseif { ![regexp "pg_type\\s*:\\s*$type\\s*;" $body] || ![regexp {voltage_name\s*:\s*(\w+)\s*;} $body -> net] } {
+      lappend wrong "$name is no $type"
+    } elseif { ![regexp "voltage_map\\s*\\(\\s*$net\\s*,\\s*(\[-0-9.\]+)\\s*\\)" $text -> level] } {
+      lappend wrong "$name has no voltage_map"
+    } elseif { $level != $expected } {
+      lappend wrong "$name at $level V"
+    }
+  }
+  judge [expr { [dict size $supplies] > 0 && [llength $wrong] == 0 }] "$tag model supplies" \
+    "[dict keys $supplies] as pg_pin, VDD at the kit's $voltage V, [llength $wrong] wrong [lrange $wrong 0 4]"
   dict set delays $tag [clock_to_output $file]
 }
 
 # Each corner in its own session, or the fast model carries the slow
 # clock-to-output
-if { [dict exists $delays ss] && [dict exists $delays ff] } {
-  set slow [dict get $delays ss]
-  set fast [dict get $delays ff]
+foreach mode {{} shift_} {
+  if { ![dict exists $delays ${mode}ss] || ![dict exists $delays ${mode}ff] } {
+    continue
+  }
+  set slow [dict get $delays ${mode}ss]
+  set fast [dict get $delays ${mode}ff]
   set not_faster {}
   dict for { pin value } $slow {
     if { ![dict exists $fast $pin] || [dict get $fast $pin] >= $value } {
       lappend not_faster $pin
     }
   }
-  set example sample_valid
+  set label [expr { $mode eq "" ? "functional" : "shift" }]
   judge [expr { [dict size $slow] > 0 && [llength $not_faster] == 0 }] \
-    "fast clock-to-output below the slow one" \
+    "$label fast clock-to-output below the slow one" \
     "[dict size $slow] outputs, [llength $not_faster] not faster [lrange $not_faster 0 4]"
+  set example [expr { $mode eq "" ? "sample_valid" : "scan_out\[0\]" }]
   if { [dict exists $slow $example] && [dict exists $fast $example] } {
     puts [format "      %s: %.1f ps slow, %.1f ps fast" $example \
       [dict get $slow $example] [dict get $fast $example]]

@@ -127,3 +127,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the flops and the chains are stitched after synthesis. scan_en is 0 in functional operation."
+
+# Own checks of the hand-off views
+[[fault]]
+name = "dropped_model_arc"
+build = "tclsh tests/faults/drop_model_arc.tcl"
+command = "make check-model"
+says = "sample_valid late: model untimed"
+needs = ["build/flow/views/*"]
+release = true

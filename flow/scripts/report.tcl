@@ -67,18 +67,3 @@ foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage 0.7
   analyze_power_grid -net $net -corner slow -source_type FULL
 }
-
-# Outline, SRAMs and cells for the picture of the placed layout
-set dump [open $reports/placed_cells.txt w]
-set die [$block getDieArea]
-puts $dump "die die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [string match TAPCELL* [$master getName]] } {
-    continue
-  }
-  set box [$inst getBBox]
-  set kind [expr { [$master getType] == "BLOCK" ? "macro" : "cell" }]
-  puts $dump "$kind [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
-close $dump

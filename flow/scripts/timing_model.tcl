@@ -1,8 +1,9 @@
-# Liberty timing model of the routed block at one corner
+# Liberty timing model of the routed block at one corner, in one mode
 
 # One corner a session: with both loaded, the fast model took the slow
 # corner's clock-to-output, which hides hold misses at the cluster level.
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set variable [dict get {slow SLOW_LIBERTY fast FAST_LIBERTY} $corner]
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 suppress_message STA 1111
@@ -17,20 +18,127 @@ read_db $::env(VIEW_DB)
 # arrival, so the SPEF is read before the constraints.
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(VIEW_SDC)
 report_parasitic_annotation
+
+set tag [dict get {slow ss fast ff} $corner]
+if { $mode ne "func" } {
+  set tag ${mode}_$tag
+}
+set design $::env(DESIGN_NAME)
+
+# Constraints as signoff reads them, one corner a session. With both
+# corners loaded the budgets would count from a register that suits
+# neither corner exactly.
+write_sdc -no_timestamp $::env(VIEW_DIR)/${design}_$tag.sdc
 
 # Neighbours' drive
 # write_timing_model counts the driving cell of a clock port into every
 # arc, so the cells are taken off all inputs. set_drive does not replace a
 # driving cell in OpenSTA, so the cell is cleared at the command's level.
+# Each input keeps the slews that its driving cell gave it, so that the
+# first stages inside are timed as in the block's own sign-off.
+report_worst_slack -max
+set slews {}
+foreach port [all_inputs] {
+  set values {}
+  foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+    lappend values [get_property $port $property]
+  }
+  lappend slews $port $values
+}
 foreach port [all_inputs] {
   sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
 }
+foreach { port values } $slews {
+  lassign $values max_rise max_fall min_rise min_fall
+  set_input_transition -max -rise $max_rise $port
+  set_input_transition -max -fall $max_fall $port
+  set_input_transition -min -rise $min_rise $port
+  set_input_transition -min -fall $min_fall $port
+}
+
+# write_timing_model adds the load of each table entry to the load that
+# the constraints put on the port, so the outputs are left unloaded. A
+# changed load counts only once the parasitics are read again.
+set_load 0 [all_outputs]
+read_spef $::env(VIEW_SPEF)
 
 report_checks -path_delay min_max -to [get_ports sample_valid] -format full_clock_expanded \
   -fields {slew cap} -digits 1
 
-set tag [dict get {slow ss fast ff} $corner]
-write_timing_model -library_name $::env(DESIGN_NAME)_$tag -cell_name $::env(DESIGN_NAME) \
-  $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$tag.lib
+set file $::env(VIEW_DIR)/${design}_$tag.lib
+write_timing_model -library_name ${design}_$tag -cell_name $design $file
+
+# Supply voltage of the corner, as the kit's cell libraries give it
+set voltage ""
+foreach library $::env($variable) {
+  set channel [open $library]
+  if { [file extension $library] eq ".gz" } {
+    zlib push gunzip $channel
+  }
+  set head [read $channel 8000]
+  close $channel
+  if { [regexp {voltage_map\s*\(\s*VDD\s*,\s*([0-9.]+)\s*\)} $head -> found] } {
+    if { $voltage ne "" && $found != $voltage } {
+      error "$library has VDD at $found V, another library of the corner at $voltage V"
+    }
+    set voltage $found
+  }
+}
+if { $voltage eq "" } {
+  error "no voltage_map of VDD in the $corner libraries"
+}
+
+# Outline area and supply pins
+# The writer gives the cell area and lists the supplies as plain inout
+# pins. The cluster counts the footprint, and its power-aware tools need
+# pg_pin entries with a voltage map.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set microns [$block getDbUnitsPerMicron]
+set outline [format %.3f [expr { double([$die dx]) * [$die dy] / $microns / $microns }]]
+set power {}
+set ground {}
+foreach bterm [$block getBTerms] {
+  switch [$bterm getSigType] {
+    POWER { lappend power [$bterm getName] }
+    GROUND { lappend ground [$bterm getName] }
+  }
+}
+if { [llength $power] != 1 || [llength $ground] != 1 } {
+  error "expected one power and one ground port, found {$power} and {$ground}"
+}
+
+set channel [open $file]
+set text [read $channel]
+close $channel
+
+if { [regsub -all {(\n\s*area\s*:[ \t]*)[-+0-9.eE]+[ \t]*;?} $text "\\1$outline;" text] != 1 } {
+  error "$file: no single cell area to replace"
+}
+set description "$design, [dict get {func functional shift {scan shift}} $mode] mode,\
+  $corner corner at $voltage V, written by flow/scripts/timing_model.tcl"
+if { [regsub {comment\s*:\s*"[^"]*"\s*;} $text "comment : \"$description\";" text] != 1 } {
+  error "$file: no library comment"
+}
+if { [regsub {(\n(\s*)nom_voltage\s*:\s*)[0-9.]+\s*;} $text \
+        "\\1$voltage;\n\\2voltage_map ($power, $voltage);\n\\2voltage_map ($ground, 0);" text] != 1 } {
+  error "$file: no nom_voltage"
+}
+foreach {name type} [list $power primary_power $ground primary_ground] {
+  set entry "pg_pin(\"$name\") {\n      pg_type : $type;\n      voltage_name : $name;\n    }"
+  if { [regsub "pin\\(\"$name\"\\)\\s*\\{\[^{}\]*\\}" $text $entry text] != 1 } {
+    error "$file: no single pin $name"
+  }
+}
+set signals [regsub -all {(\n(\s*)direction\s*:\s*(input|output|inout)\s*;)} $text \
+  "\\1\n\\2related_power_pin : $power;\n\\2related_ground_pin : $ground;" text]
+if { $signals == 0 } {
+  error "$file: no signal pins"
+}
+
+set channel [open $file w]
+puts -nonewline $channel $text
+close $channel
+puts "$file: area $outline um2, $power and $ground at $voltage V and 0 V, $signals pin entries"

@@ -1,4 +1,4 @@
-# Abstract, netlists and constraints of the routed block
+# Abstract and netlists of the routed block
 
 source [file dirname [info script]]/load.tcl
 load_design $::env(VIEW_DB)
@@ -30,13 +30,3 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $views/$design.v
 write_verilog -include_pwr_gnd $views/${design}_pg.v
-
-# Constraints of the built tree
-# The port budgets are taken from the register nearest the mean clock
-# arrival, so the extracted parasitics are read before the constraints.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(VIEW_SPEF)
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-write_sdc -no_timestamp $views/$design.sdc

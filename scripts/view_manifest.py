@@ -1,0 +1,84 @@
+"""Manifest of the hand-off views: checksums, commit, run, corners and modes"""
+
+import argparse
+import hashlib
+import json
+import pathlib
+import re
+import subprocess
+import sys
+
+NAME = "MANIFEST.json"
+
+
+def commit(root):
+    head = subprocess.run(["git", "-C", str(root), "rev-parse", "HEAD"],
+                          capture_output=True, text=True, check=True).stdout.strip()
+    changes = subprocess.run(["git", "-C", str(root), "status", "--porcelain"],
+                             capture_output=True, text=True, check=True).stdout.strip()
+    return head + ("-dirty" if changes else "")
+
+
+def checksum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def liberty_conditions(path):
+    """Voltage and temperature that the model states"""
+    head = path.read_text(errors="replace")[:4000]
+    found = {}
+    for key in ("nom_voltage", "nom_temperature"):
+        match = re.search(rf"\b{key}\s*:\s*([-0-9.]+)\s*;", head)
+        if not match:
+            sys.exit(f"{path}: no {key}")
+        found[key] = float(match.group(1))
+    return {"voltage_v": found["nom_voltage"], "temperature_c": found["nom_temperature"]}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", type=pathlib.Path)
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--run", required=True)
+    # FILE:KIND, or FILE:KIND:CORNER:MODE for a timing view
+    parser.add_argument("views", nargs="+")
+    arguments = parser.parse_args()
+    root = pathlib.Path(__file__).resolve().parent.parent
+
+    entries = []
+    for view in arguments.views:
+        name, kind, *timing = view.split(":")
+        path = arguments.folder / name
+        if not path.is_file() or path.stat().st_size == 0:
+            sys.exit(f"{path} is missing or empty")
+        entry = {"file": name, "kind": kind, "bytes": path.stat().st_size, "sha256": checksum(path)}
+        if timing:
+            entry["corner"], entry["mode"] = timing
+            if kind == "liberty":
+                entry.update(liberty_conditions(path))
+        entries.append(entry)
+
+    # The folder is the whole hand-off, so a file from an older flow must not
+    # sit beside the views unlisted.
+    listed = {entry["file"] for entry in entries} | {NAME}
+    stray = sorted(path.name for path in arguments.folder.iterdir() if path.name not in listed)
+    if stray:
+        sys.exit(f"{arguments.folder} holds files that are no views: {' '.join(stray)}")
+
+    manifest = {
+        "design": arguments.design,
+        "commit": commit(root),
+        "run": arguments.run,
+        "written_by": "scripts/view_manifest.py",
+        "files": entries,
+    }
+    (arguments.folder / NAME).write_text(json.dumps(manifest, indent=2) + "\n")
+    print(f"{arguments.folder / NAME}: {len(entries)} files, commit {manifest['commit']}, run {arguments.run}")
+
+
+if __name__ == "__main__":
+    main()
