@@ -489,8 +489,8 @@ own: a BUFx12 for each pair between the two clock pins that face the
 channel, a BUFx12 trunk in the channel nearest the clock port, and a chain
 of BUFx2 ahead of the trunk that makes the SRAMs lead the registers' mean by
 60 ps on the placement estimate. The estimate counts clock wires at M5's
-resistance. On extracted parasitics the registers' insertion delay is some
-100 ps shorter, and the lead falls to about 11 ps (run 008).
+resistance. On extracted parasitics the registers' insertion delay is about
+20 ps shorter than the estimate, and the lead is about 50 ps (run 009).
 
 ``cfg_clk`` has a small tree of its own for its 65 registers.
 

@@ -196,6 +196,13 @@ the final netlist.
 Clock tree on extracted parasitics
 ----------------------------------
 
+Correction from run 009: the figures below are wrong. The clock report that
+gave them timed the database right after ``extract_parasitics`` without
+reading the result back as a SPEF, so the clock wires had no parasitics.
+On the SPEF, as the finish stage and signoff time it, the registers' mean
+is 267.4 ps at SS and the SRAM lead 49.5 ps (run 009, which repeats this
+layout). The text as first written follows.
+
 The tree was balanced on the platform's estimate of clock wires on M5. The
 extracted insertion delay is some 100 ps shorter (registers' mean 179.7 ps
 at the slow corner against 280.7 ps estimated), and the SRAM branch, whose

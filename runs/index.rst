@@ -98,3 +98,13 @@ SRAMs.
      - 0 (global route)
      - 0 (router and signoff deck)
      - 9,255 (3,751 cells, 5,504 SRAMs)
+   * - :doc:`010-closing-attempt`
+     - clean ``make signoff`` with port hold delays: SIGNOFF FAIL, slew on
+       3 pins of one net (337 ps against 320)
+     - +13.6 (signoff +13.5); global route +7.8, extracted -10.0 before the
+       ECO
+     - 0
+     - +0.2 fast (signoff +1.0)
+     - 0 (global route)
+     - 0 (router and signoff deck)
+     - 9,281 (3,777 cells, 5,504 SRAMs)

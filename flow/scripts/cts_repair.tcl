@@ -20,8 +20,10 @@ read_sdc $::env(SDC_FILE)
 report_corner_timing "Before repair"
 
 # Slew and capacitance
+# Slews on extracted parasitics came out up to 18% above the global-route
+# estimate (run 010), so the repairs before routing keep a margin.
 set placed [movable_cells]
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 legalize_new_cells $placed
 estimate_parasitics -placement
 
