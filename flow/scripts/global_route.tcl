@@ -31,7 +31,7 @@ report_corner_timing "Before repair"
 # delay cells, as after the tree.
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 set placed [movable_cells]
@@ -40,26 +40,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
 legalize_new_cells $placed
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
-estimate_parasitics -global_routing
 
-# Hold buffers can drive long wires too. The resizer sees their new nets
-# only once they are routed, so slew is repaired again on the finished
-# route until it adds nothing, at most three times.
-for { set round 1 } { $round <= 3 } { incr round } {
-  set before [llength [[ord::get_db_block] getInsts]]
-  global_route -start_incremental
-  set placed [movable_cells]
-  repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
-  legalize_new_cells $placed
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
-  estimate_parasitics -global_routing
-  set added [expr { [llength [[ord::get_db_block] getInsts]] - $before }]
-  puts "Slew round $round: $added buffers"
-  if { $added == 0 } {
-    break
-  }
-}
+estimate_parasitics -global_routing
 report_corner_timing "After repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_wire_length -net * -global_route -summary
