@@ -3,8 +3,22 @@ Integration notes
 
 These notes are for the owner of the NPU cluster that instantiates the warp
 engine. The chip carries four copies, one per cluster, each a flat hard
-macro with its own GDS, LEF abstract, netlist, SPEF and Liberty views at the
-slow (SS) and fast (FF) corners.
+macro of 171.180 x 85.590 um (14,651.296 um2). It comes with its GDS, a LEF
+abstract, netlists, a SPEF, and Liberty timing models with their SDCs at the
+slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C) corners, in the
+functional and the scan shift mode. Every figure below names the run that
+produced it.
+
+Release 1.0 is the layout of run 009, a clean ``make signoff`` of commit
+1e0078c, signed off again as run 012. Run 012 is ``make signoff
+SIGNOFF_FLAGS=--record RUN=009`` of commit 576cf94 in run 009's build.
+Its stages from synthesis to fill are run 009's scripts, so it kept run
+009's layout, rebuilt only the hand-off views and then ran ``signoff`` and
+the project's checks again. ``signoff`` gave SIGNOFF PASS (28 checks
+passed), and the project's checks, the scan shift simulation and the checks
+of the views passed as well. Below, figures of the layout (its clocks,
+timing, power and drop) name run 009, and figures of the views and their
+checks name run 012.
 
 Placement in the cluster row
 ----------------------------
@@ -33,15 +47,101 @@ the cluster row's pitch. Pins sit on three edges:
 
 ``refill_data[128k+127:128k]`` leaves the north edge directly above SRAM pair
 ``k``, so the DMA feeder's output order should follow the bank order. Signals
-use M1 to M7. M8 and M9 carry the block's power mesh and its ``VDD`` and
-``VSS`` pins; the cluster grid joins them from above.
+use M1 to M7. M8 and M9 carry the block's power mesh, and its ``VDD`` and
+``VSS`` pins are the M9 straps, which the cluster grid joins from above.
+
+Pins
+----
+
+Each signal pin is a rectangle on one routing track at the die edge,
+0.192 um deep and one wire wide (0.024 um on M4 and M5, 0.032 um on M6 and
+M7). The routing tracks are 0.048 um apart on M4 and M5 and 0.064 um on M6
+and M7, and no two pins on one edge and layer are closer than two tracks.
+The table gives the pins of the LEF abstract of run 012, which carries run
+009's layout. Positions are pin centres, counted from the block's
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Position (um)
+     - Pitch (um)
+   * - north
+     - ``refill_data``
+     - M5
+     - 512
+     - x = 3.036 to 167.916, bank ``b``'s 64 bits above SRAM ``b``
+     - 0.240 or 0.288
+   * - north
+     - ``cfg_clk``, ``cfg_rst_n``, ``csr_*``, ``scan_in[15]``,
+       ``scan_out[15]``
+     - M7
+     - 75
+     - x = 1.744 to 27.024
+     - 0.320 or 0.384, down to 0.128 around the scan pins of chains 0
+       and 1
+   * - north
+     - ``refill_valid``, ``refill_addr``, ``refill_ready``, ``core_clk``,
+       ``core_rst_n``, ``scan_en``
+     - M7
+     - 13
+     - x = 61.520 to 67.984
+     - 0.448 to 0.576, 0.128 beside a scan pin of chain 5
+   * - north
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - M7
+     - 30
+     - x = 6.352 to 164.944, one pair about every 11.3 um
+     - 0.832 to 1.024 within a pair
+   * - west
+     - ``feature_in_*``
+     - M4 and M6, alternate bits
+     - 129 and 128
+     - y = 42.828 to 83.676
+     - 0.288 or 0.336 on M4, 0.256 or 0.320 on M6
+   * - west
+     - ``flow_*``
+     - M4
+     - 74
+     - y = 2.316 to 39.468
+     - 0.480 or 0.528
+   * - east
+     - ``feature_out_*``
+     - M4 and M6, alternate bits
+     - 129 and 128
+     - y = 42.828 to 83.676, level with the west pins
+     - 0.288 or 0.336 on M4, 0.256 or 0.320 on M6
+   * - east
+     - ``sample_*``
+     - M4
+     - 18
+     - y = 15.228 to 26.556
+     - 0.624 or 0.672
+   * - over the block
+     - ``VDD``, ``VSS``
+     - M9
+     - 17 straps each, 1.6 um wide, 83.178 um long
+     - ``VSS`` from x = 3.752, ``VDD`` from x = 6.952 (left edges)
+     - 10.080 for each net
+
+The even bits of ``feature_in_data`` and ``feature_out_data`` and the two
+valid pins are on M4, the odd bits on M6. ``feature_in_data[n]`` and
+``feature_out_data[n]`` sit at the same height, so the bus can pass the
+block in a straight line. The scan pins of chains 0, 1 and 5 fall among
+the register port and refill pins, where the M7 pitch comes down to two
+tracks (0.128 um).
 
 Timing at the boundary
 ----------------------
 
 All budgets count from the mean clock arrival at the block's registers, so
-the cluster clock tree must deliver ``core_clk`` to the block's clock pin with
-the latency given in the block's Liberty view.
+the cluster's clock tree should treat each clock pin of the block as a sink
+with the insertion delay given in the next section. The block was signed off
+with a clock uncertainty of 30 ps for setup and 8 ps for hold.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +170,18 @@ the latency given in the block's Liberty view.
    * - ``cfg_rst_n`` (``cfg_clk``)
      - 3000
      -
+   * - scan chains 0 to 14, functional mode
+     - 500
+     - 500
+   * - scan chain 15 (``cfg_clk``), functional mode
+     - 5000
+     - 5000
+   * - every scan chain, shift mode (100 MHz)
+     - 4000
+     - 4000
 
-Every input is assumed to be driven by a neighbour's port buffer
+In the shift mode the functional ports keep the budgets of the functional
+mode. Every input is assumed to be driven by a neighbour's port buffer
 (``BUFx4_ASAP7_75t_R``), and every output to drive 4 fF, which is a port
 buffer of about 0.6 fF plus up to 20 um of M4 or M5 wire. The minimum input
 delay is 0 on every port, so the block holds its own hold margin at its
@@ -79,8 +189,70 @@ input registers.
 
 ``core_rst_n`` also gates ``flow_ready`` and ``refill_ready``
 combinationally, so that no transfer completes at an edge that applies the
-reset. It must come from a register of the cluster's reset synchronizer, early
-in the cycle.
+reset.
+
+Clock insertion delay
+---------------------
+
+The table gives the clock arrival at the block's sinks in run 009, from the
+flow's clock report (``flow/scripts/clock_report.tcl``). The report times
+the final database on its SPEF with the functional constraints and their
+``BUFx4_ASAP7_75t_R`` on each clock port. The SS figures are those of the
+finish stage (``finish.log``). Both corners were also timed by hand with
+the same report on ``final.odb`` and ``final.spef``, one corner a session,
+which gave the same SS figures and the FF figures below. Run 009's
+``final_clocks_*.log`` files were written by an earlier version of the
+report that did not read the SPEF, so their figures must not be used. Each
+pin's figure lies midway between its early and its late arrival, so the
+derate cancels. The figures count from the ideal edge at the driving
+buffer's input and so include the buffer's own delay. In run 009 that is
+27 to 29 ps on ``core_clk`` and 24 to 25 ps on ``cfg_clk`` at SS, and 15 to
+16 ps and 13 ps at FF. The registers' means agree with signoff's
+``clock_arrival`` figures of run 012 to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - ``core_clk``
+     - 3,340 registers
+     - 249.2 / 267.4 / 286.0
+     - 145.7 / 154.0 / 170.9
+   * - ``core_clk``
+     - 8 SRAMs
+     - 211.9 / 217.9 / 223.2
+     - 111.7 / 117.5 / 122.8
+   * - ``cfg_clk``
+     - 65 registers
+     - 156.4 / 157.9 / 159.1
+     - 88.9 / 89.4 / 90.7
+
+The SRAM clock pins lead the registers' mean on purpose, by 49.5 ps at SS
+and 36.5 ps at FF, for the SRAMs' input hold.
+
+In the Liberty models the insertion delay is given by the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin.
+They count from the pin, for the slew that the BUFx4 gives it, without the
+buffer's delay and without derate. They give the earliest early and the
+latest late arrival over all sinks, so they span a little more than the
+midway figures above. For the rising edge, the functional models of run 012
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS min / max (ps)
+     - FF min / max (ps)
+   * - ``core_clk``
+     - 190.3 / 272.4
+     - 103.6 / 166.2
+   * - ``cfg_clk``
+     - 137.4 / 145.3
+     - 81.2 / 85.3
 
 Feature bus
 -----------
@@ -113,49 +285,311 @@ Test
 Scan has 16 chains, 15 on ``core_clk`` and one on ``cfg_clk``, each from
 ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 100 MHz on both clocks with
 ``scan_en`` high, which also opens every clock gate and holds the SRAMs'
-chip enable and write enable low. The chains invert between flops, since
-the kit's scan flop has an inverted output.
+chip enable and write enable low. The kit's scan flop has only an inverted
+output, so every flop inverts the shifted data, and a chain with an odd
+number of flops returns it inverted. In run 009 chains 0, 3, 6, 9 and 12
+hold 222 flops, the other core chains 223, and chain 15 holds 65.
 
 Power
 -----
 
-The static IR-drop bound of 3% of the supply is the block's own share, fed
-at its M9 pins, with 2 mW assumed for each SRAM because the SRAM abstract
-carries no power. The cluster grid's drop adds to it, so the cluster budget
-must leave room for both.
+On the bench's workload run (``test=workload``, 9,383.7 ns in the
+functional mode), ``signoff`` puts the block at 56.24 mW at TT (0.7 V,
+25 C) in run 009. The activity comes from a simulation without cell delays,
+so glitch power is left out. The split below is from signoff's
+per-instance power of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Leakage (mW)
+   * - standard cells: clock network 3.70, registers 5.66,
+       combinational 8.08
+     - 17.43
+     - 0.09
+   * - SRAMs, from the kit's Liberty view (``fakeram_256x64.lib``)
+     - 22.81
+     - 1.03
+   * - SRAMs, the specification's estimate of 2 mW each, added by
+       ``signoff``
+     - 16.00
+     -
+   * - total
+     - 56.24
+     - 1.12
+
+The total counts the SRAM power twice, and this is a known limit of the
+figure. The kit's SRAM view carries internal and leakage power of its own,
+and signoff adds the specification's estimate of 2 mW per SRAM on top of
+it, as the ``[power]`` table of the locked sign-off limits
+(``signoff/warp_engine.limits.toml``) asks, on the premise that the abstract
+carries no power. Counted once, from the view, the SRAMs bring the block
+to 40.24 mW. Both SRAM
+figures rest on a typical-only view or on an estimate, so every figure that
+includes them is an estimate too.
+
+Static IR drop
+--------------
+
+The specification gives the block 3% of the supply on each rail, counted
+from its M9 pins. With ideal supplies at the 17 straps of each net and the
+workload's power above, run 009 has a drop of 1.24% on ``VDD`` (8.66 mV)
+and 1.33% on ``VSS`` (9.30 mV) of 0.7 V. That power puts both SRAM figures
+on each SRAM (4.83 to 4.87 mW), so the drop is pessimistic. The cluster
+grid's drop to the pins adds to the block's, and the cluster's own share
+must leave the block its 3%.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into
-``build/flow/views``, each Liberty corner in a session of its own, and reads
-them back against the block's ports:
+``make views RUN=label`` writes every view of the routed block into
+``build/flow/views``, each made in an OpenROAD session of its own, and
+``make check-views`` reads them back. The folder is the whole hand-off. It
+also holds ``MANIFEST.json`` (written by ``scripts/view_manifest.py``),
+which gives each file's size and SHA-256, the commit, the run label, the
+corner and mode of each timing view, and the voltage and temperature of
+each model. The manifest refuses a folder with any file that it does not
+list. Run 012's manifest names commit 576cf94 and the run label 009, the
+build whose layout the views carry. The layout, netlists and parasitics
+have no corner. The kit has one set of extraction rules, so a single SPEF
+serves both timing corners.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Contents
+     - Corner and mode
+     - Made by
+     - Checked by
+   * - ``warp_engine.gds``
+     - none
+     - a copy of ``final.gds``, which KLayout streams from the final DEF
+       with the kit's cell layouts. The SRAMs are abstracts without layout.
+     - signoff's DRC and LVS, which read ``final.gds`` (the same SHA-256 in
+       run 012). ``make check-views`` holds every pin shape and label to
+       the final database and to the abstract in name, layer and rectangle
+       (``scripts/gds_pins.py``).
    * - ``warp_engine.lef``
-     - abstract with the signal pins on M4 to M7, ``VDD`` and ``VSS`` on M9,
-       and M1 to M9 blocked over the whole outline
-   * - ``warp_engine_ss.lib``, ``warp_engine_ff.lib``
-     - timing models at SS and FF on the extracted parasitics, functional
-       mode
-   * - ``warp_engine.v``, ``warp_engine_pg.v``
-     - netlist without taps and fillers, and with supply pins and every
-       cell for LVS
+     - none
+     - ``flow/scripts/views.tcl``: ``write_abstract_lef
+       -bloat_occupied_layers`` on the final database, with an M1
+       obstruction over the whole die added in that session. It blocks M1
+       to M9 over the whole outline.
+     - ``make check-views``: outline equal to the die, every pin a port
+       with the layout's direction, use and shapes, signal pins on M4 to M7
+       at the north, west or east edge, and M1 to M7 blocked over the whole
+       outline
+   * - ``warp_engine.v``
+     - none
+     - ``views.tcl``: ``write_verilog`` without taps, fillers and decaps
+     - read by ``make check-model`` and ``make check-sdc`` for flat timing
+   * - ``warp_engine_pg.v``
+     - none
+     - ``views.tcl``: ``write_verilog -include_pwr_gnd`` with every cell,
+       for LVS
+     - not read back
    * - ``warp_engine.spef``
-     - extracted parasitics of the final database
-   * - ``warp_engine.sdc``
-     - the functional constraints as the block was timed
-   * - ``final.gds`` (in ``build/flow/results``)
-     - the layout; the SRAMs are abstracts without layout
+     - both corners
+     - a copy of ``final.spef``, extracted by OpenRCX with the kit's
+       ``rcx_patterns.rules`` in the final stage
+     - read by ``make check-model`` and ``make check-sdc``. Signoff's own
+       SS extraction in run 012 is the same file but for its date.
+   * - ``warp_engine_ss.lib``
+     - SS, functional
+     - ``flow/scripts/timing_model.tcl``: ``write_timing_model`` on the
+       final database with the SPEF and the functional constraints, with a
+       propagated clock and only the SS libraries loaded. The input drivers
+       are taken off with their slews kept as input transitions, and the
+       outputs are unloaded. The area is then set to the outline, and
+       ``VDD`` and ``VSS`` become ``pg_pin`` entries with a
+       ``voltage_map`` of 0.63 V and 0 V.
+     - ``make check-views``: pins, directions, the two clock pins, area and
+       supplies. ``make check-model``: every port's slacks within 10 ps of
+       flat timing.
+   * - ``warp_engine_ff.lib``
+     - FF, functional
+     - as the SS model, with only the FF libraries loaded and a
+       ``voltage_map`` of 0.77 V
+     - as the SS model, with a bound of 6 ps, and every clock-to-output
+       below the SS model's
+   * - ``warp_engine_shift_ss.lib``, ``warp_engine_shift_ff.lib``
+     - SS and FF, scan shift at 100 MHz
+     - as the functional models, with the shift constraints
+     - as the functional models of the same corner
+   * - ``warp_engine_ss.sdc``, ``warp_engine_ff.sdc``
+     - SS and FF, functional
+     - ``write_sdc`` in the session of the model of the same name, after
+       the constraints were read and before the drivers were taken off
+     - ``make check-sdc``: the netlist, SPEF and SDC in plain OpenSTA give
+       signoff's worst setup and hold slack within 1 ps
+   * - ``warp_engine_shift_ss.sdc``, ``warp_engine_shift_ff.sdc``
+     - SS and FF, scan shift
+     - as the functional SDCs
+     - read by ``make check-model`` for its flat timing. Their slacks are
+       not compared with signoff's.
+   * - ``MANIFEST.json``
+     - all
+     - ``scripts/view_manifest.py``, after every other view
+     - not read back
 
-The models are written without the input driving cell, which the model
-writer would otherwise count into every arc. They carry the block's own
-derates (5% on cells and wires, 10% on the SRAMs), so a cluster that
-derates its own cells should not derate the block's arcs again. In the
-models, ``VDD`` and ``VSS`` appear as plain pins, and the area is the cell
-area, not the outline. The scan shift mode has no model, and the SDC names
-internal register clock pins, so it serves only with this netlist.
+``make check-model`` times each model and the flat netlist with its SPEF in
+plain OpenSTA, in the same boundary context and without derates, and
+compares the worst setup and hold slack of every input and the late and
+early slack of every output (verification document, section Hand-off
+views). The results of run 012:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Slacks compared
+     - Worst difference, model less flat (ps)
+     - Bound (ps)
+   * - ``warp_engine_ss.lib``
+     - 2,452
+     - +8.02, ``feature_in_data[238]`` hold
+     - 10
+   * - ``warp_engine_ff.lib``
+     - 2,452
+     - +5.20, ``csr_wdata[27]`` hold
+     - 6
+   * - ``warp_engine_shift_ss.lib``
+     - 1,076
+     - +8.02, ``feature_in_data[238]`` hold
+     - 10
+   * - ``warp_engine_shift_ff.lib``
+     - 1,076
+     - +4.91, ``feature_in_data[238]`` hold
+     - 6
+
+In run 012 ``make check-sdc`` gave signoff's worst slacks to 0.000 ps:
+setup 7.350 ps and hold 9.307 ps at SS, setup 93.012 ps and hold
+0.825 ps at FF.
+
+Each SDC is the block's own sign-off constraint set at one corner, derates
+included. Its port budgets are resolved into ``-reference_pin`` options on
+internal register clock pins (the register that signoff takes as the mean
+clock arrival at that corner), so it works with ``warp_engine.v`` and the
+SPEF but not with the Liberty models. To time the block alone as signoff
+did, the integrator supplies only the kit's LVT, RVT and SLVT cell
+libraries of that corner and ``fakeram_256x64.lib``, and reads them with the
+netlist, the SPEF and the SDC of that corner, one corner a session.
+
+Timing the block in the cluster
+-------------------------------
+
+The models carry no derate. ``write_timing_model`` sets the session's
+derates aside, so every arc in them is the block's underated delay at the
+model's corner. Inside the block, signoff timed with an on-chip variation
+derate of 0.95 early and 1.05 late on cells and nets, and of 0.90 and 1.10
+on the SRAM cells, whose Liberty view is typical only (the functional and
+shift constraints, and the delivered SDCs, carry the same lines). No path
+from an input reaches an SRAM, and none from an SRAM reaches an output
+(run 012, SS), so the SRAMs' larger derate touches no arc of the models.
+
+The cluster must apply its own OCV derate to the block's arcs, once. A
+derate that the cluster sets on all its cells already covers the model's
+instance, and it must not be applied again at the block boundary. We
+compared the SS and FF models of run 012, with 0.95 and 1.05 on their cell
+delays, with flat timing under the block's derates at the same port
+arrivals (the budgets that ``make check-model`` derives). This comparison,
+like the SRAM paths, the buffer delays at the clock ports and the hold
+figures below, was run by hand in plain OpenSTA on the views of run 012
+and is not part of ``make``. A positive figure means that the model's
+slack is the larger one, which is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack
+     - Model against flat, SS (ps)
+     - Model against flat, FF (ps)
+   * - outputs, late
+     - -3.3 to -1.2
+     - -3.5 to -0.8
+   * - inputs, setup
+     - up to +36.6 (``refill_addr[4]``)
+     - up to +20.9 (``sample_ready``)
+   * - inputs, hold
+     - up to +36.9 (``feature_in_data[238]``)
+     - up to +21.3 (``feature_in_data[238]``)
+
+The derate reaches the clock-to-output arcs, so the outputs' late slack
+comes out slightly pessimistic. It does not reach the inputs' setup and
+hold arcs, which are timing checks, and these stay underated. The cluster
+should therefore hold its paths into the block to the budgets of section
+Timing at the boundary, which signoff met with the block's derates, or time
+them flat. Timed flat, from ``warp_engine.v``, the SPEF and the kit's
+libraries, the block needs nothing special: the cluster's derate covers its
+cells and nets once, and the SRAM cells should keep 0.90 and 1.10.
+
+The models hold one clock-to-output table per arc and edge, the late one.
+Their early (hold) clock-to-output is therefore later than the flat
+timing's, by up to 5.2% of the late clock-to-output in the functional
+models (19.75 of 377.31 ps at ``sample_data[9]``, SS, run 012) and 4.6% at
+FF. The arcs from ``core_rst_n`` to ``flow_ready`` and ``refill_ready``
+keep the late value in the same way. This is optimistic for hold at the
+receivers of the block's outputs, so the cluster should time hold there
+flat. Where it uses the models, it should derate the early arcs of the
+block's outputs by 0.94 on top of its OCV derate (about 0.89 in all) and
+keep 10 ps of hold margin at those receivers. With that factor, 20 of the
+325 outputs at SS and 8 at FF still came out above flat timing with the
+block's derates in run 012, by at most 9.0 ps at SS and 5.0 ps at FF, both
+at ``refill_ready``. The worst of the others was 4.7 ps (``flow_ready``,
+SS).
+
+What the cluster must not do
+----------------------------
+
+The cluster must not route over the block. The abstract is bloated, so
+every layer from M1 to M9 is blocked over the whole outline. M1 to M7 carry
+the block's signals, and M8 and M9 its power mesh. The cluster's power grid
+connects to the ``VDD`` and ``VSS`` straps on M9 and to nothing else.
+
+The resets must not arrive late. ``core_rst_n`` must settle within 300 ps
+of the mean ``core_clk`` arrival at the block's registers and ``cfg_rst_n``
+within 3 ns of ``cfg_clk``, so each must come from a register of the
+cluster's reset synchronizer. ``core_rst_n`` reaches ``flow_ready`` and
+``refill_ready`` through logic, and a late reset would let a beat be taken
+at the edge that applies the reset and then be lost.
+
+The block's arcs must not be derated twice. The cluster's OCV derate goes
+on the model's arcs once, and not again on top of a derate that the cluster
+applies at the block boundary. The early factor of 0.94 on the outputs is a
+correction of the model, not a second derate.
+
+Known limits
+------------
+
+The later builds with a corrected flow, runs 010 and 011, were not signed
+off, so the release keeps the flow of run 009. Run 010 missed the slew
+limit at SS by 17 ps, and run 011 stopped in detailed routing.
+
+The SRAM (``fakeram_256x64``) has a typical-only Liberty view and an
+abstract without layout. Its timing at SS and FF is the typical view with
+the 10% derate. Its power is counted twice in signoff's total, once from
+the view (22.81 mW) and once as the specification's estimate (16.00 mW),
+and the drop analysis takes both as well. The SRAM timing, the power and
+the drop figures above are therefore estimates.
+
+The kit has no LVS deck. The LVS check of ``signoff`` traces metal and vias
+from the GDS to the cells' pins without extracting devices, and found 0
+opens and 0 shorts among the 26,866 nets of run 009. No device was
+compared, and the SRAMs were taken as their LEF pins.
+
+The DRC deck of ``signoff`` ran on 36 of the die's 162 windows in run 009,
+a sample that its seed draws. It found no violation outside the 15 rules
+that stock blocks break too (26,448 markers, which it does not judge). The
+other windows were not checked, and the SRAMs, which have no layout, are
+black boxes to it.
+
+The models' early clock-to-output is optimistic for hold, and their input
+setup and hold arcs take no cell-delay derate (section Timing the block in
+the cluster).
+
+Hold at the inputs counts on a minimum input delay of 0 from the block's
+mean register clock arrival. The worst input, ``feature_in_data[100]``,
+keeps only 0.8 ps of hold slack at FF in run 009, so a neighbour whose
+launching clock runs early against the block's registers breaks it.

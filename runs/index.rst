@@ -108,3 +108,21 @@ SRAMs.
      - 0 (global route)
      - 0 (router and signoff deck)
      - 9,281 (3,777 cells, 5,504 SRAMs)
+   * - :doc:`011-closing-attempt`
+     - clean ``make signoff`` with slew margin: stopped in detailed route,
+       2 M2 spacing markers beside an SRAM
+     - global route +11.7
+     - 0
+     - global route +4.4 fast
+     - 0 (global route)
+     - 2 (router)
+     - not reached
+   * - :doc:`012-release`
+     - views and sign-off of run 009's layout at 576cf94: SIGNOFF PASS,
+       every project check passed; release 1.0
+     - +10.6 (signoff +7.4)
+     - 0
+     - +0.5 fast (signoff +0.8)
+     - 0 (global route)
+     - 0 (router and signoff deck)
+     - 9,255 (3,751 cells, 5,504 SRAMs)
