@@ -78,10 +78,12 @@ $(VIEW_MANIFEST): $(VIEW_FILES) FORCE
 
 # The views read back against the routed block's ports and its GDS
 .PHONY: views view-files check-views check-model check-sdc
-views: check-views
+views: view-files check-views
 view-files: $(VIEW_MANIFEST)
 
-check-views: view-files
+# The checks read the views without writing the manifest again, so the
+# manifest of make signoff names the tree as it was before --record.
+check-views: $(VIEW_FILES)
 	@echo "== check_views"
 	@$(STAGE_ENV) $(VIEW_ENV) $(OPENROAD) scripts/check_views.tcl
 

@@ -66,3 +66,15 @@ Not checked
 
 This pass did not rebuild the layout; its figures are run 009's, which
 repeated run 008's final DEF byte for byte.
+
+After the release
+-----------------
+
+The manifest of this run names a commit without local changes because
+``scripts/view_manifest.py`` then left ``runs/signoff.csv`` out of its test,
+since ``check-views`` wrote the manifest again after ``--record``. A later
+commit mends that in make instead: ``check-views`` reads the views without
+writing the manifest, which ``make signoff`` writes once before the signoff
+run, and the manifest script counts every change again. Neither the view
+writers nor any stage changed; ``make check-views`` on this build passed and
+left the manifest as it was.

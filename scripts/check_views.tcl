@@ -205,7 +205,9 @@ proc clock_to_output { file } {
   return $found
 }
 
-# Supply voltage of a corner, as the kit's cell libraries give it
+# Supply voltage of a corner, as the kit's cell libraries give it. The
+# check reads the kit itself rather than sharing the model writer's code,
+# so that a fault in that code cannot pass here.
 proc kit_voltage { variable } {
   foreach library $::env($variable) {
     set channel [open $library]

@@ -11,17 +11,12 @@ import sys
 NAME = "MANIFEST.json"
 
 
-# Written by the same make signoff (--record), after the views
-RUN_RECORDS = {"runs/signoff.csv"}
-
-
 def commit(root):
     head = subprocess.run(["git", "-C", str(root), "rev-parse", "HEAD"],
                           capture_output=True, text=True, check=True).stdout.strip()
     changes = subprocess.run(["git", "-C", str(root), "status", "--porcelain"],
-                             capture_output=True, text=True, check=True).stdout.splitlines()
-    changed = [line[3:] for line in changes if line[3:] not in RUN_RECORDS]
-    return head + ("-dirty" if changed else "")
+                             capture_output=True, text=True, check=True).stdout.strip()
+    return head + ("-dirty" if changes else "")
 
 
 def checksum(path):
