@@ -55,7 +55,10 @@ ROUTING_LAYER_ADJUSTMENT := 0.25
 # scripts only.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 PLACE_DENSITY := 0.60
-SETUP_SLACK_MARGIN := 0
+# The repairs before routing aim 10 ps above zero, since extraction read
+# setup 26 ps below global route once the port hold delays stood beside
+# their registers (run 009 study).
+SETUP_SLACK_MARGIN := 10
 SLVT_LIMIT := 0.28
 # Drives the synchronous clears of core_rst_n apart from the two ready gates
 RESET_BUFFER := BUFx16f_ASAP7_75t_$(PRIMARY_VT_TAG)

@@ -23,9 +23,15 @@ SRAM_DELAY_BUFFER := BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Repair after the tree and at global route. Hold repair may use the
 # RVT delay cells, which the platform's list of cells not to use bars.
-HOLD_SLACK_MARGIN := 5
+# Register-to-register and scan paths are repaired to a wider hold margin
+# than port paths, whose minimum delays are already the neighbours' worst
+# case. The specification derives both.
+REGISTER_HOLD_MARGIN := 11
+PORT_HOLD_MARGIN := 5
 HOLD_DELAY_CELLS := */HB*xp67_ASAP7_75t_R
-PORT_DELAY_SETUP_SLACK := 100
+PORT_HOLD_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
+SLEW_MARGIN := 20
+STRONG_SLEW_MARGIN := 30
 
 # Routing
 GLOBAL_ROUTE_ADJUSTMENT := 0.12
@@ -50,8 +56,8 @@ BACK_END_ENV = CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CTS_BUFFERS='$(CTS_BUFFERS)'
   SRAM_CLOCK_LEAD='$(SRAM_CLOCK_LEAD)' PORT_INPUT_LEAD='$(PORT_INPUT_LEAD)' \
   SRAM_TRUNK_BUFFER='$(SRAM_TRUNK_BUFFER)' \
   SRAM_LEAF_BUFFER='$(SRAM_LEAF_BUFFER)' SRAM_DELAY_BUFFER='$(SRAM_DELAY_BUFFER)' \
-  HOLD_SLACK_MARGIN='$(HOLD_SLACK_MARGIN)' HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
-  PORT_DELAY_SETUP_SLACK='$(PORT_DELAY_SETUP_SLACK)' \
+  REGISTER_HOLD_MARGIN='$(REGISTER_HOLD_MARGIN)' PORT_HOLD_MARGIN='$(PORT_HOLD_MARGIN)' HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
+  PORT_HOLD_CELLS='$(PORT_HOLD_CELLS)' SLEW_MARGIN='$(SLEW_MARGIN)' STRONG_SLEW_MARGIN='$(STRONG_SLEW_MARGIN)' \
   GLOBAL_ROUTE_ADJUSTMENT='$(GLOBAL_ROUTE_ADJUSTMENT)' \
   DETAILED_ROUTE_END_ITERATION='$(DETAILED_ROUTE_END_ITERATION)' \
   RCX_RULES='$(RCX_RULES)' \
@@ -69,7 +75,7 @@ endef
 # Content stamps, as for the stages before
 BACK_END_STAGES := cts cts_repair global_route detail_route eco finish
 HELPER_SCRIPTS := $(SCRIPT_DIR)/clock_report.tcl $(SCRIPT_DIR)/timing_summary.tcl \
-  $(SCRIPT_DIR)/legalize.tcl
+  $(SCRIPT_DIR)/legalize.tcl $(SCRIPT_DIR)/port_hold.tcl $(SCRIPT_DIR)/hold_margin.tcl
 STAMP_INPUTS_cts = $(STAMP_DIR)/place.sum $(SCRIPT_DIR)/cts.tcl $(SCRIPT_DIR)/clock_report.tcl
 STAMP_INPUTS_cts_repair = $(STAMP_DIR)/cts.sum $(SCRIPT_DIR)/cts_repair.tcl $(HELPER_SCRIPTS)
 STAMP_INPUTS_global_route = $(STAMP_DIR)/cts_repair.sum $(SCRIPT_DIR)/global_route.tcl $(HELPER_SCRIPTS)

@@ -156,8 +156,11 @@ if { [info exists ::env(CLOCK_REPORT_DB)] } {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 
-  # Routed databases are extracted, placed ones estimated with the clock
-  # wires on M5 as the tree was built
+  # Routed databases are timed on the SPEF that the stage wrote beside
+  # them, placed ones on the estimate the tree was built with (clock wires
+  # on M5). Parasitics from extract_parasitics reach the timer only through
+  # a SPEF: taken directly they left the wires unannotated, and run 008's
+  # report read 100 ps less insertion delay than the extraction gives.
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
     if { [$net getWire] ne "NULL" } {
@@ -165,14 +168,13 @@ if { [info exists ::env(CLOCK_REPORT_DB)] } {
       break
     }
   }
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC_FILE)
   if { $routed } {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    read_spef [file rootname $::env(CLOCK_REPORT_DB)].spef
   } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
   report_clock_groups $corner
 }

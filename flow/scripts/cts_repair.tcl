@@ -4,6 +4,8 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/timing_summary.tcl
 source [file dirname [info script]]/legalize.tcl
+source [file dirname [info script]]/port_hold.tcl
+source [file dirname [info script]]/hold_margin.tcl
 load_design $::env(RESULTS_DIR)/4_1_cts.odb
 
 # Constraints of the built tree
@@ -16,45 +18,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+credit_port_hold
 report_corner_timing "Before repair"
 
 # Slew and capacitance
+# Slews on extracted parasitics came out up to 18% above the global-route
+# estimate (run 010), so the repairs before routing keep a margin.
 set placed [movable_cells]
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 legalize_new_cells $placed
 estimate_parasitics -placement
-
-# Port buffers as delay cells
-# About 850 input ports drive a single flop through their port buffer and
-# miss hold, because their minimum input delay is 0 from the registers'
-# mean arrival. A port buffer with setup to spare becomes the delay cell
-# of the same width (BUFx2 and HB2xp67 are both 0.27 um wide), which fixes
-# most of them with no new cell or net in the full rows beside the pins.
-set time_unit [sta::unit_scale time]
-set swapped 0
-foreach port [all_inputs] {
-  if { [get_full_name $port] in {core_clk cfg_clk scan_en} } {
-    continue
-  }
-  set loads [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] \
-    -filter "direction == input"]
-  if { [llength $loads] != 1 } {
-    continue
-  }
-  set buffer [[lindex $loads 0] instance]
-  if { ![regexp {^BUFx([234])_ASAP7_75t_[A-Z]+$} [[$buffer cell] name] -> size] } {
-    continue
-  }
-  set output [get_pins -of_objects $buffer -filter "direction == output"]
-  if { [get_property $output slack_min] < 0
-       && [get_property $output slack_max] > $::env(PORT_DELAY_SETUP_SLACK) } {
-    replace_cell $buffer HB${size}xp67_ASAP7_75t_R
-    incr swapped
-  }
-}
-puts "Port buffers swapped for delay cells: $swapped"
-estimate_parasitics -placement
-report_corner_timing "After the port buffer swap"
 
 # The platform bars every fractional-drive (xp) cell, the kit's delay
 # cells among them. With small buffers alone the port inputs took some
@@ -62,13 +35,20 @@ report_corner_timing "After the port buffer swap"
 # so hold repair may use the delay cells.
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
+# Port hold delays beside the registers
+set placed [movable_cells]
+repair_port_hold $::env(REGISTER_HOLD_MARGIN) $::env(SETUP_SLACK_MARGIN) {estimate_parasitics -placement}
+legalize_new_cells $placed
+estimate_parasitics -placement
+report_corner_timing "After the port hold delays"
+
 # Setup first, then hold without giving setup back.
 for { set pass 1 } { $pass <= 2 } { incr pass } {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
   detailed_placement
   estimate_parasitics -placement
   set placed [movable_cells]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  repair_timing -hold -hold_margin $::env(REGISTER_HOLD_MARGIN) \
     -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
   legalize_new_cells $placed
   estimate_parasitics -placement

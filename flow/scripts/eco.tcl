@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/timing_summary.tcl
+source [file dirname [info script]]/hold_margin.tcl
 load_design $::env(RESULTS_DIR)/5_2_detail_route.odb
 set block [ord::get_db_block]
 
@@ -12,6 +13,7 @@ set spef $::env(RESULTS_DIR)/5_2_detail_route.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+credit_port_hold
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -66,6 +68,12 @@ proc path_cells { path_delay slack_max corner } {
 proc worst { corner path_delay } {
   return [expr { [sta::worst_slack_scene [sta::find_scene $corner] $path_delay] / [sta::unit_scale time] }]
 }
+# Spare cells stay as placed: the combinational ones are dont_touch, and
+# the spare flops, which the tree builder needs free, are left out here by
+# name.
+proc is_spare { inst } {
+  return [string match spare_* [get_full_name $inst]]
+}
 proc swap_all { picks steps } {
   set undo {}
   dict for { name inst } $picks {
@@ -83,10 +91,11 @@ proc take_back { undo } {
 }
 
 # Flavour changes toward SLVT stop short of the specification's share,
-# counted over the logic cells as the floorplan check counts it.
+# counted over the logic cells without the spares, the stricter of the two
+# counts that the floorplan check judges.
 proc slvt_room { picks } {
-  set cells [get_cells -filter "ref_name !~ TAPCELL* && ref_name !~ fakeram*"]
-  set slvt [llength [get_cells -filter "ref_name =~ *_SL && ref_name !~ TAPCELL*"]]
+  set cells [get_cells -filter "ref_name !~ TAPCELL* && ref_name !~ fakeram* && full_name !~ spare_*"]
+  set slvt [llength [get_cells -filter "ref_name =~ *_SL && ref_name !~ TAPCELL* && full_name !~ spare_*"]]
   return [expr { $slvt + [dict size $picks] <= int($::env(SLVT_LIMIT) * [llength $cells]) }]
 }
 
@@ -103,7 +112,8 @@ for { set round 1 } { $round <= 6 } { incr round } {
     foreach name $pins {
       set inst [[get_pins $name] instance]
       set parts [flavour [[$inst cell] name]]
-      if { $parts ne "" && [lindex $parts 1] ne "SL" && ![string match SDFH* [[$inst cell] name]] } {
+      if { $parts ne "" && [lindex $parts 1] ne "SL" && ![string match SDFH* [[$inst cell] name]]
+           && ![is_spare $inst] } {
         dict set picks [get_full_name $inst] $inst
       }
     }
@@ -142,7 +152,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set inst [$driver instance]
       set parts [flavour [[$inst cell] name]]
-      if { $parts ne "" && [lindex $parts 1] ne "SL" } {
+      if { $parts ne "" && [lindex $parts 1] ne "SL" && ![is_spare $inst] } {
         dict set picks [get_full_name $inst] $inst
       }
     }
@@ -165,7 +175,7 @@ report_check_types -max_slew -violators
 # The cell of the path with the most setup slack moves to a slower
 # flavour, the launching flop of a scan path too. Cells with no setup path
 # stay as they are.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin $::env(REGISTER_HOLD_MARGIN)
 set setup_reserve 15
 for { set round 1 } { $round <= 8 } { incr round } {
   set before_setup [worst slow max]
@@ -182,7 +192,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
       set inst [$pin instance]
       set master [[$inst cell] name]
       set parts [flavour $master]
-      if { $parts eq "" || [lindex $parts 1] eq "R" } {
+      if { $parts eq "" || [lindex $parts 1] eq "R" || [is_spare $inst] } {
         continue
       }
       set slack [get_property $pin slack_max]
@@ -231,6 +241,12 @@ if { [$block getInsts] ne "" && [llength [$block getInsts]] != [dict size $maste
   error "the ECO removed cells"
 }
 puts "ECO: $changed cells swapped"
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]]
+       && [dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName] } {
+    error "the ECO changed the spare [$inst getName]"
+  }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 

@@ -4,6 +4,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/timing_summary.tcl
 source [file dirname [info script]]/legalize.tcl
+source [file dirname [info script]]/hold_margin.tcl
 load_design $::env(RESULTS_DIR)/4_2_cts_repair.odb
 set reports $::env(REPORT_DIR)
 
@@ -24,6 +25,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+credit_port_hold
 
 report_corner_timing "Before repair"
 
@@ -31,17 +33,111 @@ report_corner_timing "Before repair"
 # delay cells, as after the tree.
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 set placed [movable_cells]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_timing -hold -hold_margin $::env(REGISTER_HOLD_MARGIN) \
   -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 legalize_new_cells $placed
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
-
 estimate_parasitics -global_routing
+
+# Hold buffers can drive long wires too. The resizer sees their new nets
+# only once they are routed, so slew is repaired again on the finished
+# route until it adds nothing, at most three times.
+for { set round 1 } { $round <= 3 } { incr round } {
+  set before [llength [[ord::get_db_block] getInsts]]
+  global_route -start_incremental
+  set placed [movable_cells]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+  legalize_new_cells $placed
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+  estimate_parasitics -global_routing
+  set added [expr { [llength [[ord::get_db_block] getInsts]] - $before }]
+  puts "Slew round $round: $added buffers"
+  if { $added == 0 } {
+    break
+  }
+}
+
+# Drivers that the ECO cannot speed up
+# The ECO only swaps flavours, and an SLVT driver has no faster one. Run
+# 010's extraction read slew 18% above the global route, so such a driver
+# moves up one drive strength wherever its net comes within
+# STRONG_SLEW_MARGIN of the limit.
+proc stronger_cell { master } {
+  if { ![regexp {^([A-Za-z0-9]+?)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_SL$} $master -> family drive fraction] } {
+    return ""
+  }
+  set present [expr { $drive + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]") }]
+  set best ""
+  set best_drive 1e9
+  foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_SL] {
+    set name [get_name $cell]
+    if { ![regexp "^${family}x(\[0-9\]+)(p\[0-9\]+)?f?_ASAP7_75t_SL\$" $name -> other other_fraction] } {
+      continue
+    }
+    set value [expr { $other + ($other_fraction eq "" ? 0 : "0.[string range $other_fraction 1 end]") }]
+    if { $value > $present && $value < $best_drive } {
+      set best $name
+      set best_drive $value
+    }
+  }
+  return $best
+}
+
+# The kit gives every pin a 320 ps limit
+set slew_limit [expr { 320.0 * (100 - $::env(STRONG_SLEW_MARGIN)) / 100.0 }]
+set_max_transition $slew_limit [current_design]
+sta::with_output_to_variable report {
+  report_check_types -max_slew -violators
+}
+set_max_transition 1000 [current_design]
+set drivers [dict create]
+foreach { line name } [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    set inst [$driver instance]
+    if { [string match *_ASAP7_75t_SL [get_property $inst ref_name]] } {
+      dict set drivers [get_full_name $inst] $inst
+    }
+  }
+}
+global_route -start_incremental
+set resized {}
+dict for { name inst } $drivers {
+  set master [get_property $inst ref_name]
+  set stronger [stronger_cell $master]
+  if { $stronger eq "" } {
+    puts "  $name: $master has no stronger SLVT cell"
+    continue
+  }
+  replace_cell $inst $stronger
+  puts "  $name: $master -> $stronger"
+  lappend resized $name
+}
+puts "SLVT drivers within $::env(STRONG_SLEW_MARGIN)% of the slew limit: [dict size $drivers], resized [llength $resized]"
+set locked {}
+foreach inst [movable_cells] {
+  if { [$inst getName] ni $resized } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {20 20}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+estimate_parasitics -global_routing
+
 report_corner_timing "After repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_wire_length -net * -global_route -summary
