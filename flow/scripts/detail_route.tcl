@@ -8,9 +8,16 @@ if { ![grt::have_routes] } {
   error "the database holds no global route"
 }
 
+source [file dirname [info script]]/sram_route_guard.tcl
+
 # The layers are those of set_routing_layers in the loading code
 detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -output_drc $reports/detail_route_drc.rpt -verbose 1
+
+# The guards steer the router only and stay out of the later stages
+foreach guard $sram_route_guards {
+  odb::dbObstruction_destroy $guard
+}
 
 # The router's own markers must be gone
 set markers 0
