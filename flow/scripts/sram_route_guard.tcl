@@ -27,4 +27,7 @@ foreach inst [$block getInsts] {
     lappend sram_route_guards [odb::dbObstruction_create $block $guard_layer $left $bottom $right $top]
   }
 }
+if { [llength $sram_route_guards] == 0 } {
+  error "no SRAM found for the route guards"
+}
 puts "SRAM route guards: [llength $sram_route_guards] on [$guard_layer getName], [expr { $guard_width / double([$block getDbUnitsPerMicron]) }] um wide"
