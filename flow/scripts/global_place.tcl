@@ -143,6 +143,9 @@ set_dont_touch [get_nets core_rst_n]
 global_placement -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY)
 
+# Spares go in before stitching, so that their flops join the chains
+source [file dirname [info script]]/spares.tcl
+
 # Ports are buffered after stitching, so that the scan ports get theirs too
 source [file dirname [info script]]/scan_stitch.tcl
 buffer_ports
