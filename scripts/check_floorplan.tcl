@@ -10,6 +10,13 @@ set core_chains 15
 set chains 16
 # Placed cells may grow past the starting utilization by repair, up to here
 set utilization_ceiling 0.60
+# Spare group contents, by function and the master's name stem
+set spare_kit {
+  dff_0 SDFH dff_1 SDFH nand2_0 NAND2 nand2_1 NAND2 nor2_0 NOR2 nor2_1 NOR2
+  aoi21_0 AOI21 aoi22_0 AOI22 oai21_0 OAI21 oai22_0 OAI22 inv_0 INV inv_1 INV
+  ao22_0 AO22 ao22_1 AO22 buf_0 BUF buf_1 BUF delay_0 HB delay_1 HB
+  tielo TIELO tiehi TIEHI
+}
 # Outline fixed at RTL freeze, in um
 set frozen_die {171.180 85.590}
 
@@ -172,6 +179,8 @@ set free_area [expr { ([$core dx] * double([$core dy]) - [union_area $clipped]) 
 set cell_area 0.0
 set cells 0
 set slvt 0
+set spare_cells 0
+set spare_slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getType] == "BLOCK" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
@@ -179,8 +188,11 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr { $cell_area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
   incr cells
-  if { [string match *_SL [$master getName]] } {
-    incr slvt
+  set is_slvt [string match *_SL [$master getName]]
+  incr slvt $is_slvt
+  if { [string match spare_* [$inst getName]] } {
+    incr spare_cells
+    incr spare_slvt $is_slvt
   }
 }
 set start_property [odb::dbDoubleProperty_find $block start_cell_area]
@@ -195,9 +207,13 @@ set utilization [expr { $cell_area / $free_area }]
 judge [expr { $utilization <= $utilization_ceiling }] "placed utilization" \
   [format "%.1f%% (%.1f um2 in %d cells)" [expr { 100 * $utilization }] $cell_area $cells]
 
-# Threshold voltage mix
+# Threshold voltage mix, with and without the spares
 judge [expr { $cells > 0 && $slvt <= $slvt_limit * $cells }] "SLVT share" \
   [format "%d of %d cells, %.1f%%" $slvt $cells [expr { 100.0 * $slvt / max($cells, 1) }]]
+set logic_cells [expr { $cells - $spare_cells }]
+set logic_slvt [expr { $slvt - $spare_slvt }]
+judge [expr { $logic_cells > 0 && $logic_slvt <= $slvt_limit * $logic_cells }] "SLVT share without spares" \
+  [format "%d of %d cells, %.1f%%" $logic_slvt $logic_cells [expr { 100.0 * $logic_slvt / max($logic_cells, 1) }]]
 
 # Pin edges from the port table of the interface document
 set document [open doc/interface.rst]
@@ -327,12 +343,15 @@ proc pin_of { inst io } {
   }
   return NULL
 }
-# The clock of each flop, through clock gates and repeaters
+# The clock of each flop, through clock gates and repeaters, and the flops
+# that no clock gate feeds
 set clock_of [dict create]
+set ungated [dict create]
 foreach clock {core_clk cfg_clk} {
-  set nets [list [[$block findBTerm $clock] getNet]]
+  set nets [list [list [[$block findBTerm $clock] getNet] 0]]
   while { [llength $nets] > 0 } {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net gated
     if { $net == "NULL" } {
       continue
     }
@@ -344,10 +363,13 @@ foreach clock {core_clk cfg_clk} {
       set master_name [[$inst getMaster] getName]
       if { [string match SDFH* $master_name] && [[$iterm getMTerm] getName] == "CLK" } {
         dict set clock_of [$inst getName] $clock
+        if { !$gated } {
+          dict set ungated [$inst getName] 1
+        }
       } elseif { [string match ICG* $master_name] && [[$iterm getMTerm] getName] == "CLK" } {
-        lappend nets [[$inst findITerm GCLK] getNet]
+        lappend nets [list [[$inst findITerm GCLK] getNet] 1]
       } elseif { [is_repeater $inst] } {
-        lappend nets [[pin_of $inst OUTPUT] getNet]
+        lappend nets [list [[pin_of $inst OUTPUT] getNet] $gated]
       }
     }
   }
@@ -382,6 +404,7 @@ proc next_in_chain { net } {
   return $found
 }
 set stitched 0
+set chain_of [dict create]
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set next [next_in_chain [expr { $bterm == "NULL" ? "NULL" : [$bterm getNet] }]]
@@ -406,6 +429,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
       break
     }
     set name [$element getName]
+    dict set chain_of $name $chain
     lappend clocks [expr { [dict exists $clock_of $name] ? [dict get $clock_of $name] : "none" }]
     set next [next_in_chain [[$element findITerm QN] getNet]]
   }
@@ -420,6 +444,102 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
 }
 judge [expr { $stitched == [llength $scan_flops] }] "scan coverage" \
   "$stitched of [llength $scan_flops] scan flops on the chains"
+
+# Spares
+# Groups by name, each complete, placed, fixed and LVT. Combinational
+# spares and ties are dont_touch, with every input on a tie of their own
+# group. Spare flops stay free of dont_touch for the tree builder, take the
+# ungated core clock and sit on a core_clk chain.
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^spare_g([0-9]+)_(.+)$} [$inst getName] -> group member] } {
+    dict set groups $group $member $inst
+  }
+}
+judge [expr { [dict size $groups] > 0 }] "spare groups" \
+  "[dict size $groups] groups, [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] spare_*]] cells"
+set incomplete {}
+set unplaced {}
+set wrong_master {}
+set untouched {}
+set touched {}
+set loose {}
+set off_chain {}
+set gated_clock {}
+dict for { group members } $groups {
+  set missing {}
+  dict for { member stem } $spare_kit {
+    if { ![dict exists $members $member] } {
+      lappend missing $member
+    }
+  }
+  dict for { member inst } $members {
+    if { ![dict exists $spare_kit $member] } {
+      lappend missing "extra $member"
+    }
+  }
+  if { [llength $missing] > 0 } {
+    lappend incomplete "g$group ([join $missing {, }])"
+  }
+  set ties {}
+  foreach tie {tielo tiehi} {
+    if { [dict exists $members $tie] } {
+      set tie_net [[pin_of [dict get $members $tie] OUTPUT] getNet]
+      if { $tie_net != "NULL" } {
+        lappend ties $tie_net
+      }
+    }
+  }
+  dict for { member inst } $members {
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    if { ![$inst isPlaced] || ![$inst isFixed] } {
+      lappend unplaced "$name [$inst getPlacementStatus]"
+    }
+    if { [dict exists $spare_kit $member] && \
+         ![regexp "^[dict get $spare_kit $member]\[0-9\]*x\[0-9p\]+f?_ASAP7_75t_L\$" $master_name] } {
+      lappend wrong_master "$name $master_name"
+    }
+    if { [string match dff_* $member] } {
+      if { [$inst isDoNotTouch] } {
+        lappend touched $name
+      }
+      if { ![dict exists $chain_of $name] || [dict get $chain_of $name] >= $core_chains } {
+        lappend off_chain $name
+      }
+      if { ![dict exists $ungated $name] || [dict get $clock_of $name] ne "core_clk" } {
+        lappend gated_clock $name
+      }
+      continue
+    }
+    if { ![$inst isDoNotTouch] } {
+      lappend untouched $name
+    }
+    if { $member in {tielo tiehi} } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ni $ties } {
+        lappend loose "$name/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+judge [expr { [llength $incomplete] == 0 }] "spare groups complete" \
+  "[llength $incomplete] groups incomplete [lrange $incomplete 0 4]"
+judge [expr { [llength $wrong_master] == 0 }] "spare masters LVT of their function" \
+  "[llength $wrong_master] others [lrange $wrong_master 0 4]"
+judge [expr { [llength $unplaced] == 0 }] "spares fixed" "[llength $unplaced] not fixed [lrange $unplaced 0 4]"
+judge [expr { [llength $untouched] == 0 }] "combinational spares and ties dont_touch" \
+  "[llength $untouched] without [lrange $untouched 0 4]"
+judge [expr { [llength $loose] == 0 }] "spare inputs on their group's ties" \
+  "[llength $loose] pins elsewhere [lrange $loose 0 4]"
+judge [expr { [llength $touched] == 0 }] "spare flops free of dont_touch" \
+  "[llength $touched] dont_touch [lrange $touched 0 4]"
+judge [expr { [llength $gated_clock] == 0 }] "spare flops on the ungated core clock" \
+  "[llength $gated_clock] elsewhere [lrange $gated_clock 0 4]"
+judge [expr { [llength $off_chain] == 0 }] "spare flops on core_clk chains" \
+  "[llength $off_chain] off [lrange $off_chain 0 4]"
 
 if { $failures > 0 } {
   puts "$failures checks failed"
