@@ -7,7 +7,7 @@ set dump [open $::env(CELL_DUMP_FILE) w]
 set die [$block getDieArea]
 puts $dump "die die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 
-# Cells and SRAMs, numbered in the order written
+# Cells, spares and SRAMs, numbered in the order written
 # Taps, fillers and decaps are left out.
 set count 0
 foreach inst [$block getInsts] {
@@ -18,7 +18,13 @@ foreach inst [$block getInsts] {
   set number($inst) $count
   incr count
   set box [$inst getBBox]
-  set kind [expr { [$master isBlock] ? "macro" : "cell" }]
+  if { [$master isBlock] } {
+    set kind macro
+  } elseif { [string match spare_* [$inst getName]] } {
+    set kind spare
+  } else {
+    set kind cell
+  }
   puts $dump "$kind [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 

@@ -24,8 +24,9 @@ UNITS = [
 PREFIXES = sorted(((prefix, index) for index, (_, _, prefixes) in enumerate(UNITS)
                    for prefix in prefixes), key=lambda entry: -len(entry[0]))
 CLOCK_TREE = len(UNITS)
-UNASSIGNED = CLOCK_TREE + 1
-CLASSES = UNITS + [("clock tree", 0x8C8C8C, ()), ("no unit", 0x505050, ())]
+SPARES = CLOCK_TREE + 1
+UNASSIGNED = CLOCK_TREE + 2
+CLASSES = UNITS + [("clock tree", 0x8C8C8C, ()), ("spare cells", 0xFF9000, ()), ("no unit", 0x505050, ())]
 SRAM_COLOUR = 0x506070
 TEXT_COLOUR = 0xE0E0E0
 
@@ -37,7 +38,7 @@ def read_dump(path):
     with open(path) as lines:
         for line in lines:
             kind, *fields = line.split()
-            if kind not in ("die", "macro", "cell", "net"):
+            if kind not in ("die", "macro", "cell", "spare", "net"):
                 sys.exit(f"{path}: unknown line '{line.strip()}'")
             if kind == "net":
                 nets.append((fields[0], int(fields[1]), [int(load) for load in fields[2:]]))
@@ -47,7 +48,7 @@ def read_dump(path):
             if kind == "die":
                 die = box
             else:
-                cells.append((name, box, kind == "macro"))
+                cells.append((name, box, kind))
     if die is None or not cells:
         sys.exit(f"{path} holds no outline or no cells")
     return die, cells, nets
@@ -77,8 +78,10 @@ def spread(units, neighbours):
 
 
 def assign_units(cells, nets):
-    units = [unit_of_name(name) for name, _, _ in cells]
-    named = sum(unit is not None for unit in units)
+    # Spares keep a class of their own and give no unit to their neighbours
+    units = [SPARES if kind == "spare" else unit_of_name(name) for name, _, kind in cells]
+    spares = units.count(SPARES)
+    named = sum(unit is not None for unit in units) - spares
 
     # Clock tree
     # Cells without a unit name that drive a clock pin, the cells that feed
@@ -115,7 +118,8 @@ def assign_units(cells, nets):
     left = sum(unit is None for unit in units)
     units = [UNASSIGNED if unit is None else unit for unit in units]
     print(f"{len(cells)} cells and SRAMs: {named} named by unit, {len(tree)} in the clock tree, "
-          f"{len(cells) - named - len(tree) - left} by connection, {left} without a unit")
+          f"{spares} spares, {len(cells) - named - spares - len(tree) - left} by connection, "
+          f"{left} without a unit")
     return units
 
 
@@ -151,8 +155,8 @@ def main(dump, picture):
                                         db.Point(die.right, die.top), db.Point(die.left, die.top),
                                         db.Point(die.left, die.bottom)], 200))
     counts = collections.Counter()
-    for (_, box, is_macro), unit in zip(cells, units):
-        if is_macro:
+    for (_, box, kind), unit in zip(cells, units):
+        if kind == "macro":
             top.shapes(macros).insert(box)
             continue
         top.shapes(class_layers[unit]).insert(box)
