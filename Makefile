@@ -98,7 +98,7 @@ STAMP_INPUTS_floorplan = $(NETLIST) $(SDC) $(SCRIPT_DIR)/load.tcl $(SCRIPT_DIR)/
 STAMP_INPUTS_power_grid = $(STAMP_DIR)/floorplan.sum $(SCRIPT_DIR)/power_grid.tcl
 STAMP_INPUTS_scan_replace = $(STAMP_DIR)/power_grid.sum $(SCRIPT_DIR)/scan_replace.tcl
 STAMP_INPUTS_global_place = $(STAMP_DIR)/scan_replace.sum $(SCRIPT_DIR)/global_place.tcl \
-  $(SCRIPT_DIR)/scan_stitch.tcl
+  $(SCRIPT_DIR)/scan_stitch.tcl $(SCRIPT_DIR)/spares.tcl
 STAMP_INPUTS_place = $(STAMP_DIR)/global_place.sum $(SCRIPT_DIR)/place.tcl
 
 $(STAMP_DIR)/floorplan.sum: $(NETLIST)
