@@ -28,6 +28,7 @@ $(HOLD_LIBERTY_DIR)/%.lib: $(LIB_DIR)/%.lib
 HOLD_RUNS := $(addprefix hold-,$(HOLD_CASES))
 .PHONY: check-hold $(HOLD_RUNS)
 $(HOLD_RUNS): hold-%: $(foreach corner,$(HOLD_CORNERS),$(call hold_liberty,$(corner)))
+	@mkdir -p $(HOLD_CHECK_DIR)
 	@HOLD_MODE=$(firstword $(subst _, ,$*)) HOLD_CORNER=$(lastword $(subst _, ,$*)) \
 	  HOLD_LIBERTY='$(strip $(call hold_liberty,$(lastword $(subst _, ,$*))))' \
 	  HOLD_SIGNOFF_DIR='$(HOLD_SIGNOFF_DIR)' HOLD_CLASS_MARGIN='$(HOLD_CLASS_MARGIN)' \

@@ -9,7 +9,7 @@ set margin $::env(HOLD_CLASS_MARGIN)
 set case "$mode $corner"
 
 # Libraries, layout and parasitics
-# HOLD_LIBERTY names the clock gates' copies of the SEQ libraries, whose
+# HOLD_LIBERTY names copies of the SEQ libraries in which the clock gates'
 # falling CLK to GCLK arc has lost its when condition, as in signoff's own
 # timing. With the kit's files, a gate whose SE is held at 1 passes no
 # rising edge, and in the shift mode most scan inputs went untimed.
@@ -33,6 +33,8 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # Objects of the classes
+# The scan flops' hold checks on D and SI each have an arc without a
+# condition besides those on SE, so both pins are timed in both modes.
 set srams [get_cells -filter "ref_name =~ fakeram*"]
 set flops {}
 foreach cell [all_registers -edge_triggered -cells] {
@@ -56,12 +58,17 @@ set sram_pins [get_pins -of_objects $srams -filter "direction == input"]
 set flop_inputs [concat $data_pins $scan_pins]
 puts "[llength $flops] flops, [llength $scan_pins] scan inputs, [llength $srams] SRAMs"
 
-# Worst hold path to every endpoint of one class, as slack in ps
+# Worst hold path to every endpoint of one class, as slack in ps, and the
+# path's startpoint
 proc class_slacks { args } {
+  global starts
   set slacks {}
   foreach path [find_timing_paths -path_delay min {*}$args -group_path_count 10000000 \
     -endpoint_path_count 1 -slack_max 1e30] {
-    dict set slacks [get_full_name [get_property $path endpoint]] [expr { [$path slack] * 1e12 }]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [expr { [$path slack] * 1e12 }]
+    dict set slacks $endpoint $slack
+    set starts($endpoint,$slack) [get_full_name [get_property $path startpoint]]
   }
   return $slacks
 }
@@ -110,11 +117,20 @@ foreach {class title} $classes {
     continue
   }
   set worst($class) [tcl::mathfunc::min {*}$values]
+  set worst_end($class) [lindex [lsort -real -stride 2 -index 1 $slacks($class)] 0]
   set worst_of_all [expr { min($worst_of_all, $worst($class)) }]
   set under_count($class) $under
   set count_of($class) $count
   puts [format "class  %-5s %-2s  %-24s %+10.2f  %5d of %5d under %s ps" $mode $corner $title \
     $worst($class) $under $count $margin]
+}
+
+# Worst path of each class
+foreach {class title} $classes {
+  if { $worst($class) ne "" } {
+    puts [format "worst  %-5s %-2s  %-24s %+10.2f  %s from %s" $mode $corner $title $worst($class) \
+      $worst_end($class) $starts($worst_end($class),$worst($class))]
+  }
 }
 
 # Verdicts on the register and scan classes
