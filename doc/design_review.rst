@@ -119,3 +119,72 @@ run that covers it. Bench runs are named by their plusargs (see
        the rest of the tile and any armed set; busy falls after the drain,
        and the next armed set starts at its pixel 0.
      - ``test=enable_clear``: enable cleared in mid-tile, then a new tile
+
+Release 1.1
+-----------
+
+The respin of release 1.1 (hold margin, closure before routing and spare
+cells) went through the same kind of review. Its findings are marked RV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RV-1
+     - Run 011 stopped in detailed route on two M2 spacing markers at
+       x = 151.619 to 151.632 um, which is bank 7's pin face. The halos
+       have no rows, so a cell keep-out cannot remove them.
+     - serious
+     - The cause was found on run 011's database: the last M3 track beside
+       an SRAM's side edge has room for a wire but not for a via, whose M2
+       pad then stands 13 nm from the SRAM's obstruction. A routing
+       blockage one M3 pitch wide along every SRAM side edge takes that
+       track away during detailed route.
+     - run 013, a detailed route of run 011's placement with the guard;
+       the clean build of release 1.1
+   * - RV-2
+     - A hold margin of 5 ps inside the block can read -1 ps in the flat
+       timing of the top, which reads 4 to 6 ps worse hold than the block
+       alone.
+     - serious
+     - Register-to-register and scan paths keep at least 6 ps at every
+       corner, derived in the specification (section Release 1.1). A later
+       metal-only change routes only its own nets, so other paths keep
+       their slack.
+     - ``make check-hold`` (hold by endpoint class on signoff's layout) on
+       the clean build
+   * - RV-3
+     - A dont_touch spare flop stops the tree builder (ODB-0370), and a free
+       one is the first cell that the ECO's hold step would swap.
+     - serious
+     - dont_touch on the combinational spares and the ties only. Spare
+       flops are fixed but free for the tree, and the ECO leaves every
+       ``spare_*`` instance out by name and stops if one changes.
+     - the ECO log of the clean build; the floorplan check and the spare
+       table of the views against the placed spares
+   * - RV-4
+     - No metal-only route had been shown on this block. Routing changed
+       nets again on a routed database left 654 markers (run 008), so the
+       spares could prove unusable once their base layers are fixed.
+     - serious
+     - Every group holds two delay cells and two strong buffers. Before the
+       release, a trial on the final database routes one spare buffer into
+       a net with slack, with every other wire held, and passes signoff's
+       frozen, routing and timing checks in a folder of its own.
+     - the metal-only trial on the clean build's final database
+   * - RV-5
+     - One hold margin for every endpoint lengthens the hold delays of
+       about 1,175 input paths, which read -10.0 ps (feature bus) and
+       -6.6 ps (refill) before the ECO in run 010.
+     - serious
+     - The wider margin applies to register and scan endpoints only. While
+       the repairs and the ECO run, the minimum delays of the data ports
+       are raised by the difference of the two margins, so port paths keep
+       the margin of release 1.0.
+     - the table of estimate against extraction by path class on the clean
+       build

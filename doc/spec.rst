@@ -551,3 +551,116 @@ scan replacement) the outline derived above is fixed:
 
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, and the floorplan script must still give this outline.
+
+Release 1.1
+-----------
+
+Release 1.1 builds the frozen RTL again in the same outline, with the same
+pins and limits. It adds three things that the cluster needs before it
+uses the block for long: more hold margin inside the block, timing closed
+before routing rather than by the ECO, and spare cells for a later change
+in metal only. No RTL, bench or target changes.
+
+Hold margin
+~~~~~~~~~~~
+
+A block of this kit reads 4 to 6 ps worse hold in the flat timing of its
+top than it does alone, because the top's tree and derates reach the
+block's clock pins. Register-to-register and scan paths therefore keep at
+least 6 ps of hold slack at every corner in signoff's timing of the block,
+on top of the 8 ps of hold uncertainty. Port paths keep the margin of
+release 1.0. Their minimum delays count from the registers' mean arrival
+with no credit for the neighbour's own clock-to-output, which is already
+the neighbours' worst case, and the feature bus and refill inputs are the
+setup-critical paths of the block.
+
+The flow's estimate reads hold better than signoff does. Global route read
+2.2 ps more than the extraction in run 009 and 4.7 ps more in run 010, so
+the repairs aim higher than the 6 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint class
+     - Repair margin
+     - Signoff aim
+   * - register to register, SRAM inputs, clock gate enables
+     - 11 ps (``REGISTER_HOLD_MARGIN``)
+     - at least 6 ps at SS, TT and FF
+   * - scan (``SI`` of every flop)
+     - 11 ps
+     - at least 6 ps at SS, TT and FF
+   * - input port to register, register to output port
+     - 5 ps (``PORT_HOLD_MARGIN``)
+     - above 0, as in release 1.0
+
+``repair_timing -hold`` and the ECO's hold step each take one margin for
+every endpoint. While they run, the minimum input and output delays of the
+data ports are raised from 0 to 6 ps, the difference of the two margins,
+so that one margin of 11 ps gives the ports their 5 ps. The delivered
+constraints keep the minimum delays at 0. The scan paths need no mode of
+their own in the flow, because the scan flops' ``SI`` pins carry a hold arc
+without a condition, which the functional constraints time with
+``scan_en`` at 0.
+
+``make check-hold`` judges the aim on signoff's layout and parasitics. It
+times both modes at the three corners and gives the worst hold and the
+endpoints under 6 ps for each class. Release 1.0 held the register class
+at +6.06 ps but the scan class at +4.34 ps at FF, with 25 scan endpoints
+under 6 ps (run 009).
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells stand on a grid over every region of standard-cell
+rows, the south band and the four channels between the SRAMs. Each region
+is cut into the fewest equal tiles whose half diagonal is within 15 um, and
+a group stands at the centre of each tile. Every point of a row then has a
+group within 14.5 um. The reach comes from the wire that a change adds at
+1 GHz. Going to a group and back is at most about 40 um of route, about
+7 fF and 1.3 kOhm on the platform's signal layers, which costs an x1 gate
+some 20 to 30 ps at SS. A path with that much setup slack can take a
+change, and the group's strong buffers drive longer detours.
+
+Each group holds 20 LVT cells, chosen by the kind of change that they
+serve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells in each group
+   * - a register bit
+     - 2 ``SDFHx1`` (scan flops)
+   * - a wrong condition
+     - 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI21x1``, ``AOI22x1``,
+       ``OAI21x1``, ``OAI22x1``, 2 ``INVx2``
+   * - a late select or enable
+     - 2 ``AO22x1``
+   * - a weak drive
+     - ``BUFx8``, ``BUFx12f``
+   * - a hold miss
+     - ``HB1xp67``, ``HB4xp67``
+   * - a constant
+     - ``TIELOx1``, ``TIEHIx1``
+
+Every input of a combinational spare is tied to one of its group's tie
+cells, high for NAND and OAI cells and low for the others, so a change
+cuts the input off the tie net and connects it where it is needed. Spare
+outputs are left open. The spare flops take their ``D`` from the low tie,
+their clock from ``core_clk`` ahead of every clock gate and ``SE`` from
+``scan_en``, so they hang on the register tree and are stitched into the
+``core_clk`` chains like any other flop. A change that uses one gets a
+balanced clock and stays testable.
+
+The spares are created by ``flow/scripts/spares.tcl`` after global
+placement, before scan stitching, and placed fixed on the free sites
+nearest each grid point. Instances are named ``spare_gNN_FUNCTION_INDEX``
+and the ties ``spare_gNN_tielo`` and ``spare_gNN_tiehi``, NN being the
+group. The combinational spares, the ties and the tie nets carry
+dont_touch, so that no repair sizes, buffers or removes them. The spare
+flops cannot, since a dont_touch flop stops the tree builder (ODB-0370).
+They stay fixed but free, and the ECO leaves every ``spare_*`` instance out
+by name and stops if one changes. Fill places only on free sites, so it
+never moves a spare. The floorplan check counts the SLVT share over all
+cells and over the cells without spares, and holds both to 28%.
