@@ -27,6 +27,30 @@ write_def $results/final.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/final.spef
+
+# SPEF date
+# write_spef puts the time of writing in the header, and the format requires
+# the line. Its value is replaced by a constant, so that a rebuild gives the
+# same checksum.
+set dated [open $results/final.spef]
+set constant [open $results/final.spef.constant w]
+fconfigure $dated -translation binary
+fconfigure $constant -translation binary
+while { [gets $dated line] >= 0 } {
+  if { [string match {\*DATE *} $line] } {
+    puts $constant {*DATE "not recorded"}
+    break
+  }
+  puts $constant $line
+}
+if { [eof $dated] } {
+  error "no *DATE line in $results/final.spef"
+}
+fcopy $dated $constant
+close $dated
+close $constant
+file rename -force $results/final.spef.constant $results/final.spef
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 foreach corner {slow fast} {
