@@ -356,6 +356,19 @@ build whose layout the views carry. The layout, netlists and parasitics
 have no corner. The kit has one set of extraction rules, so a single SPEF
 serves both timing corners.
 
+From release 1.1 the manifest also lists the spare cells under ``spares``.
+Each entry gives the instance (``spare_g07_nand2_0`` for example), its
+cell, its place and its group, which is the number after ``spare_g`` in the
+name. The place is the lower-left corner of the placed cell in um with the
+cell's orientation, as in the DEF. ``flow/scripts/views.tcl`` takes the
+list from the final database, and ``make check-views`` compares it entry
+by entry with the placed spare cells of that database and fails on a block
+without spares. The GDS and the SPEF no longer carry the time they were
+written. The dates in the GDS library and cell headers are zero and the
+SPEF's ``*DATE`` line reads ``not recorded``, so a rebuild from the same
+commit gives every view the same SHA-256 and the checksums can be compared
+between builds.
+
 .. list-table::
    :header-rows: 1
 

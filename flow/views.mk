@@ -1,6 +1,7 @@
 # Hand-off views of the routed block for the cluster: layout, abstract,
 # timing models and constraints at SS and FF in both modes, netlists and
-# parasitics, all in one folder with a manifest.
+# parasitics, all in one folder with a manifest, which also lists the spare
+# cells.
 # Included by the Makefile after the back end.
 
 VIEW_DIR := $(BUILD_DIR)/views
@@ -8,8 +9,10 @@ VIEW_DB := $(RESULTS_DIR)/final.odb
 VIEW_SPEF := $(RESULTS_DIR)/final.spef
 VIEW_GDS := $(RESULTS_DIR)/final.gds
 SHIFT_SDC := constraints/shift.sdc
+# Spare cells of the final database, for the manifest's table
+VIEW_SPARES := $(BUILD_DIR)/spares.txt
 VIEW_ENV = VIEW_DB='$(VIEW_DB)' VIEW_SPEF='$(VIEW_SPEF)' VIEW_DIR='$(VIEW_DIR)' \
-  PYTHON_EXE='$(PYTHON_EXE)'
+  VIEW_SPARES='$(VIEW_SPARES)' PYTHON_EXE='$(PYTHON_EXE)'
 
 # The manifest names the run only when the command line does (make views RUN=009).
 VIEW_RUN := $(if $(filter command line,$(origin RUN)),$(RUN),unrecorded)
@@ -43,8 +46,8 @@ endef
 $(VIEW_SPEF): $(VIEW_DB)
 	@test -s $@ || { echo "$@ is missing or empty"; exit 1; }
 
-$(VIEW_LAYOUT) &: $(VIEW_DB) $(SCRIPT_DIR)/views.tcl $(SCRIPT_DIR)/load.tcl
-	$(call run_view,views,views,$(VIEW_LAYOUT))
+$(VIEW_LAYOUT) $(VIEW_SPARES) &: $(VIEW_DB) $(SCRIPT_DIR)/views.tcl $(SCRIPT_DIR)/load.tcl
+	$(call run_view,views,views,$(VIEW_LAYOUT) $(VIEW_SPARES))
 
 # Timing model and the constraints it was written with, one corner and one
 # mode a session
@@ -69,16 +72,20 @@ $(VIEW_DIR)/$(DESIGN_NAME).spef $(VIEW_DIR)/$(DESIGN_NAME).gds:
 
 # Written on every run, as the commit and the run label can change without
 # any view changing
-$(VIEW_MANIFEST): $(VIEW_FILES) FORCE
+$(VIEW_MANIFEST): $(VIEW_FILES) $(VIEW_SPARES) FORCE
 	@$(PYTHON_EXE) scripts/view_manifest.py $(VIEW_DIR) --design $(DESIGN_NAME) --run '$(VIEW_RUN)' \
+	  --spares $(VIEW_SPARES) \
 	  $(DESIGN_NAME).gds:layout $(DESIGN_NAME).lef:abstract \
 	  $(DESIGN_NAME).v:netlist $(DESIGN_NAME)_pg.v:netlist $(DESIGN_NAME).spef:parasitics \
 	  $(foreach tag,$(VIEW_TAGS),$(DESIGN_NAME)_$(tag).lib:liberty:$(lastword $(subst _, ,$(tag))):$(if $(findstring shift,$(tag)),shift,func) \
 	    $(DESIGN_NAME)_$(tag).sdc:sdc:$(lastword $(subst _, ,$(tag))):$(if $(findstring shift,$(tag)),shift,func))
 
-# The views read back against the routed block's ports and its GDS
+# The views read back against the routed block's ports, its GDS and its
+# spare cells. check-views reads the manifest's spare table, so it runs
+# once the manifest is written, even under make -j.
 .PHONY: views view-files check-views check-model check-sdc
-views: view-files check-views
+views: view-files
+	@$(MAKE) --no-print-directory check-views
 view-files: $(VIEW_MANIFEST)
 
 # The checks read the views without writing the manifest again, so the

@@ -1,4 +1,5 @@
 # Reads the hand-off views back and holds them to the routed block's ports
+# and spare cells
 
 source [file dirname [info script]]/judge.tcl
 
@@ -328,6 +329,79 @@ foreach mode {{} shift_} {
     puts [format "      %s: %.1f ps slow, %.1f ps fast" $example \
       [dict get $slow $example] [dict get $fast $example]]
   }
+}
+
+# Spare table of the manifest against the routed block's spare cells, entry
+# by entry. A block without spares fails, as every release from 1.1 on
+# carries them.
+set database_spares [dict create]
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    dict set database_spares [$inst getName] $inst
+  }
+}
+package require json
+if { [catch {
+  set channel [open $views/MANIFEST.json]
+  set manifest [json::json2dict [read $channel]]
+  close $channel
+  set table [dict get $manifest spares]
+} message] } {
+  judge 0 "spare table reads" $message
+} else {
+  set wrong {}
+  set listed [dict create]
+  foreach entry $table {
+    if { [catch {
+      set name [dict get $entry instance]
+      set cell [dict get $entry cell]
+      set x [dict get $entry place x_um]
+      set y [dict get $entry place y_um]
+      set orientation [dict get $entry place orientation]
+      set group [dict get $entry group]
+      if { ![string is double -strict $x] || ![string is double -strict $y]
+           || ![string is digit -strict $group] } {
+        error "place or group is no number"
+      }
+    }] } {
+      lappend wrong "unparsed entry {$entry}"
+      continue
+    }
+    if { [dict exists $listed $name] } {
+      lappend wrong "$name listed twice"
+      continue
+    }
+    dict set listed $name 1
+    if { ![dict exists $database_spares $name] } {
+      lappend wrong "$name is no spare cell of the block"
+      continue
+    }
+    set inst [dict get $database_spares $name]
+    lassign [$inst getLocation] database_x database_y
+    if { $cell ne [[$inst getMaster] getName] } {
+      lappend wrong "$name is $cell in the table"
+    }
+    if { ![$inst isPlaced] } {
+      lappend wrong "$name is not placed"
+    } elseif { round($x * $microns) != $database_x || round($y * $microns) != $database_y
+               || $orientation ne [$inst getOrient] } {
+      lappend wrong "$name at ($x $y) $orientation in the table"
+    }
+    if { ![regexp {^spare_g([0-9]+)_} $name -> number] || [scan $number %d] != [scan $group %d] } {
+      lappend wrong "$name in group $group in the table"
+    }
+  }
+  foreach name [dict keys $database_spares] {
+    if { ![dict exists $listed $name] } {
+      lappend wrong "$name is missing"
+    }
+  }
+  if { [dict size $database_spares] == 0 } {
+    lappend wrong "no spare cell in the block"
+  }
+  judge [expr { [llength $wrong] == 0 }] "spare table against the routed block" \
+    "[dict size $database_spares] spare cells in the block, [llength $table] in the table,\
+     [llength $wrong] wrong [lrange $wrong 0 4]"
 }
 
 if { $failures > 0 } {

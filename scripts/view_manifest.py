@@ -1,4 +1,4 @@
-"""Manifest of the hand-off views: checksums, commit, run, corners and modes"""
+"""Manifest of the hand-off views: checksums, commit, run, corners and modes, spare cells"""
 
 import argparse
 import hashlib
@@ -9,6 +9,8 @@ import subprocess
 import sys
 
 NAME = "MANIFEST.json"
+SPARE_COLUMNS = ["instance", "cell", "x_um", "y_um", "orientation", "group"]
+ORIENTATIONS = {"R0", "R90", "R180", "R270", "MX", "MY", "MXR90", "MYR90"}
 
 
 def commit(root):
@@ -39,11 +41,32 @@ def liberty_conditions(path):
     return {"voltage_v": found["nom_voltage"], "temperature_c": found["nom_temperature"]}
 
 
+def spare_table(path):
+    """Spare cells as the views step listed them from the final database"""
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split() != SPARE_COLUMNS:
+        sys.exit(f"{path}: the first line is not the column names {' '.join(SPARE_COLUMNS)}")
+    spares = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split()
+        try:
+            instance, cell, x, y, orientation, group = fields
+            place = {"x_um": float(x), "y_um": float(y), "orientation": orientation}
+            group = int(group)
+        except ValueError:
+            sys.exit(f"{path}:{number}: unparsed line '{line}'")
+        if orientation not in ORIENTATIONS:
+            sys.exit(f"{path}:{number}: orientation {orientation}")
+        spares.append({"instance": instance, "cell": cell, "place": place, "group": group})
+    return spares
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--design", required=True)
     parser.add_argument("--run", required=True)
+    parser.add_argument("--spares", required=True, type=pathlib.Path)
     # FILE:KIND, or FILE:KIND:CORNER:MODE for a timing view
     parser.add_argument("views", nargs="+")
     arguments = parser.parse_args()
@@ -62,6 +85,8 @@ def main():
                 entry.update(liberty_conditions(path))
         entries.append(entry)
 
+    spares = spare_table(arguments.spares)
+
     # The folder is the whole hand-off, so a file from an older flow must not
     # sit beside the views unlisted.
     listed = {entry["file"] for entry in entries} | {NAME}
@@ -75,9 +100,11 @@ def main():
         "run": arguments.run,
         "written_by": "scripts/view_manifest.py",
         "files": entries,
+        "spares": spares,
     }
     (arguments.folder / NAME).write_text(json.dumps(manifest, indent=2) + "\n")
-    print(f"{arguments.folder / NAME}: {len(entries)} files, commit {manifest['commit']}, run {arguments.run}")
+    print(f"{arguments.folder / NAME}: {len(entries)} files, {len(spares)} spare cells, "
+          f"commit {manifest['commit']}, run {arguments.run}")
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-# Abstract and netlists of the routed block
+# Abstract, netlists and spare table of the routed block
 
 source [file dirname [info script]]/load.tcl
 load_design $::env(VIEW_DB)
@@ -30,3 +30,28 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $views/$design.v
 write_verilog -include_pwr_gnd $views/${design}_pg.v
+
+# Spare table
+# One line per spare cell for the manifest, in name order. The place is the
+# instance's origin as the DEF gives it, and the group is the number in its
+# name (spare_g07_nand2_0 is in group 7).
+set spares {}
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    lappend spares [list [$inst getName] $inst]
+  }
+}
+set microns [$block getDbUnitsPerMicron]
+set table [open $::env(VIEW_SPARES) w]
+puts $table "instance cell x_um y_um orientation group"
+foreach spare [lsort -dictionary -index 0 $spares] {
+  lassign $spare name inst
+  if { ![regexp {^spare_g([0-9]+)_} $name -> group] } {
+    error "spare cell $name has no group number in its name"
+  }
+  lassign [$inst getLocation] x y
+  puts $table [list $name [[$inst getMaster] getName] [expr { double($x) / $microns }] \
+    [expr { double($y) / $microns }] [$inst getOrient] [scan $group %d]]
+}
+close $table
+puts "[llength $spares] spare cells in $::env(VIEW_SPARES)"
