@@ -10,7 +10,10 @@
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 CTS_BUFFERS := BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 CTS_CLUSTER_SIZE := 20
-CTS_CLUSTER_DIAMETER := 50
+# Clusters of at most 30 um: with 50 the two spare flops of each group,
+# far from other registers, were gathered with seven datapath flops into
+# one leaf 71 um wide, 59 ps of clock slew at TT against 60.
+CTS_CLUSTER_DIAMETER := 30
 CLOCK_TRIM_BUFFER := BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 CLOCK_TRIM_LEAF_BUFFER := BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 CLOCK_TRIM_TOLERANCE := 8

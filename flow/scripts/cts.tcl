@@ -26,25 +26,6 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected [llength $sram_pins] SRAM clock pins"
 
-# Spare flops off the tree
-# Two spare flops stand in each group, far from the other registers, and
-# the tree builder gathered twelve of them with seven datapath flops into
-# one leaf 71 um wide (59 ps of clock slew at TT against 60). They join the
-# nearest ungated leaf once the tree is balanced.
-set spare_pins {}
-foreach inst [$block getInsts] {
-  if { ![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL" } {
-    continue
-  }
-  set iterm [$inst findITerm CLK]
-  if { [$iterm getNet] ne $core_net } {
-    error "[$inst getName] is not clocked by core_clk"
-  }
-  $iterm disconnect
-  lappend spare_pins $iterm
-}
-puts "Disconnected [llength $spare_pins] spare flop clock pins"
-
 # Register trees
 # The platform's clock wire estimate (51 ohm/um) is that of the lower
 # layers. The trunks are routed on M5 and above, so the tree is built and
@@ -298,60 +279,6 @@ dict for { branch chain } $trims {
   incr count [llength $chain]
 }
 puts "Branch balance: $count delay buffers on [dict size $trims] branches"
-
-# Spare flops on the nearest ungated leaf
-# A leaf here is a net driven by a clock buffer that reaches core_clk
-# through buffers only and clocks flops. A spare joins the leaf whose
-# driver or flop stands nearest, so its wire is a short branch.
-set leaves {}
-set nets [list $core_net]
-while { [llength $nets] > 0 } {
-  set nets [lassign $nets net]
-  set clocks_flops 0
-  set driver ""
-  set places {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm getIoType] eq "OUTPUT" } {
-      set driver [$iterm getInst]
-    }
-    if { [$iterm getIoType] ne "INPUT" } {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if { [regexp {^BUF} $master] } {
-      lappend nets [[$inst findITerm Y] getNet]
-    } elseif { [regexp {^(SDF|DFF)} $master] } {
-      set clocks_flops 1
-      lappend places [$inst getLocation]
-    }
-  }
-  if { $clocks_flops && $driver ne "" } {
-    lappend leaves [list $net [concat [list [$driver getLocation]] $places]]
-  }
-}
-foreach iterm $spare_pins {
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf net places
-    foreach place $places {
-      set distance [expr { abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) }]
-      if { $distance < $best_distance } {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  if { $best eq "" } {
-    error "no ungated leaf for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
-  puts [format "  %s on %s, %.1f um from its nearest pin" [[$iterm getInst] getName] [$best getName] \
-    [expr { $best_distance / double($dbu) }]]
-}
-estimate_parasitics -placement
 report_clock_groups slow
 
 # SRAM branch
