@@ -46,18 +46,24 @@ estimate_parasitics -global_routing
 
 # Hold buffers can drive long wires too. The resizer sees their new nets
 # only once they are routed, so slew is repaired again on the finished
-# route until it adds nothing, at most three times.
-for { set round 1 } { $round <= 3 } { incr round } {
+# route until it adds nothing, at most four times. Hold is repaired in the
+# same rounds: the incremental route moved clock wires as well, and one
+# leaf of bank 2's write clock came 32 ps later after it than during the
+# hold repair.
+for { set round 1 } { $round <= 4 } { incr round } {
   set before [llength [[ord::get_db_block] getInsts]]
   global_route -start_incremental
   set placed [movable_cells]
   repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(REGISTER_HOLD_MARGIN) \
+    -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
   legalize_new_cells $placed
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
   estimate_parasitics -global_routing
   set added [expr { [llength [[ord::get_db_block] getInsts]] - $before }]
-  puts "Slew round $round: $added buffers"
+  puts "Slew and hold round $round: $added buffers"
+  report_corner_timing "After round $round"
   if { $added == 0 } {
     break
   }
