@@ -194,3 +194,4 @@ clean_place:
 # Clock tree, routing, GDS and sign-off
 include flow/back_end.mk
 include flow/views.mk
+include flow/eco_trial.mk

@@ -1,0 +1,69 @@
+# Metal-only trial on the final database
+
+ECO_TRIAL_DIR := build/eco_trial
+ECO_TRIAL_START := $(RESULTS_DIR)/final.odb
+ECO_TRIAL_START_DEF := $(RESULTS_DIR)/final.def
+ECO_TRIAL_SPEF := $(RESULTS_DIR)/final.spef
+ECO_TRIAL_THREADS := 4
+ECO_TRIAL_SPARE_PATTERN := spare_g*_buf_*
+# Net choice: pins within 15 um of the spare, and slack to spare at both
+# corners for the buffer's delay (ps)
+ECO_TRIAL_RADIUS := 15
+ECO_TRIAL_SETUP_MARGIN := 100
+ECO_TRIAL_HOLD_MARGIN := 10
+ECO_TRIAL_SIGNOFF_CONFIG := signoff/warp_engine_eco_trial.toml
+ECO_TRIAL_SIGNOFF_CHECKS := frozen,placement,routing,antenna,corners,parasitics,slack,electrical
+ECO_TRIAL_SIGNOFF_OUT := build/signoff/eco_trial
+
+ECO_TRIAL_OPENROAD := openroad -no_init -no_splash -threads $(ECO_TRIAL_THREADS) -exit
+ECO_TRIAL_ENV = ECO_TRIAL_DIR='$(ECO_TRIAL_DIR)' ECO_TRIAL_START='$(ECO_TRIAL_START)' \
+  ECO_TRIAL_SPEF='$(ECO_TRIAL_SPEF)' ECO_TRIAL_THREADS='$(ECO_TRIAL_THREADS)' \
+  ECO_TRIAL_SPARE_PATTERN='$(ECO_TRIAL_SPARE_PATTERN)' ECO_TRIAL_RADIUS='$(ECO_TRIAL_RADIUS)' \
+  ECO_TRIAL_SETUP_MARGIN='$(ECO_TRIAL_SETUP_MARGIN)' ECO_TRIAL_HOLD_MARGIN='$(ECO_TRIAL_HOLD_MARGIN)'
+ECO_TRIAL_TECH := $(ECO_TRIAL_DIR)/objects/klayout.lyt
+
+# $(1) script
+define eco_trial_step
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(STAGE_ENV) $(BACK_END_ENV) $(ECO_TRIAL_ENV) $(ECO_TRIAL_OPENROAD) $(SCRIPT_DIR)/$(1).tcl \
+	  > $(ECO_TRIAL_DIR)/logs/$(1).log 2>&1 || { tail -40 $(ECO_TRIAL_DIR)/logs/$(1).log; exit 1; }; \
+	echo "   $$(( $$(date +%s) - start )) s, log in $(ECO_TRIAL_DIR)/logs/$(1).log"
+endef
+
+# The trial takes the final database as it stands and never rebuilds it,
+# so it can run on a build made by another checkout. Every run starts
+# from an empty folder.
+.PHONY: eco-trial eco-trial-signoff
+eco-trial:
+	@test -f $(ECO_TRIAL_START) -a -f $(ECO_TRIAL_START_DEF) -a -f $(ECO_TRIAL_SPEF) \
+	  || { echo "eco-trial needs $(ECO_TRIAL_START), its DEF and its SPEF"; exit 1; }
+	@rm -rf $(ECO_TRIAL_DIR)
+	@mkdir -p $(ECO_TRIAL_DIR)/logs $(ECO_TRIAL_DIR)/objects $(ECO_TRIAL_DIR)/results
+	$(call eco_trial_step,eco_trial)
+	@sed -n '/^Free spare/,/^Changed net/p;/^Changed net/p' $(ECO_TRIAL_DIR)/logs/eco_trial.log | uniq
+	@echo "== held wires"
+	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_wires.py hold $(ECO_TRIAL_DIR)/objects/patched.def \
+	  $(ECO_TRIAL_DIR)/objects/changed_nets.txt $(firstword $(LEF_FILES)) $(ECO_TRIAL_DIR)/objects/held.def
+	$(call eco_trial_step,eco_trial_route)
+	@grep -E '^(Detailed route|Routed net)' $(ECO_TRIAL_DIR)/logs/eco_trial_route.log
+	$(call eco_trial_step,eco_trial_splice)
+	@grep -E '^(Spliced net|\[INFO ANT-0002\])' $(ECO_TRIAL_DIR)/logs/eco_trial_splice.log
+	@echo "== other nets against the start"
+	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_wires.py compare $(ECO_TRIAL_START_DEF) \
+	  $(ECO_TRIAL_DIR)/results/final.def $(ECO_TRIAL_DIR)/objects/changed_nets.txt
+	@echo "== gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_TRIAL_TECH) --lef-files $(LEF_FILES) --reference-dir $(ECO_TRIAL_DIR)/results \
+	  > $(ECO_TRIAL_DIR)/logs/klayout_tech.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(ECO_TRIAL_DIR)/results/final.def -rd in_files='$(GDS_FILES)' -rd seal_file= \
+	  -rd out_file=$(ECO_TRIAL_DIR)/results/final.gds -rd tech_file=$(ECO_TRIAL_TECH) \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO_TRIAL_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_TRIAL_DIR)/logs/gds.log; exit 1; }
+	@grep -q "No orphan cells" $(ECO_TRIAL_DIR)/logs/gds.log || { tail -20 $(ECO_TRIAL_DIR)/logs/gds.log; exit 1; }
+
+eco-trial-signoff: eco-trial
+	@mkdir -p $(dir $(ECO_TRIAL_SIGNOFF_OUT))
+	signoff run $(ECO_TRIAL_SIGNOFF_CONFIG) --only $(ECO_TRIAL_SIGNOFF_CHECKS) \
+	  --out $(ECO_TRIAL_SIGNOFF_OUT) -j $(ECO_TRIAL_THREADS)

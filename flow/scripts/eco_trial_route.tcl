@@ -1,0 +1,101 @@
+# Route of the changed nets around the held ones, in a scratch session
+
+set_thread_count $::env(ECO_TRIAL_THREADS)
+foreach file $::env(LEF_FILES) {
+  read_lef $file
+}
+set objects $::env(ECO_TRIAL_DIR)/objects
+set reports $::env(ECO_TRIAL_DIR)/reports
+file mkdir $reports
+
+# Every other signal net is a special net here, made of its own shapes, so
+# the router can neither rip it up nor move it. The conversion is made on
+# the DEF, since the router crashed on one made in a database read from
+# .odb.
+read_def $objects/held.def
+set block [ord::get_db_block]
+set list_file [open $objects/changed_nets.txt]
+set changed [split [string trim [read $list_file]] "\n"]
+close $list_file
+
+# Global route
+# The held wires count as blockages, so the changed nets may see congestion
+# that is not there.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment \
+  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -allow_congestion -verbose
+
+# Detailed route
+set start [clock seconds]
+detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -output_drc $reports/route_drc.rpt -verbose 1
+puts "Detailed route: [expr { [clock seconds] - $start }] s"
+
+set markers 0
+if { [file exists $reports/route_drc.rpt] } {
+  set report [open $reports/route_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "Detailed route: $markers violations left"
+if { $markers > 0 } {
+  error "$markers routing violations left, listed in $reports/route_drc.rpt"
+}
+
+# Wires of the changed nets
+# Each net's wire is written as the decoder reads it, for the encoder of
+# the splicing session. The decoder returns a patch's rectangle through
+# reference arguments, which Tcl cannot pass, so its four offsets are read
+# from the wire's data at the patch's index.
+set wires [open $objects/changed_wires.tcl w]
+set decoder [odb::dbWireDecoder]
+foreach name $changed {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net isSpecial] } {
+    error "changed net $name is missing or special in the scratch session"
+  }
+  set wire [$net getWire]
+  set records {}
+  if { $wire ne "NULL" } {
+    $decoder begin $wire
+    while { 1 } {
+      set opcode [$decoder next]
+      if { $opcode == $::odb::dbWireDecoder_END_DECODE } {
+        break
+      }
+      switch $opcode \
+        $::odb::dbWireDecoder_PATH {
+          lappend records [list PATH [[$decoder getLayer] getName] [$decoder getWireType]]
+        } $::odb::dbWireDecoder_JUNCTION {
+          lappend records [list JUNCTION [$decoder getJunctionValue] [$decoder getWireType]]
+        } $::odb::dbWireDecoder_POINT {
+          lappend records [list POINT {*}[$decoder getPoint] [$decoder getJunctionId]]
+        } $::odb::dbWireDecoder_POINT_EXT {
+          lappend records [list POINT_EXT {*}[$decoder getPoint_ext] [$decoder getJunctionId]]
+        } $::odb::dbWireDecoder_TECH_VIA {
+          lappend records [list TECH_VIA [[$decoder getTechVia] getName] [$decoder getJunctionId]]
+        } $::odb::dbWireDecoder_VIA {
+          lappend records [list VIA [[$decoder getVia] getName] [$decoder getJunctionId]]
+        } $::odb::dbWireDecoder_RECT {
+          set index [$decoder getJunctionId]
+          set offsets {}
+          for {set i 0} {$i < 4} {incr i} {
+            lappend offsets [$wire getData [expr { $index + $i }]]
+          }
+          lappend records [list RECT {*}$offsets]
+        } $::odb::dbWireDecoder_ITERM {
+          set iterm [$decoder getITerm]
+          lappend records [list ITERM [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        } $::odb::dbWireDecoder_BTERM {
+          lappend records [list BTERM [[$decoder getBTerm] getName]]
+        } default {
+          error "net $name holds wire opcode $opcode, which the splice does not copy"
+        }
+    }
+  }
+  puts $wires [list dict set changed_wires $name $records]
+  puts "Routed net $name: [llength $records] wire records"
+}
+close $wires
