@@ -1,5 +1,6 @@
 # Metal-only trial on the final database
 
+# The trial's signoff configuration names the same start in [frozen].
 ECO_TRIAL_DIR := build/eco_trial
 ECO_TRIAL_START := $(RESULTS_DIR)/final.odb
 ECO_TRIAL_START_DEF := $(RESULTS_DIR)/final.def

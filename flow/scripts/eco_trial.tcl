@@ -192,6 +192,7 @@ $spare setDoNotTouch 1
 $tie_net setDoNotTouch $tie_touch
 
 # Changed nets lose their wires
+# No cell is placed or moved, so the fill stays as the start has it.
 set changed [list $net $spare_net $tie_net]
 foreach changed_net $changed {
   if { [$changed_net getWire] ne "NULL" } {

@@ -10,8 +10,8 @@ file mkdir $reports
 
 # Every other signal net is a special net here, made of its own shapes, so
 # the router can neither rip it up nor move it. The conversion is made on
-# the DEF, since the router crashed on one made in a database read from
-# .odb.
+# the DEF, since the router is known to crash on one made in a database
+# read from .odb.
 read_def $objects/held.def
 set block [ord::get_db_block]
 set list_file [open $objects/changed_nets.txt]
