@@ -18,6 +18,38 @@ set list_file [open $objects/changed_nets.txt]
 set changed [split [string trim [read $list_file]] "\n"]
 close $list_file
 
+# Clock spacing
+# A held clock net loses its non-default rule as a special net, and the
+# router would then keep only the LEF's spacing from it. The changed nets
+# take the widest spacing among the block's rules instead, in this session
+# only. Those rules keep the layers' own widths, so the spliced wires need
+# no rule.
+set widest NULL
+set widest_total 0
+foreach rule [$block getNonDefaultRules] {
+  set total 0
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if { $layer_rule eq "NULL" } {
+      continue
+    }
+    if { [$layer_rule getWidth] != [$layer getWidth] } {
+      error "rule [$rule getName] widens [$layer getName]"
+    }
+    incr total [$layer_rule getSpacing]
+  }
+  if { $total > $widest_total } {
+    set widest $rule
+    set widest_total $total
+  }
+}
+if { $widest ne "NULL" } {
+  puts "Changed nets take the spacing of rule [$widest getName]"
+  foreach name $changed {
+    [$block findNet $name] setNonDefaultRule $widest
+  }
+}
+
 # Global route
 # The held wires count as blockages, so the changed nets may see congestion
 # that is not there.
@@ -90,6 +122,8 @@ foreach name $changed {
           lappend records [list ITERM [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
         } $::odb::dbWireDecoder_BTERM {
           lappend records [list BTERM [[$decoder getBTerm] getName]]
+        } $::odb::dbWireDecoder_RULE {
+          continue
         } default {
           error "net $name holds wire opcode $opcode, which the splice does not copy"
         }
