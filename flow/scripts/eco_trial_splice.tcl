@@ -48,7 +48,11 @@ dict for {name records} $changed_wires {
       }
       TECH_VIA {
         lassign $fields via junction
-        dict set junctions $junction [$encoder addTechVia [$tech findVia $via]]
+        set tech_via [$tech findVia $via]
+        if { $tech_via eq "NULL" } {
+          error "via $via of net $name is not in the technology"
+        }
+        dict set junctions $junction [$encoder addTechVia $tech_via]
       }
       VIA {
         lassign $fields via junction
