@@ -198,3 +198,4 @@ clean_place:
 include flow/back_end.mk
 include flow/views.mk
 include flow/hold.mk
+include flow/eco_trial.mk
