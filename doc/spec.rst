@@ -664,3 +664,40 @@ They stay fixed but free, and the ECO leaves every ``spare_*`` instance out
 by name and stops if one changes. Fill places only on free sites, so it
 never moves a spare. The floorplan check counts the SLVT share over all
 cells and over the cells without spares, and holds both to 28%.
+
+With a grid of 21.1 x 19.7 um tiles in the south band (8 x 2) and of
+4.9 x 21.9 um in each channel (1 x 2), the block holds 24 groups and 480
+spare cells, about 2% of its cells.
+
+The spares pass every sign-off check with no entry in the configuration.
+Run on a placed database with spares, signoff's size, structure,
+equivalence, rtl, crossings and gate-level simulation checks passed, as
+did the scan shift simulation through all 16 chains and the early run on
+the global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Why the spares pass it
+   * - size
+     - It counts the synthesized netlist, which has no spares.
+   * - structure
+     - Open outputs are allowed, and every spare input is driven by a tie.
+   * - equivalence, rtl
+     - The spare flops feed only the next flop's ``SI``, which the
+       functional comparison (``scan_en`` at 0) does not observe.
+   * - crossings
+     - The spare flops are on ``core_clk`` and take no signal of another
+       clock.
+   * - scan shift (own check)
+     - The 48 spare flops sit in 12 of the 15 ``core_clk`` chains, which
+       hold 225 or 226 flops each.
+   * - coverage, mutants
+     - Both run on the RTL, which has no spares.
+   * - power, IR drop
+     - The spares are counted with their leakage and the spare flops with
+       their clock pins.
+   * - clock tree
+     - The spare flops are sinks of the register tree. Clusters of at most
+       30 um keep their leaves short.
