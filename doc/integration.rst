@@ -445,7 +445,8 @@ between builds.
    * - ``MANIFEST.json``
      - all
      - ``scripts/view_manifest.py``, after every other view
-     - not read back
+     - ``make check-views`` holds its spare table, entry by entry, to the
+       spare cells of the final database
 
 ``make check-model`` times each model and the flat netlist with its SPEF in
 plain OpenSTA, in the same boundary context and without derates, and
@@ -552,6 +553,40 @@ keep 10 ps of hold margin at those receivers. With that factor, 20 of the
 block's derates in run 012, by at most 9.0 ps at SS and 5.0 ps at FF, both
 at ``refill_ready``. The worst of the others was 4.7 ps (``flow_ready``,
 SS).
+
+Hold margin inside the block
+----------------------------
+
+From release 1.1 the block keeps at least 6 ps of hold slack on its
+register-to-register and scan paths at SS, TT and FF, on top of the 8 ps
+of hold uncertainty. Flat timing of the cluster reads hold inside a block
+of this kit 4 to 6 ps worse than the block alone, because the cluster's
+tree and derates reach the block's clock pins, and the 6 ps cover that.
+``make check-hold`` gives the worst hold of every endpoint class on the
+signed-off layout (figures in the release notes). Paths through the ports
+keep the margin of release 1.0, since their minimum delays of 0 from the
+mean register arrival are already the neighbours' worst case. The cluster
+should therefore time hold across the boundary flat, or hold its own
+launching clocks no earlier than the block's mean register arrival.
+
+Spare cells
+-----------
+
+Release 1.1 carries 24 groups of 20 LVT spare cells, so that a later
+change of function can be made in metal only. Every standard-cell row
+point has a group within 15 um. A group holds two scan flops, NAND, NOR,
+AOI, OAI and AND-OR gates, inverters, two strong buffers, two delay cells
+and a low and a high tie cell. The table of every spare, with its cell,
+place and group, is in ``MANIFEST.json``.
+
+The combinational spares have their inputs on their group's ties and
+their outputs open. The spare flops are clocked by the register tree,
+stitched into the scan chains and take ``D`` from the low tie, so a flop
+used by a change gets a balanced clock and stays testable. The spares
+appear in the netlist, the SPEF and the power figures like any other
+cell. The cluster must not remove them, tie them again or use them for
+its own logic, and a change that uses them comes from the block owner as
+a release of the block.
 
 What the cluster must not do
 ----------------------------

@@ -701,3 +701,34 @@ the global placement.
    * - clock tree
      - The spare flops are sinks of the register tree. Clusters of at most
        30 um keep their leaves short.
+
+A change in metal only
+~~~~~~~~~~~~~~~~~~~~~~
+
+The next release that changes the function uses the spares without new
+base layers, as an ECO of release 1.1:
+
+#. The RTL and scripts of 1.1 stay as they are, so ``make`` still rebuilds
+   1.1's final database. Any RTL or bench change is a patch in ``eco/``
+   that ``make`` applies to a copy, and the bench runs on the patched copy.
+#. A script on 1.1's final database takes the spares it needs off their
+   tie nets (it lifts the dont_touch of those nets and cells for the
+   edit), connects them, and sweeps the logic that the change leaves
+   dead by disconnecting it, never by removing a cell. Resynthesising the
+   patched RTL gives the netlist that ``files.synth`` names, so that
+   equivalence compares the edited layout with it.
+#. Only the changed nets are routed. Every other net is held as special
+   wiring from the DEF in a scratch session, and the new wires are
+   spliced into the database, so that the other paths keep their
+   parasitics and their slack (``make eco-trial`` does this for one
+   buffer).
+#. The change has its own sign-off configuration with the same limits, its
+   own targets and a ``[frozen]`` table whose start is 1.1's final
+   database and which keeps the base layers, the placement, the clock
+   tree, the pins, the pin order, the outline and the layers from V7 up.
+
+A spare flop takes its clock from the tree and its scan path from its
+chain, so only its ``D`` is cut from the tie. A hold miss takes the delay
+cell of the nearest group. The changed nets route with the clock nets'
+spacing, since held clock nets lose their non-default rule when they
+become special wiring.
