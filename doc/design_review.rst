@@ -145,8 +145,9 @@ cells) went through the same kind of review. Its findings are marked RV.
        pad then stands 13 nm from the SRAM's obstruction. A routing
        blockage one M3 pitch wide along every SRAM side edge takes that
        track away during detailed route.
-     - run 013, a detailed route of run 011's placement with the guard;
-       the clean build of release 1.1
+     - run 013, a detailed route of run 011's global route with the guard
+       (0 markers after 8 iterations); run 014, the clean build of release
+       1.1 (0 markers)
    * - RV-2
      - A hold margin of 5 ps inside the block can read -1 ps in the flat
        timing of the top, which reads 4 to 6 ps worse hold than the block
@@ -156,8 +157,8 @@ cells) went through the same kind of review. Its findings are marked RV.
        corner, derived in the specification (section Release 1.1). A later
        metal-only change routes only its own nets, so other paths keep
        their slack.
-     - ``make check-hold`` (hold by endpoint class on signoff's layout) on
-       the clean build
+     - ``make check-hold`` on run 014: register-to-register +11.67 ps and
+       scan +11.08 ps at FF, more at SS and TT, in both modes
    * - RV-3
      - A dont_touch spare flop stops the tree builder (ODB-0370), and a free
        one is the first cell that the ECO's hold step would swap.
@@ -165,8 +166,9 @@ cells) went through the same kind of review. Its findings are marked RV.
      - dont_touch on the combinational spares and the ties only. Spare
        flops are fixed but free for the tree, and the ECO leaves every
        ``spare_*`` instance out by name and stops if one changes.
-     - the ECO log of the clean build; the floorplan check and the spare
-       table of the views against the placed spares
+     - run 014: no ODB-0370 in the tree, no spare among the ECO's 82 swaps,
+       the floorplan check's spare items and ``make check-views``'s spare
+       table pass on the final database
    * - RV-4
      - No metal-only route had been shown on this block. Routing changed
        nets again on a routed database left 654 markers (run 008), so the
@@ -176,7 +178,9 @@ cells) went through the same kind of review. Its findings are marked RV.
        release, a trial on the final database routes one spare buffer into
        a net with slack, with every other wire held, and passes signoff's
        frozen, routing and timing checks in a folder of its own.
-     - the metal-only trial on the clean build's final database
+     - run 015, the metal-only trial on run 014's final database: frozen
+       (12 of 12), routing, timing, DRC and LVS pass, no other net's wiring
+       changed
    * - RV-5
      - One hold margin for every endpoint lengthens the hold delays of
        about 1,175 input paths, which read -10.0 ps (feature bus) and
@@ -186,5 +190,5 @@ cells) went through the same kind of review. Its findings are marked RV.
        the repairs and the ECO run, the minimum delays of the data ports
        are raised by the difference of the two margins, so port paths keep
        the margin of release 1.0.
-     - the table of estimate against extraction by path class on the clean
-       build
+     - run 014's table of estimate against extraction by path class; the
+       input classes' hold stayed at the margin of 1.0 (+0.94 ps at FF)

@@ -9,16 +9,15 @@ slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C) corners, in the
 functional and the scan shift mode. Every figure below names the run that
 produced it.
 
-Release 1.0 is the layout of run 009, a clean ``make signoff`` of commit
-1e0078c, signed off again as run 012. Run 012 is ``make signoff
-SIGNOFF_FLAGS=--record RUN=009`` of commit 576cf94 in run 009's build.
-Its stages from synthesis to fill are run 009's scripts, so it kept run
-009's layout, rebuilt only the hand-off views and then ran ``signoff`` and
-the project's checks again. ``signoff`` gave SIGNOFF PASS (28 checks
-passed), and the project's checks, the scan shift simulation and the checks
-of the views passed as well. Below, figures of the layout (its clocks,
-timing, power and drop) name run 009, and figures of the views and their
-checks name run 012.
+Release 1.1 is the layout of run 014, a clean ``make signoff`` of commit
+f8dc7b1, which gave SIGNOFF PASS (28 checks passed) with every project
+check, view check, hold check and scan shift passing, and the release bars
+passed on the same build. Its views were written by that run (run label
+014). The outline, pins, port budgets and modes are those of release 1.0.
+Figures measured again on run 014 name it. Figures that name run 009 or
+run 012 were measured on release 1.0's layout and views and were not
+measured again on 1.1. They are kept because the interface did not
+change, but their exact values differ on 1.1.
 
 Placement in the cluster row
 ----------------------------
@@ -287,15 +286,16 @@ Scan has 16 chains, 15 on ``core_clk`` and one on ``cfg_clk``, each from
 ``scan_en`` high, which also opens every clock gate and holds the SRAMs'
 chip enable and write enable low. The kit's scan flop has only an inverted
 output, so every flop inverts the shifted data, and a chain with an odd
-number of flops returns it inverted. In run 009 chains 0, 3, 6, 9 and 12
-hold 222 flops, the other core chains 223, and chain 15 holds 65.
+number of flops returns it inverted. In run 014 chains 0 and 7 hold 225
+flops, the other core chains 226, and chain 15 holds 65. The core chains
+include the 48 spare flops.
 
 Power
 -----
 
 On the bench's workload run (``test=workload``, 9,383.7 ns in the
-functional mode), ``signoff`` puts the block at 56.24 mW at TT (0.7 V,
-25 C) in run 009. The activity comes from a simulation without cell delays,
+functional mode), ``signoff`` puts the block at 56.96 mW at TT (0.7 V,
+25 C) in run 014, and at 56.24 mW in run 009. The activity comes from a simulation without cell delays,
 so glitch power is left out. The split below is from signoff's
 per-instance power of that run.
 
@@ -335,8 +335,8 @@ Static IR drop
 
 The specification gives the block 3% of the supply on each rail, counted
 from its M9 pins. With ideal supplies at the 17 straps of each net and the
-workload's power above, run 009 has a drop of 1.24% on ``VDD`` (8.66 mV)
-and 1.33% on ``VSS`` (9.30 mV) of 0.7 V. That power puts both SRAM figures
+workload's power above, run 014 has a drop of 1.65% on ``VDD`` (11.6 mV)
+and 1.81% on ``VSS`` (12.7 mV) of 0.7 V (run 009: 1.24% and 1.33%). That power puts both SRAM figures
 on each SRAM (4.83 to 4.87 mW), so the drop is pessimistic. The cluster
 grid's drop to the pins adds to the block's, and the cluster's own share
 must leave the block its 3%.
@@ -611,33 +611,37 @@ correction of the model, not a second derate.
 Known limits
 ------------
 
-The later builds with a corrected flow, runs 010 and 011, were not signed
-off, so the release keeps the flow of run 009. Run 010 missed the slew
-limit at SS by 17 ps, and run 011 stopped in detailed routing.
+Release 1.1 missed two of its own aims, which the release notes list: the
+setup gap between global route and extraction (17.4 ps against about 15)
+and the size of the ECO (82 swaps against a few dozen). Bank 2's and
+bank 3's write registers, fed from a clock leaf in an SRAM channel, stand
+up to +35.3 ps from the registers' mean arrival at SS in run 014, within
+signoff's 50 ps but past the specification's 30 ps.
 
 The SRAM (``fakeram_256x64``) has a typical-only Liberty view and an
 abstract without layout. Its timing at SS and FF is the typical view with
 the 10% derate. Its power is counted twice in signoff's total, once from
-the view (22.81 mW) and once as the specification's estimate (16.00 mW),
-and the drop analysis takes both as well. The SRAM timing, the power and
-the drop figures above are therefore estimates.
+the view and once as the specification's estimate (16.00 mW), and the drop
+analysis takes both as well. The SRAM timing, the power and the drop
+figures above are therefore estimates.
 
 The kit has no LVS deck. The LVS check of ``signoff`` traces metal and vias
 from the GDS to the cells' pins without extracting devices, and found 0
-opens and 0 shorts among the 26,866 nets of run 009. No device was
-compared, and the SRAMs were taken as their LEF pins.
+opens and 0 shorts in run 014. No device was compared, and the SRAMs were
+taken as their LEF pins.
 
-The DRC deck of ``signoff`` ran on 36 of the die's 162 windows in run 009,
-a sample that its seed draws. It found no violation outside the 15 rules
-that stock blocks break too (26,448 markers, which it does not judge). The
-other windows were not checked, and the SRAMs, which have no layout, are
-black boxes to it.
+The DRC deck of ``signoff`` ran on a sample of the die's windows that its
+seed draws (36 of 162 in run 009). It found no violation outside the rules
+that stock blocks break too (27,927 markers in run 014, which it does not
+judge). The other windows were not checked, and the SRAMs, which have no
+layout, are black boxes to it.
 
 The models' early clock-to-output is optimistic for hold, and their input
 setup and hold arcs take no cell-delay derate (section Timing the block in
 the cluster).
 
 Hold at the inputs counts on a minimum input delay of 0 from the block's
-mean register clock arrival. The worst input, ``feature_in_data[100]``,
-keeps only 0.8 ps of hold slack at FF in run 009, so a neighbour whose
+mean register clock arrival. The worst input, ``refill_data[224]`` into
+bank 3's write register, keeps only 0.94 ps of hold slack at FF in run 014
+(0.8 ps at ``feature_in_data[100]`` in run 009), so a neighbour whose
 launching clock runs early against the block's registers breaks it.

@@ -1,6 +1,184 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 builds the frozen RTL of 1.0 again in the same outline, with
+the same pins and limits. It keeps at least 6 ps of hold slack on the
+block's register-to-register and scan paths at every corner, closes
+timing before routing with the corrected flow, and carries 480 spare cells
+for a later change in metal only. The function, the ports and their
+budgets are those of 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Version
+     - 1.1, commit f8dc7b1 for every input of the build; the commit that
+       carries these notes adds only documents and run records. It is built
+       again by ``make signoff`` in a checkout of either commit.
+   * - Layout
+     - run 014: ``make signoff SIGNOFF_FLAGS=--record RUN=014`` from a fresh
+       clone of commit f8dc7b1 into an empty build folder, SIGNOFF PASS (28
+       checks passed), every project, view, hold and scan check passed, 94
+       minutes on 8 threads
+   * - Release bars
+     - ``signoff run signoff/warp_engine.toml --release`` on run 014's
+       build: SIGNOFF PASS, 30 checks passed (the release fault
+       ``dropped_model_arc`` caught by ``make check-model``, and the record
+       within its bounds of ``runs/signoff.csv``)
+   * - Metal-only trial
+     - run 015 on run 014's final database: one spare buffer cut into a net
+       with slack, every other wire held; signoff's frozen (12 of 12, 0
+       cells changed), routing, timing, DRC and LVS checks passed
+   * - Changes from 1.0
+     - port hold delays beside the registers, a setup margin of 10 ps and
+       a slew margin of 20% before routing, hold and slew repaired again on
+       the finished global route, an M3 guard beside the SRAM edges in
+       detailed route, hold margins by endpoint class (11 ps for register
+       and scan paths, 5 ps for port paths), clock clusters of at most
+       30 um, spare cells, a clock report that reads the SPEF, a GDS and a
+       SPEF without dates, and a spare table in the manifest
+
+.. list-table:: Release 1.1 against its aims and targets
+   :header-rows: 1
+
+   * - Figure
+     - Aim or bound
+     - Release 1.0 (run 009)
+     - Release 1.1 (run 014)
+   * - Setup, worst of both modes and three corners
+     - at least 0
+     - +7.35 ps
+     - +10.10 ps
+   * - Hold, register to register and scan, every corner
+     - at least 6 ps
+     - +4.34 ps (scan, FF)
+     - +11.08 ps (scan, FF)
+   * - Hold, input ports, FF
+     - margin of 1.0
+     - +0.83 ps
+     - +0.94 ps
+   * - Gap between global route and extraction, setup at SS
+     - about 15 ps
+     - 67.2 ps
+     - 17.4 ps (missed)
+   * - ECO on the routed database
+     - a few dozen cells
+     - 79 swaps
+     - 82 swaps (missed)
+   * - SLVT share, all cells / without spares
+     - at most 28%
+     - 25.0%
+     - 23.6% / 24.1%
+   * - Cells, taps and fillers aside
+     - at most 50,000
+     - 25,686
+     - 27,107, of which 480 spares
+   * - Static IR drop, VDD / VSS
+     - at most 3%
+     - 1.24% / 1.33%
+     - 1.65% / 1.81%
+   * - Power on the workload at TT (SRAMs counted twice)
+     - no bound
+     - 56.2 mW
+     - 57.0 mW
+   * - Clock-pin slew at TT, port skew
+     - at most 60 ps, at most 50 ps
+     - 47.3 ps, 18.7 ps
+     - 49.6 ps, 35.3 ps
+   * - Sustained rate, latency
+     - at least 0.95, at most 17 cycles
+     - 0.9672, 15
+     - 0.9672, 15
+
+.. list-table:: MANIFEST.json of run 014 (commit f8dc7b1, run label 014)
+   :header-rows: 1
+   :widths: 24 10 12 54
+
+   * - File
+     - Kind
+     - Corner, mode
+     - SHA-256
+   * - ``warp_engine.gds``
+     - layout
+     - none
+     - ``b264873711e6a3e6e5cb7e7e9080f91fde935179acec663f5b619d17c715fd30``
+   * - ``warp_engine.lef``
+     - abstract
+     - none
+     - ``124a465c1289498d47227f286fc26223aac714c874bda08f7195b3decdcb1e21``
+   * - ``warp_engine.v``
+     - netlist
+     - none
+     - ``1c20961c8fd2d70de2840426eea5b228501be8b721412787e7473728f56222cb``
+   * - ``warp_engine_pg.v``
+     - netlist
+     - none
+     - ``3f4e5276f559e30521ea03a116fcb67c60ba2ffb8dcbb0809c13f3bc9c5264ea``
+   * - ``warp_engine.spef``
+     - parasitics
+     - none
+     - ``b956a0536aa4ca18ccd8d88c8e7c0176f6e3b9cd0c72493a3c30c476d6deac7b``
+   * - ``warp_engine_ss.lib``
+     - liberty
+     - ss func
+     - ``86990c380448128f8f26cb8094a7b45c7c372c8d0e1f492767d5474c52fc7289``
+   * - ``warp_engine_ss.sdc``
+     - sdc
+     - ss func
+     - ``60a149e2a1d238e285e49dded9a6853f616c2aca3685847a2a1e7d7ea680cb9e``
+   * - ``warp_engine_ff.lib``
+     - liberty
+     - ff func
+     - ``f96d7ba741e5f486d0b0724c38877d7cdb3619401cac0bfaeb30fb06c52b1716``
+   * - ``warp_engine_ff.sdc``
+     - sdc
+     - ff func
+     - ``accf2b10c716b5f99a7d7d8bf9625de6aa4a7ac6f49196b0f57957546bd50cfd``
+   * - ``warp_engine_shift_ss.lib``
+     - liberty
+     - ss shift
+     - ``101a376bea43ac281bc98135eeaa24c26535c356aeb0dd0534a76f530a37f91d``
+   * - ``warp_engine_shift_ss.sdc``
+     - sdc
+     - ss shift
+     - ``07838e416513bf5f5915014fa512ff18ee28f536504019e73e912d93aadeea90``
+   * - ``warp_engine_shift_ff.lib``
+     - liberty
+     - ff shift
+     - ``45bdfa0a1d5efe07c50c3101c16de4591906788d20fc02bad95e156c9b4988a3``
+   * - ``warp_engine_shift_ff.sdc``
+     - sdc
+     - ff shift
+     - ``eb980ee32a8bc99dbcb179c124edb6031e5a3cb0ca8d214e58509e75780be9e3``
+
+The manifest also lists the 480 spare cells (instance, cell, place and
+group). The GDS and the SPEF no longer carry the time they were written,
+so a rebuild of commit f8dc7b1 gives the same checksums. Two writes of each
+from one database gave the same SHA-256, and the other views repeated as
+in 1.0. A second clean build of f8dc7b1 was not made.
+
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- The gap between global route and extraction (17.4 ps) and the ECO
+  (82 swaps) miss their aims. Both come mostly from the clock: the
+  extraction reads the registers' insertion delay 18.6 ps shorter than
+  global route does, and the leaf buffer of bank 2's and bank 3's write
+  registers in the SRAM channel is fed by a wire that the estimate reads
+  much shorter.
+- Those write registers stand up to +35.3 ps from the registers' mean
+  clock arrival at SS, past the specification's own 30 ps, though within
+  signoff's 50 ps. Their refill port paths give the input class its worst
+  hold, +0.94 ps at FF, so hold at the refill inputs is as thin as in 1.0.
+- The limits of 1.0 on the SRAM abstract, LVS, the DRC sample and the
+  Liberty models still hold.
+
+
 Release 1.0
 -----------
 
@@ -13,7 +191,9 @@ Release 1.0 is the routed and signed-off ``warp_engine`` block on ASAP7 at
    * - Item
      - Value
    * - Version
-     - 1.0, tag ``v1.0`` on the commit that carries these notes
+     - 1.0, commit 0517444 (the repository keeps no tags). It is built
+       again by ``make signoff`` in a checkout of that commit, which
+       repeated run 009's final DEF from a fresh clone of commit 7afd230
    * - Layout
      - run 009: ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of
        commit 1e0078c into an empty build folder, SIGNOFF PASS (28 checks
@@ -166,7 +346,7 @@ Known limits
 - The released flow closes timing in its ECO (79 flavour swaps after the
   extraction read setup 67 ps lower than global route). A corrected flow
   that brought the gap to 17.8 ps was not signed off in this release
-  (runs 010 and 011).
+  (runs 010 and 011); release 1.1 carries it.
 - The flow's own clock report of the released scripts times routed
   databases without wire parasitics; signoff's figures and the finish
   stage's report are the right ones.

@@ -477,7 +477,8 @@ Clock tree
 ----------
 
 The registers of ``core_clk`` hang on a tree of BUFx12 buffers, clusters of
-up to 20 sinks within 50 um. Each clock gate's subtree, and each leaf of the
+up to 20 sinks within 30 um (50 um up to release 1.0, which gathered the
+spare flops of release 1.1 into one leaf 71 um wide). Each clock gate's subtree, and each leaf of the
 ungated registers, is then raised to within 8 ps of the latest branch by a
 chain of BUFx2 at its input. Leaves whose registers all take their data
 straight from an input port are balanced 10 ps early, which moves hold

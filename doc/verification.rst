@@ -117,6 +117,30 @@ Own checks
    * - Offered sample held until taken (bench)
      - every bench run
      - an output FIFO whose head drops ``sample_valid`` when the sink waits
+   * - Spare cells on the placed and the final database: groups complete,
+       LVT, fixed, dont_touch on combinational spares and ties only, inputs
+       on their group's ties, spare flops on the ungated core clock and in
+       a ``core_clk`` chain; SLVT share over all cells and without spares
+     - ``make check``, ``make check-final``
+     - scratch databases with one spare removed, one unfixed, one
+       dont_touch cleared and one set on a spare flop (4 failures); one with
+       group 5 removed; one with 420 cells moved to SLVT (28.3% without the
+       spares, 27.7% with them)
+   * - Hold by endpoint class on signoff's layout: register-to-register and
+       scan paths at least 6 ps in both modes at SS, TT and FF, and each
+       session's worst equal to signoff's
+     - ``make check-hold``
+     - the bound raised to 50 ps (run 009's output); a signoff folder
+       without ``FF.spef``; run 009 itself, whose scan paths read +4.34 ps
+       at FF
+   * - The detailed route stage finds SRAMs for its route guard
+     - detailed route stage (``flow/scripts/sram_route_guard.tcl``)
+     - a block with only the technology LEF
+   * - The metal-only trial leaves every other net's wiring as it was
+     - ``make eco-trial`` (``flow/scripts/eco_wires.py compare``)
+     - a DEF with one coordinate of another net moved; the trial's
+       ``[frozen]`` check failed on a copy with a filler and its
+       neighbour swapped
 
 Hand-off views
 --------------
@@ -174,9 +198,12 @@ Checks of the views
        pins, directions and clocks of all four models, model area equal to
        the outline, supplies as ``pg_pin`` at the kit's voltage, and every
        pin shape and label of the GDS equal to the database's and the
-       abstract's in name, layer and rectangle
+       abstract's in name, layer and rectangle, and the manifest's spare table equal to the placed spares entry by
+       entry
      - ``make check-views``
-     - the run 009 models of the earlier script (area 9,254.898 um2,
+     - a manifest whose spare table had a place, a group or a cell edited,
+       one entry removed or the whole table removed, and a block without
+       spares (run 010); the run 009 models of the earlier script (area 9,254.898 um2,
        ``VDD`` and ``VSS`` signal pins); a GDS with the ``sample_valid``
        label renamed, one ``flow_data[0]`` shape moved by 2 nm and the
        ``refill_valid`` shape removed

@@ -126,3 +126,32 @@ SRAMs.
      - 0 (global route)
      - 0 (router and signoff deck)
      - 9,255 (3,751 cells, 5,504 SRAMs)
+   * - :doc:`013-route-guard`
+     - detailed route of run 011's global route with the SRAM route guard:
+       0 markers after 8 iterations
+     - global route +11.7 (run 011)
+     - 0
+     - global route +4.4 fast (run 011)
+     - 0 (global route, run 011)
+     - 0 (router)
+     - as run 011
+   * - :doc:`014-release-1.1`
+     - clean ``make signoff`` of release 1.1 with spares and hold margins:
+       SIGNOFF PASS, every project check passed, ``--release`` passed
+     - +10.1 (signoff +10.1); global route +16.2, extracted -1.2 before
+       the ECO
+     - 0
+     - +4.1 fast with the port credit (signoff +0.9; registers and scan
+       +11.1)
+     - 0 (global route)
+     - 0 (router and signoff deck)
+     - 9,404 (3,900 cells, 5,504 SRAMs), 51.5% outside the halos
+   * - :doc:`015-metal-trial`
+     - one spare buffer routed into a net with every other wire held:
+       frozen, routing, timing, DRC and LVS pass
+     - +10.1 (signoff)
+     - 0
+     - signoff +0.9
+     - n/a
+     - 0 (router and signoff deck)
+     - as run 014
