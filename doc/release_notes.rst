@@ -17,9 +17,12 @@ budgets are those of 1.0.
    * - Item
      - Value
    * - Version
-     - 1.1, commit f8dc7b1 for every input of the build; the commit that
-       carries these notes adds only documents and run records. It is built
-       again by ``make signoff`` in a checkout of either commit.
+     - 1.1, commit f8dc7b1 for every input of the build. The commits after
+       it up to the one that carries these notes change only documents, run
+       records and a comment in the trial's script (``git diff f8dc7b1``
+       over ``rtl``, ``constraints``, ``flow``, ``scripts``, ``signoff`` and
+       the ``Makefile`` shows nothing else). It is built again by
+       ``make signoff`` in a checkout of either commit.
    * - Layout
      - run 014: ``make signoff SIGNOFF_FLAGS=--record RUN=014`` from a fresh
        clone of commit f8dc7b1 into an empty build folder, SIGNOFF PASS (28

@@ -1,4 +1,4 @@
-# Metal-only trial: one spare buffer cut into a register-to-register net
+# Metal-only trial: one spare buffer cut into a net that feeds register data pins
 
 source [file dirname [info script]]/load.tcl
 set_thread_count $::env(ECO_TRIAL_THREADS)
