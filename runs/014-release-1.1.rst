@@ -218,6 +218,18 @@ Aims missed
   reads much shorter. The same registers give the input class its worst
   hold (+0.94 ps, ``refill_data[224]``).
 
+A look at that leaf on the final database and SPEF, at SS: one BUFx12
+(``clkbuf_1_0_0_core_clk``) drives nine leaf buffers over about 50 x 60 um
+with 35.5 fF of wire. The two leaves up in the SRAM channels
+(``clkbuf_leaf_4`` and ``clkbuf_leaf_5``, at y = 75 um) sit at the far end
+of that net. ``clkbuf_leaf_5_core_clk/A`` sees 110.7 ps of slew and
+arrives 17 ps after ``clkbuf_leaf_0`` and ``clkbuf_leaf_16`` (71 to 76 ps of
+slew), and the leaf buffer then takes 47 ps. The tree's balance, made on
+the placement estimate with M5's resistance, had even added two trim
+buffers to that branch. A buffer at the channel mouth, or balancing on the
+global-route estimate, is the next thing to try; no build was made with
+either.
+
 Not checked
 -----------
 
