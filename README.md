@@ -15,8 +15,9 @@ Tcl scripts.
 fresh clone, which gave SIGNOFF PASS with every project check passing, and
 `signoff run signoff/warp_engine.toml --release` passed on that build. It
 builds the frozen RTL of release 1.0 again in the same outline with more
-hold margin inside the block, timing closed before routing, and 480 spare
-cells for a later change in metal only. A metal-only trial on its final
+hold margin inside the block, most of the timing closed before routing
+(the ECO still takes up 1.2 ps of setup and 82 swaps, see Open), and 480
+spare cells for a later change in metal only. A metal-only trial on its final
 database (run 015) routed one spare buffer into a net with every other wire
 held and passed signoff's frozen, routing and timing checks. Release 1.0
 is commit 0517444 (the layout of run 009) and is rebuilt by `make signoff`
