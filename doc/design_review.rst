@@ -192,3 +192,68 @@ cells) went through the same kind of review. Its findings are marked RV.
        the margin of release 1.0.
      - run 014's table of estimate against extraction by path class; the
        input classes' hold stayed at the margin of 1.0 (+0.94 ps at FF)
+
+Release 1.2
+-----------
+
+The change of function of release 1.2 (full forward weight, in metal only)
+was reviewed the same way, by working the blend through its Booth digits
+for weights 255, 254 and 0, and the register port, resets, scan, spares and
+sign-off checks through the plan. The blend, the order-free rule for a
+CONTROL write, the core reset, scan through a spare flop with only ``QN``
+and the spare budget were found sound. Four faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RV-6
+     - ``make signoff`` rebuilds 1.1 from a clean checkout and ``[frozen]``
+       compares the edited layout with that rebuild. If a tool version or
+       thread count moves one cell by a site, every check still passes and
+       the metal of 1.2 no longer fits 1.1's wafers.
+     - serious
+     - Before the ECO step, ``make`` compares the rebuilt 1.1 with what 1.1
+       released, the GDS SHA-256 of its manifest and a committed
+       fingerprint of every instance's master, place and orientation, fill
+       included, and stops on any difference.
+     - ``make eco-base-check`` in the clean build of release 1.2, and its
+       fault run on a fingerprint with one cell moved
+   * - RV-7
+     - Resynthesised fan-in cones cannot be copied onto spares: they need
+       cells that no group holds (AND4, AO222), 1.1's own cones cannot be
+       removed, and a cone behind a clock gate would reload on every cycle
+       of the spare flop's ungated clock.
+     - serious
+     - The RTL writes the bit as an ungated register with a write mux and
+       a synchronous reset, like ``enable``. The netlist patch is written
+       by hand on 1.1's nets (write mux and reset from ``QN``, an OR term
+       in front of ``read_data[3]``, a mask in front of digit 0's
+       registers) and mapped onto spare types.
+     - signoff's equivalence and gate-level simulation on the ECO
+       configuration, and the spare count in the record of the release
+       build
+   * - RV-8
+     - A configuration of the change that includes the block's limits file
+       fails signoff's lock check on every run, and CI that runs only
+       design and bench on the patched copy does not show it.
+     - serious
+     - The change's configuration includes its own locked limits file,
+       which holds the block's limits unchanged, keeps its own name so that
+       its run does not empty 1.1's output folder, and CI runs lock,
+       design, bench, coverage and mutants on the patched copy.
+     - CI's run of ``signoff/warp_engine_eco.toml``
+   * - RV-9
+     - With the OR term's address decode lost, STATUS or TILE_SIZE would
+       return bit 3 whenever the bit is set, and the planned tests,
+       gate-level simulation and equivalence would all pass.
+     - minor
+     - With the bit set, the bench reads every register address and checks
+       bit 3 against the model, and reads CONTROL with the bit clear.
+     - ``test=full_forward`` on the patched copy, and the
+       mutants of the decode that it catches

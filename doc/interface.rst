@@ -196,7 +196,7 @@ and the returned acknowledge are both low. A request that is still high when
      - Meaning
    * - 0
      - CONTROL
-     - [0] enable, [1] queue, [2] sequence
+     - [0] enable, [1] queue, [2] sequence, [3] full forward (release 1.2)
      - RW
      - 0
      - see below
@@ -240,6 +240,13 @@ bit 2. A write with bit 0 clear discards any armed set. A read returns enable
 in bit 0, 1 in bit 1 while a set is armed and not yet taken, and the sequence
 bit of the last armed set in bit 2. After a core reset the last sequence bit
 is 0, so the first arm uses sequence 1.
+
+From release 1.2, every CONTROL write also sets full forward from bit 3, and
+a CONTROL read returns it in bit 3. While it is 1, a flow beat with weight
+255 gives the forward result exactly, as if the weight were 256. While it
+is 0, and in release 1.1, which reads 0 in bit 3 and ignores a write of it,
+weight 255 blends 1/256 of the backward result. A core reset clears it. No
+other address returns it.
 
 STATUS. busy is high while the engine holds a tile, the input register holds
 a beat, or any accepted beat has not yet delivered its sample. tile done is set when the sample of a tile's
@@ -287,6 +294,12 @@ Collisions and ordering
      - The write wins: the set stays armed, and the staged values run again
        as a further tile. Software arms again only after STATUS shows the
        set taken.
+   * - CONTROL write of full forward while beats are in flight (release 1.2)
+     - A beat accepted after the core edge that performs the write uses
+       the new value. The order is free for a beat already accepted at
+       that edge: its sample may use the old or the new value. Software
+       that needs one value for a whole tile writes the bit while the
+       engine is idle (STATUS.busy low).
    * - Enable rises at the edge where a sample leaves
      - SAMPLE_COUNT clears, and that sample is not counted.
    * - Enable falls in mid-tile
@@ -306,7 +319,8 @@ Collisions and ordering
        emptied, the cache contents stay as they are, the registers return to
        their reset values and enable is 0. A refill beat already accepted
        is still written to the cache. No flow or refill transfer
-       completes at an edge where ``core_rst_n`` is low. A sample offered in
+       completes at an edge where ``core_rst_n`` is low. Full forward
+       (release 1.2) returns to 0. A sample offered in
        the cycle before the reset edge is delivered if ``sample_ready`` is
        high at that edge. The feature bus is unaffected.
    * - Core reset during a register access

@@ -733,3 +733,140 @@ chain, so only its ``D`` is cut from the tie. A hold miss takes the delay
 cell of the nearest group. The changed nets route with the clock nets'
 spacing, since held clock nets lose their non-default rule when they
 become special wiring.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one function of release 1.1 in metal only, so that the
+cluster keeps 1.1's base layers. The spares of 1.1 carry the change. The
+outline, pins, limits, ports, pipeline depth, latency and rate stay as they
+are.
+
+Full forward weight
+~~~~~~~~~~~~~~~~~~~
+
+The blend reaches the backward result alone at ``m = 0`` but never the
+forward one. At ``m = 255`` it still takes 1/256 of the backward result, so
+a pixel that only the forward frame shows carries a trace of the other
+frame. CONTROL gains bit 3, ``full_forward``, which is 0 after a core reset.
+While it is 1, a weight of 255 counts as 256 and the sample is the forward
+result exactly::
+
+    out = F                                            m = 255, full_forward = 1
+    out = (m F + (256 - m) B + 128) / 256              otherwise
+
+While the bit is 0 the blend is that of release 1.1, so software written
+for 1.1 sees no difference. Every CONTROL write sets the bit from write
+data bit 3 (and still sets enable, queue and sequence as before), a core
+reset clears it, and a CONTROL read returns it in bit 3. A flow beat
+accepted after the core edge that performs the write uses the new value.
+A beat already accepted at that edge may use either value, because the
+blend reads the bit only when the beat's weight reaches the Booth digit
+registers, several cycles after acceptance.
+
+Where it goes
+~~~~~~~~~~~~~
+
+The bit is a register on the ungated core clock next to ``enable`` in
+``csr_core_side``. It loads ``command_low[3]`` on a CONTROL write and clears
+on the synchronous core reset, exactly as ``enable`` does, so it adds no
+crossing and no clock gate. Its read-back is one OR term in front of
+``read_data[3]`` under the CONTROL address. The bit leaves the register
+port as ``full_forward`` and reaches the blend unregistered.
+
+At the blend the weight is Booth-encoded one cycle ahead of the
+multiplication (``neg_reg``, ``one_reg``, ``two_reg``, ``top_reg``). 255 is
+coded as the top digit (+256) and a digit 0 of -1, and digits 1 to 3 are 0.
+With the bit set, a decode of weight 255 clears digit 0 in front of its
+registers, so the top row alone gives 256 F and the sample is F. For
+example, F = 1000 and B = 3000 give 1008 in release 1.1 and 1000 with the
+bit set, and F = 65535 with B = 0 gives 65279 and 65535. The weight
+register ``sum_weight`` that feeds the encoder also feeds the decode, and
+the digit registers stay behind their clock gate, so the mask takes the
+bit's value at the edge that loads the weight.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, scripts and constraints of release 1.1 stay as they are, so
+``make`` still rebuilds 1.1's final database. The RTL, model and bench
+changes are one patch, ``eco/full_forward.patch``, which ``make`` applies to
+a copy of the sources in ``build/eco/source``. The RTL writes the bit as an
+ungated register with a write mux and a synchronous reset, like
+``enable``, and the two terms above, so that the patched RTL and the layout
+have the same structure. Resynthesising the copy gives the netlist that the
+ECO's sign-off configuration names in ``files.synth``, and signoff's
+equivalence then proves the netlist patch against the new RTL.
+
+The netlist patch is written by hand as the difference on 1.1's own nets,
+in ``flow/scripts/eco_full_forward.tcl``. Copying the resynthesised cones
+would need library cells that no group holds (the whole bit-3 read mux,
+say), and 1.1's own cones cannot be removed. The patch has three parts,
+each mapped onto the spare types of the nearest groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Logic on 1.1's nets
+     - Spares
+   * - register
+     - ``D = rst_n & (control_write ? command_low[3] : full_forward)``, into
+       a spare ``SDFHx1`` whose ``QN`` gives the bit's complement
+     - ``INVx2``, ``AOI22x1``, ``AO22x1`` (as an AND)
+   * - read-back
+     - ``read_data[3].D = old | (address is CONTROL) & full_forward``
+     - ``INVx2``, ``AO22x1``, and a decode of the address where 1.1 has none
+   * - mask
+     - ``neg_reg[0].D = neg & ~M``, ``one_reg[0].D = one & ~M``, with
+       ``M = full_forward & (sum_weight == 255)``
+     - ``NOR2x1`` and ``NAND2x1`` for the 8-bit AND, two ``AOI21x1``
+       for the mask
+
+``two_reg[0]`` needs no mask, because digit 0 of 255 has ``two`` at 0. The
+spare flop keeps its clock and scan connections, so the bit is on the
+register tree and in its chain. No cell is added, removed, moved or
+resized. A hold miss on a new path takes a group's delay cell, and the new
+paths are single-cycle paths with no exception.
+
+Only the changed nets are routed. As in the metal-only trial, every other
+net is held as special wiring in a scratch session from the DEF, the changed
+nets are routed, their wires are spliced into the database, and a
+comparison shows that every other net's wiring is unchanged. The script
+stops if any instance other than a spare changes its master, place,
+orientation or connections outside the patch.
+
+Check against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal of 1.2 fits only 1.1's base layers, and a tool, thread count or
+script change could move one cell of the rebuilt 1.1. Before the ECO step
+``make`` therefore compares the rebuilt 1.1 with what 1.1 released and
+stops on any difference:
+
+* the SHA-256 of the rebuilt GDS against the one in 1.1's manifest, and
+* a fingerprint of every instance of the final database (name, master,
+  place and orientation, fill included) against the committed fingerprint
+  of release 1.1, ``eco/release_1.1.fingerprint.gz``, which
+  ``flow/scripts/fingerprint.tcl`` wrote from run 014's final database.
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/warp_engine_eco.toml`` includes the locked
+``signoff/warp_engine_eco.limits.toml``, which holds the block's limits
+unchanged. Its ``[frozen]`` table starts from 1.1's final database and keeps
+the base layers, placement, clock tree, ports, pins, pin order, outline and
+the layers from V7 up. It does not keep the logic, since the function
+changes. The change's own targets are:
+
+* only spare cells change their connections, and only the changed nets
+  change their wiring,
+* every check of the full configuration passes on the patched copy, and
+* the project's checks pass on the edited design: the scan shift through
+  all 16 chains of its netlist, the four-state reset check on the patched
+  RTL, hold by endpoint class, and the views and models checks.
+
+``make signoff`` builds 1.1, signs it off, then makes the change and signs
+off both. CI runs lock, design, bench, coverage and mutants on the patched
+copy as well as on 1.1's RTL.
