@@ -11,6 +11,8 @@ VIEW_GDS := $(RESULTS_DIR)/final.gds
 SHIFT_SDC := constraints/shift.sdc
 # Spare cells of the final database, for the manifest's table
 VIEW_SPARES := $(BUILD_DIR)/spares.txt
+# Spares that a change in metal only wired, with their use, if any
+VIEW_SPARE_USE :=
 VIEW_ENV = VIEW_DB='$(VIEW_DB)' VIEW_SPEF='$(VIEW_SPEF)' VIEW_DIR='$(VIEW_DIR)' \
   VIEW_SPARES='$(VIEW_SPARES)' PYTHON_EXE='$(PYTHON_EXE)'
 
@@ -74,7 +76,7 @@ $(VIEW_DIR)/$(DESIGN_NAME).spef $(VIEW_DIR)/$(DESIGN_NAME).gds:
 # any view changing
 $(VIEW_MANIFEST): $(VIEW_FILES) $(VIEW_SPARES) FORCE
 	@$(PYTHON_EXE) scripts/view_manifest.py $(VIEW_DIR) --design $(DESIGN_NAME) --run '$(VIEW_RUN)' \
-	  --spares $(VIEW_SPARES) \
+	  --spares $(VIEW_SPARES) $(if $(VIEW_SPARE_USE),--spare-use $(VIEW_SPARE_USE)) \
 	  $(DESIGN_NAME).gds:layout $(DESIGN_NAME).lef:abstract \
 	  $(DESIGN_NAME).v:netlist $(DESIGN_NAME)_pg.v:netlist $(DESIGN_NAME).spef:parasitics \
 	  $(foreach tag,$(VIEW_TAGS),$(DESIGN_NAME)_$(tag).lib:liberty:$(lastword $(subst _, ,$(tag))):$(if $(findstring shift,$(tag)),shift,func) \

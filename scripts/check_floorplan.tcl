@@ -450,6 +450,18 @@ judge [expr { $stitched == [llength $scan_flops] }] "scan coverage" \
 # spares and ties are dont_touch, with every input on a tie of their own
 # group. Spare flops stay free of dont_touch for the tree builder, take the
 # ungated core clock and sit on a core_clk chain.
+# A change in metal only lists the spares that it wired in SPARES_USED
+# (instance, cell, use), and those leave their ties.
+set used_spares [dict create]
+if { [info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne "" } {
+  set channel [open $::env(SPARES_USED)]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    dict set used_spares [lindex $line 0] 1
+  }
+  close $channel
+  judge [expr { [dict size $used_spares] > 0 }] "used spares listed" \
+    "[dict size $used_spares] in $::env(SPARES_USED)"
+}
 set groups [dict create]
 foreach inst [$block getInsts] {
   if { [regexp {^spare_g([0-9]+)_(.+)$} [$inst getName] -> group member] } {
@@ -515,7 +527,7 @@ dict for { group members } $groups {
     if { ![$inst isDoNotTouch] } {
       lappend untouched $name
     }
-    if { $member in {tielo tiehi} } {
+    if { $member in {tielo tiehi} || [dict exists $used_spares $name] } {
       continue
     }
     foreach iterm [$inst getITerms] {

@@ -351,6 +351,8 @@ if { [catch {
 } else {
   set wrong {}
   set listed [dict create]
+  set with_use 0
+  set wired_spares 0
   foreach entry $table {
     if { [catch {
       set name [dict get $entry instance]
@@ -390,6 +392,28 @@ if { [catch {
     if { ![regexp {^spare_g([0-9]+)_} $name -> number] || [scan $number %d] != [scan $group %d] } {
       lappend wrong "$name in group $group in the table"
     }
+
+    # A spare is wired once one of its inputs has left its group's ties.
+    if { [dict exists $entry use] } {
+      incr with_use
+      set wired 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}
+             && ($net eq "NULL" || ![regexp "^spare_g${number}_(low|high)\$" [$net getName]]) } {
+          set wired 1
+        }
+      }
+      if { $wired != ([dict get $entry use] ne "free") } {
+        lappend wrong "$name is [expr { $wired ? {wired} : {free} }], the table says [dict get $entry use]"
+      }
+      if { $wired } {
+        incr wired_spares
+      }
+    }
+  }
+  if { $with_use != 0 && $with_use != [llength $table] } {
+    lappend wrong "$with_use of [llength $table] entries give a use"
   }
   foreach name [dict keys $database_spares] {
     if { ![dict exists $listed $name] } {
@@ -401,7 +425,7 @@ if { [catch {
   }
   judge [expr { [llength $wrong] == 0 }] "spare table against the routed block" \
     "[dict size $database_spares] spare cells in the block, [llength $table] in the table,\
-     [llength $wrong] wrong [lrange $wrong 0 4]"
+     $wired_spares wired, [llength $wrong] wrong [lrange $wrong 0 4]"
 }
 
 if { $failures > 0 } {

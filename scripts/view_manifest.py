@@ -61,12 +61,28 @@ def spare_table(path):
     return spares
 
 
+def spare_uses(path, spares):
+    """Use of each wired spare, which must be in the spare table"""
+    cells = {spare["instance"]: spare["cell"] for spare in spares}
+    uses = {}
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        fields = line.split(maxsplit=2)
+        if len(fields) != 3 or fields[0] not in cells or cells[fields[0]] != fields[1]:
+            sys.exit(f"{path}:{number}: no spare of the table: '{line}'")
+        uses[fields[0]] = fields[2]
+    if not uses:
+        sys.exit(f"{path}: no spare listed")
+    return uses
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--design", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--spares", required=True, type=pathlib.Path)
+    # Spares that a change in metal only wired: instance, cell, use
+    parser.add_argument("--spare-use", type=pathlib.Path)
     # FILE:KIND, or FILE:KIND:CORNER:MODE for a timing view
     parser.add_argument("views", nargs="+")
     arguments = parser.parse_args()
@@ -86,6 +102,10 @@ def main():
         entries.append(entry)
 
     spares = spare_table(arguments.spares)
+    if arguments.spare_use:
+        uses = spare_uses(arguments.spare_use, spares)
+        for spare in spares:
+            spare["use"] = uses.get(spare["instance"], "free")
 
     # The folder is the whole hand-off, so a file from an older flow must not
     # sit beside the views unlisted.

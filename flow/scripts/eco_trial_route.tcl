@@ -23,10 +23,16 @@ close $list_file
 # router would then keep only the LEF's spacing from it. The changed nets
 # take the widest spacing among the block's rules instead, in this session
 # only. Those rules keep the layers' own widths, so the spliced wires need
-# no rule.
+# no rule. ECO_CLOCK_SPACING = 0 leaves the changed nets at the LEF's
+# spacing, for changes whose pins sit among held wires too densely for it.
 set widest NULL
+if { [info exists ::env(ECO_CLOCK_SPACING)] && !$::env(ECO_CLOCK_SPACING) } {
+  set rules {}
+} else {
+  set rules [$block getNonDefaultRules]
+}
 set widest_total 0
-foreach rule [$block getNonDefaultRules] {
+foreach rule $rules {
   set total 0
   foreach layer [[[ord::get_db] getTech] getLayers] {
     set layer_rule [$rule getLayerRule $layer]
