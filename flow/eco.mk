@@ -91,6 +91,10 @@ eco-fingerprint:
 # The patch is wired in one session, the changed nets are routed in a
 # scratch session with every other net held as special wiring, and their
 # wires are spliced into the patched database, as in the metal-only trial.
+# The router's rule check then reads the spliced database around the
+# changed nets, where it also sees the corner spacing to held wires, and
+# the held net of a marker on a changed net is routed again with them in
+# the next round. Such nets are listed in the route_neighbours files.
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 ECO_THREADS := 8
 # The changed nets route at the LEF's spacing. With the clock rule's double
@@ -98,10 +102,21 @@ ECO_THREADS := 8
 # markers after seven iterations; at the LEF's spacing none were left
 # after three.
 ECO_CLOCK_SPACING := 0
+# Against held wires the router keeps no corner spacing on M2 and M3 (run
+# 017: six to eight markers, each a changed wire's corner within 20 nm of a
+# held one). Global route keeps the long runs off those layers, and the
+# scratch session reads a copy of the technology LEF whose spacing table
+# asks 20 nm where two shapes do not run in parallel, which left two.
+ECO_PIN_LAYER_ADJUSTMENT := 0.8
+ECO_ROUTE_TECH_LEF := $(ECO_LAYOUT_DIR)/objects/route_tech.lef
 ECO_LAYOUT_ENV = ECO_START='$(ECO_START)' ECO_LAYOUT_DIR='$(ECO_LAYOUT_DIR)' \
   ECO_TRIAL_DIR='$(ECO_LAYOUT_DIR)' ECO_TRIAL_THREADS='$(ECO_THREADS)' ECO_THREADS='$(ECO_THREADS)' \
-  ECO_CLOCK_SPACING='$(ECO_CLOCK_SPACING)'
+  ECO_CLOCK_SPACING='$(ECO_CLOCK_SPACING)' ECO_PIN_LAYER_ADJUSTMENT='$(ECO_PIN_LAYER_ADJUSTMENT)' \
+  ECO_ROUTE_TECH_LEF='$(ECO_ROUTE_TECH_LEF)'
 ECO_TECH := $(ECO_LAYOUT_DIR)/objects/klayout.lyt
+
+ECO_OPENROAD_RUN = $(STAGE_ENV) $(BACK_END_ENV) $(ECO_LAYOUT_ENV) \
+  openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 # $(1) script
 define eco_step
@@ -120,13 +135,30 @@ eco-layout: eco-base-check
 	@start=$$(date +%s); echo $$start > $(ECO_LAYOUT_DIR)/logs/start
 	$(call eco_step,eco_full_forward)
 	@grep -E '^(Edit check|Spare used|Spares used)' $(ECO_LAYOUT_DIR)/logs/eco_full_forward.log
-	@echo "== held wires"
-	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_wires.py hold $(ECO_LAYOUT_DIR)/objects/patched.def \
-	  $(ECO_LAYOUT_DIR)/objects/changed_nets.txt $(firstword $(LEF_FILES)) $(ECO_LAYOUT_DIR)/objects/held.def
-	$(call eco_step,eco_trial_route)
-	@grep -E '^(Detailed route|Routed net)' $(ECO_LAYOUT_DIR)/logs/eco_trial_route.log
-	$(call eco_step,eco_trial_splice)
-	@grep -E '^(Spliced net|\[INFO ANT-0002\])' $(ECO_LAYOUT_DIR)/logs/eco_trial_splice.log
+	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_tech_lef.py $(firstword $(LEF_FILES)) $(ECO_ROUTE_TECH_LEF)
+	@for round in 1 2 3 4; do \
+	  if [ $$round -gt 1 ]; then \
+	    ECO_ROUTE_ROUND=$$((round - 1)) $(ECO_OPENROAD_RUN) $(SCRIPT_DIR)/eco_unroute.tcl \
+	      > $(ECO_LAYOUT_DIR)/logs/eco_unroute_$$round.log 2>&1 \
+	      || { tail -40 $(ECO_LAYOUT_DIR)/logs/eco_unroute_$$round.log; exit 1; }; \
+	    grep -h '^Routed again' $(ECO_LAYOUT_DIR)/logs/eco_unroute_$$round.log; \
+	  fi; \
+	  echo "== held wires, round $$round"; \
+	  $(PYTHON_EXE) $(SCRIPT_DIR)/eco_wires.py hold $(ECO_LAYOUT_DIR)/objects/patched.def \
+	    $(ECO_LAYOUT_DIR)/objects/changed_nets.txt $(firstword $(LEF_FILES)) $(ECO_LAYOUT_DIR)/objects/held.def \
+	    || exit 1; \
+	  for step in eco_trial_route eco_trial_splice eco_route_check; do \
+	    echo "== $$step, round $$round"; \
+	    ECO_ROUTE_ROUND=$$round $(ECO_OPENROAD_RUN) $(SCRIPT_DIR)/$$step.tcl \
+	      > $(ECO_LAYOUT_DIR)/logs/$${step}_$$round.log 2>&1 \
+	      || { tail -40 $(ECO_LAYOUT_DIR)/logs/$${step}_$$round.log; exit 1; }; \
+	  done; \
+	  grep -h -E '^(Detailed route|\[INFO ANT-0002\]|Marker|Route check)' \
+	    $(foreach step,eco_trial_route eco_trial_splice eco_route_check,$(ECO_LAYOUT_DIR)/logs/$(step)_$$round.log); \
+	  test -s $(ECO_LAYOUT_DIR)/objects/route_neighbours_$$round.txt || break; \
+	done; \
+	test ! -s $(ECO_LAYOUT_DIR)/objects/route_neighbours_$$round.txt \
+	  || { echo "markers on changed nets after $$round rounds"; exit 1; }
 	@echo "== other nets against release 1.1"
 	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_wires.py compare $(ECO_START_DEF) \
 	  $(ECO_LAYOUT_DIR)/results/final.def $(ECO_LAYOUT_DIR)/objects/changed_nets.txt \
@@ -172,9 +204,16 @@ eco-check-final:
 eco-check-hold:
 	@$(MAKE) --no-print-directory HOLD_SIGNOFF_DIR=$(ECO_SIGNOFF_OUT) HOLD_CHECK_DIR=$(ECO_DIR)/hold_check check-hold
 
+# The change's regions, with the used spares and the changed nets' wires
+.PHONY: eco-picture
+eco-picture:
+	$(PYTHON_EXE) $(SCRIPT_DIR)/eco_picture.py $(ECO_LAYOUT_DIR)/results/final.def \
+	  $(ECO_LAYOUT_DIR)/objects/changed_nets.txt $(ECO_LAYOUT_DIR)/objects/used_spares.txt \
+	  $(ECO_LAYOUT_DIR)/reports/eco_region.png --lef $(LEF_FILES)
+
 # Sign-off of release 1.2 and the project's checks on the edited design
 .PHONY: signoff-eco
-signoff-eco: eco-synth eco-layout eco-views
+signoff-eco: eco-synth eco-layout eco-views eco-picture
 	@mkdir -p $(dir $(ECO_SIGNOFF_OUT))
 	@echo "== signoff run of release 1.2, log in $(ECO_SIGNOFF_OUT).log"
 	@signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1; \

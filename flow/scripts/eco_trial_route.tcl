@@ -1,7 +1,12 @@
 # Route of the changed nets around the held ones, in a scratch session
 
 set_thread_count $::env(ECO_TRIAL_THREADS)
-foreach file $::env(LEF_FILES) {
+# ECO_ROUTE_TECH_LEF, if given, stands in for the technology LEF here
+set lef_files $::env(LEF_FILES)
+if { [info exists ::env(ECO_ROUTE_TECH_LEF)] } {
+  set lef_files [lreplace $lef_files 0 0 $::env(ECO_ROUTE_TECH_LEF)]
+}
+foreach file $lef_files {
   read_lef $file
 }
 set objects $::env(ECO_TRIAL_DIR)/objects
@@ -63,6 +68,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment \
   $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+# The router keeps no corner spacing to the held wires on M2 and M3, so
+# ECO_PIN_LAYER_ADJUSTMENT can keep the changed nets' long runs above them.
+if { [info exists ::env(ECO_PIN_LAYER_ADJUSTMENT)] } {
+  set_global_routing_layer_adjustment M2-M3 $::env(ECO_PIN_LAYER_ADJUSTMENT)
+}
 global_route -allow_congestion -verbose
 
 # Detailed route
