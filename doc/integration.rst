@@ -274,6 +274,14 @@ Software sequence
 5. To stop, clear enable and wait for STATUS.busy to fall before arming a
    new tile.
 
+From release 1.2, the CONTROL writes of steps 3 and 4 also carry bit 3,
+full forward. Software that wants the forward result alone at weight 255
+sets it in every CONTROL write, and software written for release 1.1
+writes it as 0 and sees the blend of 1.1. The bit is best changed while
+STATUS.busy is low, because beats already accepted when it changes may
+blend with either value. A core reset clears it, so software sets it again
+with the first CONTROL write after the reset.
+
 The engine does not order refill beats against accepted flow beats. A flow
 beat accepted after a refill beat reads its data, but the DMA feeder must
 not overwrite words that accepted beats still need.
@@ -368,6 +376,14 @@ written. The dates in the GDS library and cell headers are zero and the
 SPEF's ``*DATE`` line reads ``not recorded``, so a rebuild from the same
 commit gives every view the same SHA-256 and the checksums can be compared
 between builds.
+
+Release 1.2's views are written from the edited database into
+``build/eco/views`` by ``make eco-views``, with the same files and checks.
+Each spare entry of its manifest also gives a ``use``: ``free``, or the
+part of the change that the spare serves (``full_forward register``,
+``full_forward read_back`` or ``full_forward mask``). ``make
+eco-check-views`` holds each use to the database: a spare is wired exactly
+when one of its inputs has left its group's ties.
 
 .. list-table::
    :header-rows: 1
@@ -587,6 +603,14 @@ appear in the netlist, the SPEF and the power figures like any other
 cell. The cluster must not remove them, tie them again or use them for
 its own logic, and a change that uses them comes from the block owner as
 a release of the block.
+
+Release 1.2 wires 15 of them (groups 8, 11 and 14) for the full forward
+bit. The other 465 stay free for a later change. Group 8 keeps a flop,
+both NAND2, a NOR2, the AOI21, OAI21 and OAI22, an inverter, both strong
+buffers and both delay cells. Group 14 keeps both flops, both inverters,
+both AO22, both strong buffers and both delay cells, but none of its
+NAND, NOR, AOI or OAI gates, so a further change of a condition at the
+blend draws on groups 6, 13 or 15.
 
 What the cluster must not do
 ----------------------------

@@ -163,7 +163,10 @@ The manifest also lists the 480 spare cells (instance, cell, place and
 group). The GDS and the SPEF no longer carry the time they were written,
 so a rebuild of commit f8dc7b1 gives the same checksums. Two writes of each
 from one database gave the same SHA-256, and the other views repeated as
-in 1.0. A second clean build of f8dc7b1 was not made.
+in 1.0. Run 016, a second build of f8dc7b1 from a fresh clone, gave the
+same SHA-256 for the GDS, the final DEF and the SPEF, and the same place,
+master and orientation for all 155,170 instances. It did not write the
+other views.
 
 Known limits of 1.1
 ~~~~~~~~~~~~~~~~~~~

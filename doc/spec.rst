@@ -801,8 +801,10 @@ equivalence then proves the netlist patch against the new RTL.
 The netlist patch is written by hand as the difference on 1.1's own nets,
 in ``flow/scripts/eco_full_forward.tcl``. Copying the resynthesised cones
 would need library cells that no group holds (the whole bit-3 read mux,
-say), and 1.1's own cones cannot be removed. The patch has three parts,
-each mapped onto the spare types of the nearest groups:
+say), and 1.1's own cones cannot be removed. The patch has three parts and
+takes 15 spares from three groups: group 8 beside the register port,
+group 14 beside the blend, and the strong buffer of group 11 half way
+between them.
 
 .. list-table::
    :header-rows: 1
@@ -811,30 +813,51 @@ each mapped onto the spare types of the nearest groups:
      - Logic on 1.1's nets
      - Spares
    * - register
-     - ``D = rst_n & (control_write ? command_low[3] : full_forward)``, into
-       a spare ``SDFHx1`` whose ``QN`` gives the bit's complement
-     - ``INVx2``, ``AOI22x1``, ``AO22x1`` (as an AND)
+     - ``D = rst_n & ~(control_write & ~command_low[3] | ~control_write & ~full_forward)``,
+       from the ``QN`` of ``command_low[3]`` and of the spare flop itself,
+       and from 1.1's ``control_write`` and its complement, which the
+       ``enable`` logic already has
+     - ``SDFHx1``, ``AOI22x1`` (the write mux), ``AO22x1`` with its B
+       inputs on the low tie (an AND with the reset), ``INVx2`` (the bit),
+       and group 11's ``BUFx8`` on the 127 um wire east
    * - read-back
-     - ``read_data[3].D = old | (address is CONTROL) & full_forward``
-     - ``INVx2``, ``AO22x1``, and a decode of the address where 1.1 has none
+     - ``read_data[3].D = old | (address is CONTROL) & full_forward``, the
+       address decode a NOR of 1.1's OR of address bits 0, 1 and 3 and its
+       copy of bit 2
+     - ``NOR2x1``, ``AO22x1`` with B2 on the high tie (the OR term)
    * - mask
-     - ``neg_reg[0].D = neg & ~M``, ``one_reg[0].D = one & ~M``, with
-       ``M = full_forward & (sum_weight == 255)``
-     - ``NOR2x1`` and ``NAND2x1`` for the 8-bit AND, two ``AOI21x1``
-       for the mask
+     - ``K = full_forward & (sum_weight[7:2] == 63)``,
+       ``neg_reg[0].D = w1 & ~(K & w0)``, ``one_reg[0].D = w0 & ~(K & w1)``,
+       from the ``QN`` of the weight register's bits
+     - two ``NOR2x1`` and ``OAI21x1`` with B high (NORs of bit pairs), two
+       ``NAND2x1``, ``OAI22x1`` with its B inputs high (a NOR giving K),
+       ``AOI21x1`` and ``AOI22x1`` with B2 high (the two flags)
 
-``two_reg[0]`` needs no mask, because digit 0 of 255 has ``two`` at 0. The
-spare flop keeps its clock and scan connections, so the bit is on the
-register tree and in its chain. No cell is added, removed, moved or
-resized. A hold miss on a new path takes a group's delay cell, and the new
-paths are single-cycle paths with no exception.
+Digit 0 of the weight is coded from bits 1 and 0 alone (``neg`` is
+``w1``, ``one`` is ``w0``), so the mask leaves each flag as it was unless
+all eight bits and the full forward bit are set. ``two_reg[0]`` needs no
+mask, because digit 0 of 255 has ``two`` at 0. The spare flop keeps its
+clock and scan connections, so the bit is on the register tree and in its
+chain. No cell is added, removed, moved or resized. A hold miss on a new
+path would take a group's delay cell; none was needed. The new paths are
+single-cycle paths with no exception.
 
-Only the changed nets are routed. As in the metal-only trial, every other
-net is held as special wiring in a scratch session from the DEF, the changed
-nets are routed, their wires are spliced into the database, and a
+Only the changed nets are routed, by the method of the metal-only trial.
+Every other net is held as special wiring in a scratch session read from
+the DEF, the changed nets are routed there, and their wires are spliced
+into the database. The router keeps no corner spacing (20 nm on M2 and
+M3) to special wiring, which left six to eight markers in the sign-off's
+rule checks (run 017). The scratch session therefore reads a run-time
+copy of the technology LEF whose spacing table asks 20 nm where two shapes
+do not run in parallel, global route keeps the changed nets' long runs
+off M2 and M3, and the router's own rule check of the spliced database
+around the changed nets must find no marker on them. A held net that a
+marker names is routed again with the changed nets in the next round. The
+changed nets route at the LEF's spacing, since the clock rule's double
+spacing stalled the router among the register port's held wires. A
 comparison shows that every other net's wiring is unchanged. The script
-stops if any instance other than a spare changes its master, place,
-orientation or connections outside the patch.
+stops if a used spare was not free, and if any instance changes its
+master, place or orientation or any pin outside the patch changes its net.
 
 Check against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~

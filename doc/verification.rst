@@ -142,6 +142,78 @@ Own checks
        ``[frozen]`` check failed on a copy with a filler and its
        neighbour swapped
 
+Release 1.2
+-----------
+
+The bench, model and RTL of release 1.2 are the patched copy
+(``eco/full_forward.patch``), on which CI runs lock, design, bench,
+coverage and mutants with ``signoff/warp_engine_eco.toml``, the model's
+self-test and the four-state reset check. The patch adds one bench run and
+teaches the bench's own model the full forward bit: a weight of 255 gives
+F while the bit is set, CONTROL returns the bit in bit 3 and no other
+address does, every CONTROL write loads it from write data bit 3 and a core
+reset clears it. A beat in flight at a CONTROL write that changes the bit
+may blend with either value. The window runs from the request of the write
+to the cycle where ``csr_ack`` is seen, since the acknowledge rises only
+after the core edge that performs the write, and later beats take only
+the new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=full_forward``
+     - weight 255 with the bit at 0 and at 1 on ten flat windows (forward
+       and backward results from 0 to 65535, for example 65535 against 0
+       and 1000 against 3000) and on three mixed ones; weights 254 and 0
+       with the bit set; with the bit set, every address 0 to 15 read and
+       checked in full against the model, and writes to addresses 1 to 15
+       that must leave the bit alone; CONTROL read with the bit clear; 24
+       writes of the bit while beats are in flight; 9 core resets alone in
+       mid-traffic with the bit set, each followed by a CONTROL write or
+       read whose request rises in the first cycle after the reset
+
+The twelve runs pass on the patched RTL and, in ``signoff``'s gate-level
+simulation, on the resynthesised and the edited netlists. The run was seen
+to fail on a copy of the patched RTL with each of these faults: the
+read-back decode lost (STATUS read 0xe for 0x6, which no other run sees);
+the mask ignoring the weight; the bit not cleared by the core reset; the
+bit written by any address; the mask on the wrong digit; the decode
+comparing with 254; the read-back in bit 4; the write taken from data bit
+2; the mask on only one of the digit flags; the blend seeing the bit 200
+cycles late; and the blend seeing it only on an arming write, which only
+the writes in mid-traffic catch.
+
+.. list-table:: Own checks of release 1.2
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Seen to fail on
+   * - The rebuilt release 1.1 equals the released one: GDS SHA-256 and
+       the fingerprint of every instance
+     - ``make eco-base-check``, before the change in ``make signoff``;
+       the ``moved_base_cell`` fault of ``signoff/warp_engine_eco.toml``
+     - the fingerprint with one inverter moved by a site; the record with
+       one digit of the checksum changed
+   * - The edit touches only the patch's pins and free spares, and moves,
+       resizes or removes no cell
+     - ``flow/scripts/eco_full_forward.tcl``
+     - a copy of the script that moves one inverter; the script run again
+       on the edited database (the spares are no longer free)
+   * - No marker of the router's rule check on a changed net
+     - ``flow/scripts/eco_route_check.tcl`` in ``make eco-layout``
+     - run 017's first routing, with eight corner-spacing markers
+   * - Spares on the edited database: the used ones listed, every other
+       input on its group's ties
+     - ``make eco-check-final``
+     - the list of used spares without ``spare_g14_aoi22_0``; no list
+   * - The manifest's spare table gives each spare's use, and a spare is
+       wired exactly when the table says so
+     - ``make eco-check-views``
+     - a manifest that calls ``spare_g14_oai22_0`` free
+
 Hand-off views
 --------------
 

@@ -177,6 +177,8 @@ eco-layout: eco-base-check
 	  || { tail -5 $(ECO_LAYOUT_DIR)/logs/gds.log; exit 1; }
 	$(call eco_step,eco_report)
 	@sed -n '/^New paths/,/^$$/p' $(ECO_LAYOUT_DIR)/logs/eco_report.log | grep -E '^(New|  )'
+	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_wire_length.py $(ECO_START_DEF) $(ECO_LAYOUT_DIR)/results/final.def \
+	  $(ECO_LAYOUT_DIR)/objects/changed_nets.txt $(firstword $(LEF_FILES)) $(ECO_LAYOUT_DIR)/reports/wire_length.txt
 	@echo "   ECO $$(( $$(date +%s) - $$(cat $(ECO_LAYOUT_DIR)/logs/start) )) s from the check against 1.1 to the parasitics"
 
 # Hand-off views of release 1.2, from the edited database, with the spares
