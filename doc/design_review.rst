@@ -222,8 +222,10 @@ and the spare budget were found sound. Four faults were shown.
        released, the GDS SHA-256 of its manifest and a committed
        fingerprint of every instance's master, place and orientation, fill
        included, and stops on any difference.
-     - ``make eco-base-check`` in the clean build of release 1.2, and its
-       fault run on a fingerprint with one cell moved
+     - run 018, the clean build of release 1.2: GDS SHA-256 and the
+       fingerprint of 155,170 instances equal release 1.1's; the fault
+       ``moved_base_cell`` (one inverter moved by a site) caught at the
+       release run; run 016, a second build of 1.1, gave the same GDS
    * - RV-7
      - Resynthesised fan-in cones cannot be copied onto spares: they need
        cells that no group holds (AND4, AO222), 1.1's own cones cannot be
@@ -235,9 +237,9 @@ and the spare budget were found sound. Four faults were shown.
        by hand on 1.1's nets (write mux and reset from ``QN``, an OR term
        in front of ``read_data[3]``, a mask in front of digit 0's
        registers) and mapped onto spare types.
-     - signoff's equivalence and gate-level simulation on the ECO
-       configuration, and the spare count in the record of the release
-       build
+     - run 018: signoff's equivalence (no register renamed) and gate-level
+       simulation pass on the change's configuration, with 15 spares in
+       groups 8, 11 and 14 and no cell added, removed, moved or resized
    * - RV-8
      - A configuration of the change that includes the block's limits file
        fails signoff's lock check on every run, and CI that runs only
@@ -247,7 +249,9 @@ and the spare budget were found sound. Four faults were shown.
        which holds the block's limits unchanged, keeps its own name so that
        its run does not empty 1.1's output folder, and CI runs lock,
        design, bench, coverage and mutants on the patched copy.
-     - CI's run of ``signoff/warp_engine_eco.toml``
+     - CI's run of ``signoff/warp_engine_eco.toml`` (lock, design, bench,
+       coverage and mutants pass), and run 018's whole runs of both
+       configurations
    * - RV-9
      - With the OR term's address decode lost, STATUS or TILE_SIZE would
        return bit 3 whenever the bit is set, and the planned tests,
@@ -255,5 +259,7 @@ and the spare budget were found sound. Four faults were shown.
      - minor
      - With the bit set, the bench reads every register address and checks
        bit 3 against the model, and reads CONTROL with the bit clear.
-     - ``test=full_forward`` on the patched copy, and the
-       mutants of the decode that it catches
+     - ``test=full_forward`` on the patched copy, which fails on a copy
+       with the decode lost (STATUS read 0xe for 0x6) while every other
+       run passes; the mutants of the new logic in signoff's draws were
+       caught

@@ -19,6 +19,19 @@ run 012 were measured on release 1.0's layout and views and were not
 measured again on 1.1. They are kept because the interface did not
 change, but their exact values differ on 1.1.
 
+Release 1.2 is the layout of run 018, a clean ``make signoff`` of commit
+9db1134, which built release 1.1 again equal to the release and then made
+the change of release 1.2 on it in metal only (CONTROL bit 3, full
+forward). Both configurations gave SIGNOFF PASS with every project check
+passing. Release 1.2 keeps 1.1's base layers, placement, clock tree, pins,
+outline and power mesh, and its abstract is byte-identical to 1.1's. Its
+timing models differ from 1.1's by at most 0.65 ps in every table except
+``core_rst_n``'s setup at FF, which is 3.6 ps larger (run 018), because
+the core reset's net took a load of the change and was routed again. The
+port budgets below hold for both releases, since signoff times them on
+each. Software sets the new bit as the section Software sequence
+describes.
+
 Placement in the cluster row
 ----------------------------
 

@@ -1,6 +1,195 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds CONTROL bit 3, full forward. While it is set, a flow beat
+with weight 255 gives the forward result exactly, as if the weight were
+256. While it is clear, and after a core reset, the blend is that of
+release 1.1, so software written for 1.1 sees no difference. The change is
+made in metal only on release 1.1's final database: 15 of its spare cells
+are wired to 1.1's nets and only the changed nets are routed again, so
+the base layers, the placement, the clock tree, the pins, the outline and
+the layers from V7 up are release 1.1's. Ports, pipeline depth, latency,
+rate and the port budgets do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Version
+     - 1.2, commit 9db1134 for every input of the build. The commits after
+       it up to the one that carries these notes change documents, run
+       records, the package list of the CI script, and scripts that only
+       report (a wire length report at the end of ``make eco-layout`` and
+       a comparison of Liberty models); ``git diff 9db1134`` over
+       ``rtl``, ``eco``, ``constraints``, ``flow``, ``scripts`` and
+       ``signoff`` shows nothing else. It is built again by ``make
+       signoff`` in a checkout of either commit, which builds release 1.1
+       first.
+   * - Layout
+     - run 018: ``make signoff SIGNOFF_FLAGS=--record RUN=018`` from a
+       fresh clone of commit 9db1134 into an empty build folder. Release
+       1.1 built again equal to the release (GDS SHA-256 and the place of
+       all 155,170 instances), SIGNOFF PASS on ``signoff/warp_engine.toml``
+       (28 checks) and on ``signoff/warp_engine_eco.toml`` (29
+       checks), every project check passed on both designs, 115
+       minutes on 8 threads
+   * - Release bars
+     - ``signoff run signoff/warp_engine_eco.toml --release`` on run 018's
+       build: SIGNOFF PASS, 31 checks passed, among them the release faults
+       ``dropped_model_arc`` (1.2's SS model without an arc, caught by
+       ``make eco-check-model``) and ``moved_base_cell`` (release 1.1's
+       fingerprint with one cell moved, caught by ``make
+       eco-base-check``), and the record within its bounds of
+       ``runs/signoff.csv``
+   * - The change
+     - the full forward register, its write mux and reset, and the
+       read-back in group 8, a strong buffer of group 11, the decode of
+       weight 255 and the mask of Booth digit 0 in group 14: 15 spares, 0
+       cells added, removed, resized or moved, 39 nets routed (37 whose
+       pins changed, and 2 held nets that a corner marker named), every
+       other net's wiring unchanged
+   * - RTL, bench and model
+     - release 1.1's with ``eco/full_forward.patch``; the bench has twelve
+       runs, among them ``test=full_forward``
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Aim or bound
+     - Release 1.1 (run 014)
+     - Release 1.2 (run 018)
+   * - Setup, worst of both modes and three corners
+     - at least 0
+     - +10.10 ps
+     - +10.10 ps
+   * - Hold, register to register and scan, every corner
+     - at least 6 ps
+     - +11.08 ps (scan, FF)
+     - +11.08 ps (scan, FF)
+   * - Hold, input ports, FF
+     - margin of 1.0
+     - +0.94 ps
+     - +0.79 ps
+   * - New paths, worst setup and hold
+     - single-cycle
+     - none
+     - +386 ps (SS), +18.6 ps (FF)
+   * - Cells, taps and fillers aside
+     - at most 50,000
+     - 27,107, of which 480 spares
+     - 27,107, of which 480 spares, 15 wired
+   * - Wire length, vias
+     - no bound
+     - 249,857 um, 307,426
+     - 250,096 um, 307,689
+   * - Static IR drop, VDD / VSS
+     - at most 3%
+     - 1.65% / 1.81%
+     - 1.65% / 1.81%
+   * - Power on the workload at TT (SRAMs counted twice)
+     - no bound
+     - 56.96 mW
+     - 56.97 mW
+   * - Clock-pin slew at TT, port skew
+     - at most 60 ps, at most 50 ps
+     - 49.6 ps, 35.3 ps
+     - 49.6 ps, 35.3 ps
+   * - Sustained rate, latency
+     - at least 0.95, at most 17 cycles
+     - 0.9672, 15
+     - 0.9672, 15
+
+The abstract (LEF) of 1.2 is byte-identical to 1.1's. The timing models
+change by at most 0.65 ps in every table but ``core_rst_n``'s setup at FF,
+which is 3.6 ps larger, because the core reset's net took a load of the
+change and was routed again.
+
+.. list-table:: MANIFEST.json of release 1.2 (commit 9db1134, run label 018)
+   :header-rows: 1
+   :widths: 24 10 12 54
+
+   * - File
+     - Kind
+     - Corner, mode
+     - SHA-256
+   * - ``warp_engine.gds``
+     - layout
+     - none
+     - ``c6508e38551fe7b0e3cb4f35e784ec6629c12b9afa3e74b476bcd386d3b68371``
+   * - ``warp_engine.lef``
+     - abstract
+     - none
+     - ``124a465c1289498d47227f286fc26223aac714c874bda08f7195b3decdcb1e21``
+   * - ``warp_engine.v``
+     - netlist
+     - none
+     - ``46a73ddc20ff82e044bcf7defa15b758a6393914e54bf4f51c41e0042537ef4c``
+   * - ``warp_engine_pg.v``
+     - netlist
+     - none
+     - ``ff991e6bca8f2669b8c73a5c3102d9734cc07a68bdf6eb8934ac8f3c763abbcc``
+   * - ``warp_engine.spef``
+     - parasitics
+     - none
+     - ``b08a65afa4f149a8e2be2269b8a178d17cf4392092e3a7368ecc8ce6b0942bde``
+   * - ``warp_engine_ss.lib``
+     - liberty
+     - ss func
+     - ``4702136c9062fb748612fa064ee6d8ca564985e1ce2203e3b9afe5d0a5545692``
+   * - ``warp_engine_ss.sdc``
+     - sdc
+     - ss func
+     - ``c72e9e51a59268941c93bbba00cc088357acb6849c9bd27b513ebcd285d924df``
+   * - ``warp_engine_ff.lib``
+     - liberty
+     - ff func
+     - ``b42ca24887de77048df45fda11b9026fc33469786d3984d1f1d8b67da2eea6ee``
+   * - ``warp_engine_ff.sdc``
+     - sdc
+     - ff func
+     - ``0e3de50c3cfacf29b4d202b679f7c03540e7d45676f7bbf5af65bd97ff9fbb30``
+   * - ``warp_engine_shift_ss.lib``
+     - liberty
+     - ss shift
+     - ``6807e9d2aaa28767b5360daf2f781add107e9daba50d6cf498d691040abe1f34``
+   * - ``warp_engine_shift_ss.sdc``
+     - sdc
+     - ss shift
+     - ``07838e416513bf5f5915014fa512ff18ee28f536504019e73e912d93aadeea90``
+   * - ``warp_engine_shift_ff.lib``
+     - liberty
+     - ff shift
+     - ``500fcf15d16b2b9fdc5bd72975950e2e1065aef0d8ecf7e7f77b745b3ca655d6``
+   * - ``warp_engine_shift_ff.sdc``
+     - sdc
+     - ff shift
+     - ``2aa65cb53e3b5730b70209000a21714bacda631e238577e3d69d87f8b33c2af9``
+
+The manifest also lists the 480 spare cells with their use: ``free`` for
+465, and ``full_forward register``, ``full_forward read_back`` or
+``full_forward mask`` for the 15 that the change wired.
+
+Known limits of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- Two held nets, ``net2207`` (a scan-enable buffer net) and ``_00173_``,
+  were routed again with the change, since the router keeps no corner
+  spacing to held wires and left two markers against them (run 017). Their
+  pins and cells are 1.1's.
+- The changed nets route at the LEF's spacing, not the clock rule's, next
+  to held clock wires.
+- The limits of 1.1 hold: the global route to extraction gap, the size of
+  1.1's ECO, the write registers of banks 2 and 3 at +35.3 ps from the
+  registers' mean, and hold at the refill inputs, now +0.79 ps at FF.
+  A change in metal only cannot move the clock tree.
+- The limits of 1.0 on the SRAM abstract, LVS, the DRC sample and the
+  Liberty models still hold.
+
 Release 1.1
 -----------
 

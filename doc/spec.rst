@@ -819,7 +819,7 @@ between them.
        ``enable`` logic already has
      - ``SDFHx1``, ``AOI22x1`` (the write mux), ``AO22x1`` with its B
        inputs on the low tie (an AND with the reset), ``INVx2`` (the bit),
-       and group 11's ``BUFx8`` on the 127 um wire east
+       and group 11's ``BUFx8`` half way along the 139 um of wire east
    * - read-back
      - ``read_data[3].D = old | (address is CONTROL) & full_forward``, the
        address decode a NOR of 1.1's OR of address bits 0, 1 and 3 and its

@@ -4,10 +4,10 @@ Run 017: routing the change of release 1.2 with every other wire held
 The change of release 1.2 (``flow/scripts/eco_full_forward.tcl``) was
 developed on a copy of run 014's build, whose final database is release
 1.1's (run 016). The netlist patch wires 15 spares in groups 8, 11 and 14,
-and 37 nets change their pins: 20 new nets, 14 nets of release 1.1 that
+and 37 nets change their pins: 14 new nets, 17 nets of release 1.1 that
 gain or lose a load (among them the core reset's 37-pin net ``net5590``
-and seven weight register outputs), the spare flop's scan net and five
-tie nets of the groups. The metal-only trial of run 015 had routed three
+and ten outputs of the weight register), the spare flop's scan net and
+five tie nets of the groups. The metal-only trial of run 015 had routed three
 nets this way. Here the same method met two faults of the router, and
 this run records them and their fixes.
 
@@ -15,9 +15,9 @@ Clock spacing
 -------------
 
 The trial's route script gives the changed nets the clock rule's double
-spacing, because held clock nets lose their own rule as special nets. On
-the register port, where the change taps 14 nets among dense held wiring,
-the router stalled::
+spacing, because held clock nets lose their own rule as special nets. At
+the register port, where the change taps seven nets of release 1.1 among
+dense held wiring, the router stalled::
 
    [INFO DRT-0199]   Number of violations = 437.   (iteration 0)
    [INFO DRT-0199]   Number of violations = 190.

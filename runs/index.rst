@@ -155,3 +155,32 @@ SRAMs.
      - n/a
      - 0 (router and signoff deck)
      - as run 014
+   * - :doc:`016-rebuild-1.1`
+     - release 1.1 built again from commit f8dc7b1 in a fresh clone: GDS,
+       DEF and SPEF equal run 014's byte for byte
+     - as run 014
+     - 0
+     - as run 014
+     - 0 (global route)
+     - 0 (router)
+     - as run 014
+   * - :doc:`017-eco-route`
+     - release 1.2's change routed with held wires on run 014's database:
+       corner markers against special nets, fixed by a spacing table in
+       the scratch session and one more round
+     - +10.1 (signoff)
+     - 0
+     - signoff +0.8
+     - n/a
+     - 8 corner markers in signoff's routing and deck checks, then 0
+     - as run 014
+   * - :doc:`018-release-1.2`
+     - clean ``make signoff`` of release 1.1 and then release 1.2's change:
+       SIGNOFF PASS on both configurations, every project check passed,
+       ``--release`` of the change passed
+     - +10.1 (signoff)
+     - 0
+     - +0.8 fast (registers and scan +11.1)
+     - 0 (global route, 1.1)
+     - 0 (router check and signoff deck)
+     - as run 014; 15 spares wired, 39 nets routed
