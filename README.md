@@ -168,7 +168,7 @@ Open:
 
 Tools the project needs, all installed on the build machine: `signoff` (the
 project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
-OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
+OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3, GNU patch and gzip.
 
 | Command | What it does |
 |---|---|
@@ -188,8 +188,8 @@ OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make eco-trial-signoff` | release 1.1's metal-only trial on the final database and its signoff run (`signoff/warp_engine_eco_trial.toml`) |
 | `python3 model/warp_model.py cases` | regenerates `tests/cases/` |
 
-CI (`.ci/run`, which runs `make ci`) took 9 minutes (535 s) on this
-machine for commit 5f1155b, with a signoff run beside it, within its aim
-of 20 minutes; the checks of the patched copy add about 2 minutes.
+CI (`.ci/run`, which runs `make ci`) took 9 minutes (525 s) on this
+machine for commit c81eaa4, with an empty HOME, within its aim of 20
+minutes; the checks of the patched copy add about 2 minutes.
 
 `build/` holds every generated file and can be a link to a cache folder.
