@@ -24,9 +24,14 @@ rate and the port budgets do not change.
        it up to the one that carries these notes change documents, run
        records, the package list of the CI script, and scripts that only
        report (a wire length report at the end of ``make eco-layout`` and
-       a comparison of Liberty models); ``git diff 9db1134`` over
-       ``rtl``, ``eco``, ``constraints``, ``flow``, ``scripts`` and
-       ``signoff`` shows nothing else. It is built again by ``make
+       a comparison of Liberty models). They also put the GDS streaming
+       of release 1.1, of the change and of the trial into one make macro
+       (the commands that ``make -n`` prints for release 1.1's and the
+       change's GDS are the same as before) and drop a redundant test
+       from the edit's spare check; ``make eco-layout`` with them on run
+       014's database gave the GDS of run 018, SHA-256 c6508e38 ... 8371. ``git diff 9db1134`` over ``rtl``,
+       ``eco``, ``constraints``, ``flow``, ``scripts`` and ``signoff``
+       shows nothing else. It is built again by ``make
        signoff`` in a checkout of either commit, which builds release 1.1
        first.
    * - Layout

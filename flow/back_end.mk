@@ -147,15 +147,20 @@ $(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
 # streamed again. KLayout writes the time into the library and every cell
 # header, so those dates are cleared after streaming and a rebuild gives the
 # same checksum. Every other byte stays as streamed.
-$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(KLAYOUT_TECH) $(SCRIPT_DIR)/gds_repeatable.py
+# $(1) DEF, $(2) GDS, $(3) technology file, $(4) log
+define stream_gds
 	@echo "== gds"
-	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$< \
-	  -rd in_files='$(GDS_FILES)' -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
-	@grep -q "No orphan cells" $(LOG_DIR)/gds.log || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
-	@$(PYTHON_EXE) $(SCRIPT_DIR)/gds_repeatable.py $@ >> $(LOG_DIR)/gds.log 2>&1 \
-	  || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(1) \
+	  -rd in_files='$(GDS_FILES)' -rd seal_file= -rd out_file=$(2) -rd tech_file=$(3) \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(4) 2>&1 \
+	  || { tail -20 $(4); exit 1; }
+	@grep -q "No orphan cells" $(4) || { tail -20 $(4); exit 1; }
+	@$(PYTHON_EXE) $(SCRIPT_DIR)/gds_repeatable.py $(2) >> $(4) 2>&1 \
+	  || { tail -5 $(4); exit 1; }
+endef
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(KLAYOUT_TECH) $(SCRIPT_DIR)/gds_repeatable.py
+	$(call stream_gds,$<,$@,$(KLAYOUT_TECH),$(LOG_DIR)/gds.log)
 
 # Pictures for the README: the routed layout from the GDS, and the cells
 # of the final database coloured by unit

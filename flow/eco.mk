@@ -122,13 +122,12 @@ ECO_OPENROAD_RUN = $(STAGE_ENV) $(BACK_END_ENV) $(ECO_LAYOUT_ENV) \
 define eco_step
 	@echo "== $(1)"
 	@start=$$(date +%s); \
-	$(STAGE_ENV) $(BACK_END_ENV) $(ECO_LAYOUT_ENV) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit \
-	  $(SCRIPT_DIR)/$(1).tcl > $(ECO_LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	$(ECO_OPENROAD_RUN) $(SCRIPT_DIR)/$(1).tcl > $(ECO_LAYOUT_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -40 $(ECO_LAYOUT_DIR)/logs/$(1).log; exit 1; }; \
 	echo "   $$(( $$(date +%s) - start )) s, log in $(ECO_LAYOUT_DIR)/logs/$(1).log"
 endef
 
-.PHONY: eco-layout eco-report
+.PHONY: eco-layout
 eco-layout: eco-base-check
 	@rm -rf $(ECO_LAYOUT_DIR)
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs $(ECO_LAYOUT_DIR)/objects $(ECO_LAYOUT_DIR)/results
@@ -163,18 +162,10 @@ eco-layout: eco-base-check
 	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_wires.py compare $(ECO_START_DEF) \
 	  $(ECO_LAYOUT_DIR)/results/final.def $(ECO_LAYOUT_DIR)/objects/changed_nets.txt \
 	  | tee $(ECO_LAYOUT_DIR)/reports/held_wires.txt
-	@echo "== gds"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(ECO_TECH) --lef-files $(LEF_FILES) --reference-dir $(ECO_LAYOUT_DIR)/results \
 	  > $(ECO_LAYOUT_DIR)/logs/klayout_tech.log 2>&1
-	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
-	  -rd in_def=$(ECO_LAYOUT_DIR)/results/final.def -rd in_files='$(GDS_FILES)' -rd seal_file= \
-	  -rd out_file=$(ECO_LAYOUT_DIR)/results/final.gds -rd tech_file=$(ECO_TECH) \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LAYOUT_DIR)/logs/gds.log 2>&1 \
-	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/gds.log; exit 1; }
-	@grep -q "No orphan cells" $(ECO_LAYOUT_DIR)/logs/gds.log || { tail -20 $(ECO_LAYOUT_DIR)/logs/gds.log; exit 1; }
-	@$(PYTHON_EXE) $(SCRIPT_DIR)/gds_repeatable.py $(ECO_LAYOUT_DIR)/results/final.gds >> $(ECO_LAYOUT_DIR)/logs/gds.log 2>&1 \
-	  || { tail -5 $(ECO_LAYOUT_DIR)/logs/gds.log; exit 1; }
+	$(call stream_gds,$(ECO_LAYOUT_DIR)/results/final.def,$(ECO_LAYOUT_DIR)/results/final.gds,$(ECO_TECH),$(ECO_LAYOUT_DIR)/logs/gds.log)
 	$(call eco_step,eco_report)
 	@sed -n '/^New paths/,/^$$/p' $(ECO_LAYOUT_DIR)/logs/eco_report.log | grep -E '^(New|  )'
 	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_wire_length.py $(ECO_START_DEF) $(ECO_LAYOUT_DIR)/results/final.def \

@@ -53,16 +53,10 @@ eco-trial:
 	@echo "== other nets against the start"
 	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_wires.py compare $(ECO_TRIAL_START_DEF) \
 	  $(ECO_TRIAL_DIR)/results/final.def $(ECO_TRIAL_DIR)/objects/changed_nets.txt
-	@echo "== gds"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(ECO_TRIAL_TECH) --lef-files $(LEF_FILES) --reference-dir $(ECO_TRIAL_DIR)/results \
 	  > $(ECO_TRIAL_DIR)/logs/klayout_tech.log 2>&1
-	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
-	  -rd in_def=$(ECO_TRIAL_DIR)/results/final.def -rd in_files='$(GDS_FILES)' -rd seal_file= \
-	  -rd out_file=$(ECO_TRIAL_DIR)/results/final.gds -rd tech_file=$(ECO_TRIAL_TECH) \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO_TRIAL_DIR)/logs/gds.log 2>&1 \
-	  || { tail -20 $(ECO_TRIAL_DIR)/logs/gds.log; exit 1; }
-	@grep -q "No orphan cells" $(ECO_TRIAL_DIR)/logs/gds.log || { tail -20 $(ECO_TRIAL_DIR)/logs/gds.log; exit 1; }
+	$(call stream_gds,$(ECO_TRIAL_DIR)/results/final.def,$(ECO_TRIAL_DIR)/results/final.gds,$(ECO_TRIAL_TECH),$(ECO_TRIAL_DIR)/logs/gds.log)
 
 eco-trial-signoff: eco-trial
 	@mkdir -p $(dir $(ECO_TRIAL_SIGNOFF_OUT))

@@ -171,8 +171,7 @@ dict for { inst_name parts } $used {
     set net [$iterm getNet]
     set pin_name [[$iterm getMTerm] getName]
     if { [$iterm isOutputSignal] } {
-      if { [$inst getMaster] ne "NULL" && ![[$inst getMaster] isSequential]
-           && $net ne "NULL" } {
+      if { ![[$inst getMaster] isSequential] && $net ne "NULL" } {
         error "spare $inst_name is in use: $pin_name drives [$net getName]"
       }
     } elseif { $pin_name ni {SI SE CLK}

@@ -188,8 +188,8 @@ OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3, GNU patch 
 | `make eco-trial-signoff` | release 1.1's metal-only trial on the final database and its signoff run (`signoff/warp_engine_eco_trial.toml`) |
 | `python3 model/warp_model.py cases` | regenerates `tests/cases/` |
 
-CI (`.ci/run`, which runs `make ci`) took 9 minutes (525 s) on this
-machine for commit c81eaa4, with an empty HOME, within its aim of 20
+CI (`.ci/run`, which runs `make ci`) took 8 minutes (496 s) on this
+machine for commit 2bb9d65, with an empty HOME, within its aim of 20
 minutes; the checks of the patched copy add about 2 minutes.
 
 `build/` holds every generated file and can be a link to a cache folder.
