@@ -26,7 +26,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=tile_stall",
-      "+test=enable_clear"
+      "+test=enable_clear",
+      "+test=full_forward"
     ]
   },
   "spec": "doc/spec.rst",

@@ -192,7 +192,10 @@ def filter_footprint(samples, phase_x, phase_y):
     return clamp((vertical + (1 << 15)) >> 16, 0, SAMPLE_MAX)
 
 
-def blend(weight, forward, backward):
+def blend(weight, forward, backward, full_forward=False):
+    # Full forward (CONTROL bit 3) takes weight 255 as 256
+    if full_forward and weight == 255:
+        weight = 256
     return (weight * forward + (256 - weight) * backward + 128) >> 8
 
 
@@ -356,6 +359,11 @@ def selftest():
     test.check("blend m=255", blend(255, 1000, 2000), 1004)
     test.check("blend round", blend(128, 1, 2), 2)
     test.check("blend max", blend(200, 65535, 65535), 65535)
+    test.check("blend m=255 full forward", blend(255, 1000, 3000, True), 1000)
+    test.check("blend m=255 full forward clear", blend(255, 1000, 3000), 1008)
+    test.check("blend m=255 full forward max", blend(255, 65535, 0, True), 65535)
+    test.check("blend m=254 full forward", blend(254, 1000, 3000, True), 1016)
+    test.check("blend m=0 full forward", blend(0, 1000, 3000, True), 3000)
 
     if test.failures:
         print(f"SELFTEST FAIL {test.failures} checks")

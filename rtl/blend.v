@@ -4,12 +4,15 @@
 // Booth-encoded one cycle ahead. Each digit below the top one adds d F and
 // subtracts d B, the top digit (m bit 7) picks 256 F or 256 B, and the nine
 // rows with the constant row are reduced to a carry-save pair. The second
-// cycle adds the pair and keeps bits 23..8.
+// cycle adds the pair and keeps bits 23..8. With full_forward set, a weight
+// of 255 counts as 256: its digit 0 of -1 is cleared, and the top digit
+// alone gives 256 F.
 module blend (
   input  wire        clk,
   input  wire        scan_en,
   input  wire        weight_enable,
   input  wire [7:0]  weight,
+  input  wire        full_forward,
   input  wire [15:0] forward_result,
   input  wire [15:0] backward_result,
   input  wire        sum_enable,
@@ -23,6 +26,8 @@ module blend (
   wire [3:0]   weight_neg;
   wire [3:0]   weight_one;
   wire [3:0]   weight_two;
+  wire         full_weight;
+  wire [3:0]   digit_keep;
   wire [3:0]   backward_neg;
   wire [15:0]  top_sample;
   wire [239:0] rows;
@@ -59,10 +64,13 @@ module blend (
     .gated_clk(weight_clk)
   );
 
+  assign full_weight = full_forward & (weight == 8'd255);
+  assign digit_keep = {3'b111, ~full_weight};
+
   always @(posedge weight_clk) begin
-    neg_reg <= weight_neg;
-    one_reg <= weight_one;
-    two_reg <= weight_two;
+    neg_reg <= weight_neg & digit_keep;
+    one_reg <= weight_one & digit_keep;
+    two_reg <= weight_two & digit_keep;
     top_reg <= weight[7];
   end
 

@@ -22,6 +22,7 @@ module csr_core_side (
   input  wire        tap_clamp_event,
   input  wire        sample_taken,
   output wire        enable_next,
+  output reg         full_forward,
   output reg         set_armed,
   output reg  [11:0] window_x,
   output reg  [11:0] window_y,
@@ -122,6 +123,15 @@ module csr_core_side (
       end else if (take_set) begin
         set_armed <= 1'b0;
       end
+    end
+  end
+
+  // Full forward weight, loaded by every CONTROL write like enable
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      full_forward <= 1'b0;
+    end else if (control_write) begin
+      full_forward <= command_low[3];
     end
   end
 
@@ -254,8 +264,13 @@ module csr_core_side (
     .gated_clk(read_clk)
   );
 
+  // The full forward bit joins the read value as its own term. Moved into
+  // the case above, the same function synthesized to 28.9% SLVT cells at
+  // global placement, against 25.7% as written and a limit of 28%.
+  wire full_forward_read = (command_address == CONTROL) & full_forward;
+
   always @(posedge read_clk) begin
-    read_data <= register_value;
+    read_data <= register_value | {28'd0, full_forward_read, 3'd0};
   end
 
 endmodule

@@ -17,6 +17,7 @@ module filter_datapath (
   input  wire [15:0]  in_phase_x,
   input  wire [3:0]   in_phase_y,
   input  wire [7:0]   in_weight,
+  input  wire         full_forward,
   output wire         out_valid,
   output wire [15:0]  out_sample
 );
@@ -207,6 +208,7 @@ module filter_datapath (
     .scan_en(scan_en),
     .weight_enable(backward_enable),
     .weight(sum_weight),
+    .full_forward(full_forward),
     .forward_result(forward_result),
     .backward_result(backward_result),
     .sum_enable(result_valid),

@@ -90,6 +90,7 @@ module warp_engine (
   wire        tap_clamp_event;
   wire        sample_taken;
   wire        enable_next;
+  wire        full_forward;
   wire        set_armed;
   wire [11:0] window_x;
   wire [11:0] window_y;
@@ -116,6 +117,7 @@ module warp_engine (
     .tap_clamp_event(tap_clamp_event),
     .sample_taken(sample_taken),
     .enable_next(enable_next),
+    .full_forward(full_forward),
     .set_armed(set_armed),
     .window_x(window_x),
     .window_y(window_y),
@@ -327,6 +329,7 @@ module warp_engine (
     .in_phase_x(footprint_phase_x),
     .in_phase_y(footprint_phase_y),
     .in_weight(footprint_weight),
+    .full_forward(full_forward),
     .out_valid(filter_valid),
     .out_sample(filter_sample)
   );
