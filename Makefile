@@ -163,7 +163,7 @@ ci-flow: $(RESULTS_DIR)/3_1_global_place.odb
 
 # Continuous integration: sources, bench, coverage and mutants, the four-state
 # reset check, the flow through global placement and the constraints on the
-# placed database, and the same checks on the patched copy of release 1.2
+# placed database
 SIGNOFF_CONFIG := signoff/warp_engine.toml
 .PHONY: ci signoff-quick signoff-early reset-xcheck model-check scan-shift
 signoff-quick:
@@ -189,7 +189,7 @@ model-check:
 scan-shift: $(RESULTS_DIR)/3_1_global_place.odb
 	bash tests/scan_shift/run.sh $< build/ci/scan_shift
 
-ci: model-check signoff-quick reset-xcheck ci-flow signoff-early scan-shift ci-eco
+ci: model-check signoff-quick reset-xcheck ci-flow signoff-early scan-shift
 
 clean_place:
 	rm -rf $(RESULTS_DIR)/2_*.odb $(RESULTS_DIR)/3_*.odb $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
@@ -199,4 +199,3 @@ include flow/back_end.mk
 include flow/views.mk
 include flow/hold.mk
 include flow/eco_trial.mk
-include flow/eco.mk

@@ -188,15 +188,13 @@ gds: $(RESULTS_DIR)/final.gds
 # checks (floorplan and scan targets on the placed and the final database,
 # the views read back, the four-state reset check and the scan shift
 # simulation on the final database). Every check runs, each exit status
-# is kept, and the target fails if any of them failed. make signoff signs
-# off release 1.1 (signoff-base), then the change of release 1.2 made on
-# its final database (signoff-eco), and fails if either failed. The signoff run stays on a line
+# is kept, and the target fails if any of them failed. The signoff run stays on a line
 # of its own without $(MAKE), so that make -n does not start it.
 SIGNOFF_OUT := build/signoff/warp_engine
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS :=
-.PHONY: signoff signoff-base
-signoff-base: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.odb $(NETLIST) view-files picture
+.PHONY: signoff
+signoff: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.odb $(NETLIST) view-files picture
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@echo "== signoff run, log in $(SIGNOFF_OUT).log"
 	@signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
@@ -207,9 +205,3 @@ signoff-base: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.odb $(NETLIST) view-
 	  echo "scan shift $$?" >> $(SIGNOFF_OUT).status
 	@cat $(SIGNOFF_OUT).status
 	@! grep -qv ' 0$$' $(SIGNOFF_OUT).status
-
-signoff:
-	@$(MAKE) --no-print-directory signoff-base; base=$$?; \
-	$(MAKE) --no-print-directory signoff-eco; eco=$$?; \
-	echo "== release 1.1 $$base, release 1.2 $$eco"; \
-	test $$base -eq 0 -a $$eco -eq 0

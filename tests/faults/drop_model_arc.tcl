@@ -1,6 +1,5 @@
 # deliberate test bug: the SS model loses the clock-to-output arc of sample_valid
-# The views of release 1.2 are named on the command line
-set file [expr { $argc > 0 ? [lindex $argv 0] : "build/flow/views/warp_engine_ss.lib" }]
+set file build/flow/views/warp_engine_ss.lib
 set channel [open $file]
 set text [read $channel]
 close $channel
