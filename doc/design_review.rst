@@ -263,3 +263,77 @@ and the spare budget were found sound. Four faults were shown.
        with the decode lost (STATUS read 0xe for 0x6) while every other
        run passes; the mutants of the new logic in signoff's draws were
        caught
+
+Release 1.3
+-----------
+
+The plan of release 1.3 (power recovery, a full respin) was reviewed the
+same way, from the requirements, the plan, the locked files, signoff's
+help and release 1.2's documents, records and RTL. Five faults were shown.
+The savings named in RV-10 come from arithmetic on run 018's figures and
+the SRAM abstract's Liberty view, not from a measurement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RV-10
+     - A goal on total power can be met by the SRAM model alone. The
+       abstract charges 1.345 pJ on every SRAM clock edge whatever
+       ``ce_in`` does (about 21.5 mW for eight banks), so a gate on the
+       SRAM clock for the roughly 650 cycles without a bank access would
+       take 1.5 to 2.3 mW off ``power_mw`` with the standard cells
+       unchanged.
+     - serious
+     - The goal is on ``power_mw - macro_power_mw``, at most 0.9 times run
+       018's value. SRAM clocks and enables stay as in release 1.2, and
+       SRAM power is reported beside the goal.
+     - the goal ``standard_cell_power_mw`` in ``signoff/warp_engine.toml``
+       and its derivation in the specification (Release 1.3, How power is
+       measured)
+   * - RV-11
+     - The feature bus stages cannot be gated by valid. The interface has
+       ``feature_out_data`` equal ``feature_in_data`` two cycles earlier in
+       every cycle, and the bench checks it at every edge with new random
+       data whether valid is high or not.
+     - serious
+     - The feature bus is not a candidate and counts as fixed power. Every
+       RTL change names the existing bench run that covers it, since the
+       bench already has signoff's twelve runs.
+     - the locked bench on 1.3's RTL; release 1.3 changes no RTL
+   * - RV-12
+     - Wider leaf clusters bring back the clock slew miss of 1.1 (59.1 ps
+       at TT on a 71 um leaf against 60) and clock port registers later,
+       and ``refill_data[224]`` into bank 3's write register holds only
+       +0.79 ps at FF.
+     - serious
+     - The 30 um clustering limit stays. A clock tree change counts only
+       after the port-register spread and the TT clock slew are measured
+       on extracted parasitics.
+     - the clock figures and hold by class in release 1.3's record
+   * - RV-13
+     - Flavour recovery does not show at TT, where the standard cells leak
+       only 0.09 mW, and done on the routed database it is an ECO of
+       hundreds of cells.
+     - serious
+     - Sizing and flavour recovery run in the repair steps before routing,
+       only their effect at TT counts toward the goal, and leakage at SS
+       is reported beside the SLVT share.
+     - the power table of release 1.3's record with leakage at SS, and the
+       ECO's size
+   * - RV-14
+     - The fallback of the plan cannot be signed off under the new lock.
+       The lock holds 1.2's patched bench at ``tb/warp_engine_tb.sv``,
+       while 1.2's commit keeps 1.1's bench there and patches a copy, so
+       signoff's lock check fails on both of that commit's configurations.
+     - serious
+     - On a miss after three well-founded attempts the power goal stays
+       open with its best figure and cause, and release 1.3 goes on from
+       the best routed database. The release notes say that the commits
+       of 1.1 and 1.2 now fail the lock check alone.
+     - release notes and README of release 1.3

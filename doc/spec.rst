@@ -893,3 +893,59 @@ changes. The change's own targets are:
 ``make signoff`` builds 1.1, signs it off, then makes the change and signs
 off both. CI runs lock, design, bench, coverage and mutants on the patched
 copy as well as on 1.1's RTL.
+
+Release 1.3
+-----------
+
+Release 1.3 is a full respin of release 1.2 for the cluster's next tapeout.
+It lowers the standard cells' power on the workload by at least 10% at the
+same 1.0 GHz clock. The clock tree is built again, so it also takes up the
+aims that release 1.1 missed.
+
+What stays
+~~~~~~~~~~
+
+The function is that of release 1.2, with the full forward bit now part of
+the RTL, the model and the design description, and the bench is 1.2's
+patched bench as it stands. Everything the cluster sees stays as it is: the
+level's name, the ports, pin places and layers, the outline, the SRAMs with
+their places, clocks and enables, the two feature bus stages, the pipeline
+depth and latency (15 cycles), the rate, the 16 scan chains, clock gating by
+pipeline group, the 480 spares in 24 groups, the SLVT share, the drop, the
+hold margins by endpoint class and every other target of release 1.1. The
+LEF's pins must equal 1.2's, which ``make check-pins`` shows by comparing
+pin shapes. The Liberty models may change in value.
+
+The feature bus stages are not touched. Their data follows the input in
+every cycle, valid or not, so a clock gate on them would change what the
+cluster sees. The SRAM clocks and enables stay as well, since the SRAM
+abstract charges every clock edge whatever ``ce_in`` does, and a gate there
+would lower the SRAM figure without touching the standard cells.
+
+How power is measured
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is signoff's, on the bench run ``test=workload`` (4,096 beats, the
+feature bus valid on about half the cycles with random data), in the
+functional mode at TT, over the whole run. The bench, its twelve runs and
+the configuration's power settings are those of release 1.2, so 1.2 and 1.3
+are measured on the same activity.
+
+The goal counts the standard cells alone: ``power_mw - macro_power_mw``.
+Run 018 (release 1.2) gave 56.966 mW in all and 38.817 mW for the SRAMs
+(22.817 mW from their abstract and the configuration's 2 mW for each of
+the eight), so the standard cells took 18.149 mW. The bound is 0.9 times
+that, 16.334 mW, carried in ``signoff/warp_engine.toml`` as a goal on that
+formula with a maximum of 16.33 mW. SRAM power is reported beside it and
+does not count. The standard cells leak only 0.09 mW at TT, so leakage at
+SS is reported beside the SLVT share, where flavour choices show.
+
+``make power-split`` splits the standard cells' power of a signoff run into
+the clock network, registers and combinational logic, and by unit. A
+register's unit is the first element of its name. A combinational cell
+takes the units of the registers, SRAMs and ports that its output cone
+reaches first, shared equally, and a clock cell takes the units of the
+sinks below it. The split also gives each clock gate's enable duty, the
+clock tree's cells by level and size, and the toggle rates of the widest
+buses. It stops on a missing activity or power table, on a cell left
+without a unit, and when its classes do not add up to signoff's figure.

@@ -128,6 +128,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the flops and the chains are stitched after synthesis. scan_en is 0 in functional operation."
 
+# Standard cells' power on the workload at TT, at most 0.9 times release
+# 1.2's 18.149 mW (run 018); the SRAMs are left out
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.33
+
 # Own checks of the hand-off views
 [[fault]]
 name = "dropped_model_arc"
