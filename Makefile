@@ -199,3 +199,4 @@ include flow/back_end.mk
 include flow/views.mk
 include flow/hold.mk
 include flow/eco_trial.mk
+include flow/power.mk
