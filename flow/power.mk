@@ -12,3 +12,8 @@ power-split:
 	  openroad -no_init -no_splash -exit -threads 4 scripts/power_netlist.tcl > $(basename $(POWER_NETLIST)).log 2>&1 \
 	  || { tail -20 $(basename $(POWER_NETLIST)).log; exit 1; }
 	@$(PYTHON_EXE) scripts/power_split.py $(POWER_SIGNOFF_DIR) $(POWER_NETLIST) --out $(POWER_SPLIT_OUT)
+
+# The split stops on a broken copy of the same run's inputs
+.PHONY: power-split-fault
+power-split-fault: power-split
+	@bash tests/power_split/run.sh $(POWER_SIGNOFF_DIR) $(POWER_NETLIST) $(dir $(POWER_SPLIT_OUT))fault

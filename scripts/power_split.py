@@ -271,7 +271,7 @@ def owner(inst, kind):
         return PHYSICAL
     unit = first_element(inst)
     if unit is None:
-        raise SplitError(f'{inst} ({kind[inst]}) has no hierarchy, so it belongs to no unit')
+        raise SplitError(f'{inst} ({kind[inst]}) is outside every hierarchy, so it has no unit')
     return unit
 
 
@@ -280,7 +280,7 @@ def clock_units(tree, kind):
     for inst in tree.cells:
         found = {owner(sink, kind) for sink in tree.below[inst]}
         if not found:
-            raise SplitError(f'clock cell {inst} reaches no register or SRAM, so it belongs to no unit')
+            raise SplitError(f'clock cell {inst} reaches no register or SRAM, so it has no unit')
         units[inst] = {SHARED_CLOCK} if len(found) > 1 and not tree.gated[inst] else found
     return units
 
@@ -336,7 +336,8 @@ def cone_units(netlist, kind, fixed):
                     units[inst] |= units.get(driver) or fixed.get(driver) or set()
         left = [inst for inst in idle if not units[inst]]
         if len(left) == len(idle):
-            raise SplitError(f'{len(left)} cells neither drive nor are driven by a unit: {" ".join(sorted(left)[:5])}')
+            raise SplitError(f'{len(left)} cells drive nothing and nothing with a unit drives them, so they have no unit: '
+                             f'{" ".join(sorted(left)[:5])}')
         idle = left
     return units
 
