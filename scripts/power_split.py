@@ -618,8 +618,9 @@ def main():
                    f'their Liberty and {figures["macro_power_mw"] - sram:.3f} added by the configuration')
         spare_flops = sum(power[inst][1][3] for inst in tree.sink_net if kind[inst] == 'spare') * MILLIWATT
         spare_rest = sum(power[inst][1][3] for inst in rows if rows[inst] == 'spares') * MILLIWATT - spare_flops
-        out.append(f'  Signoff counts spare flops ({spare_flops:.3f} mW) as sequential and other spare cells '
-                   f'({spare_rest:.3f} mW) as combinational.')
+        if spare_flops or spare_rest:
+            out.append(f'  Signoff counts spare flops ({spare_flops:.3f} mW) as sequential and other spare cells '
+                       f'({spare_rest:.3f} mW) as combinational.')
         idle = idle_cells(netlist, kind)
         masters = ', '.join(sorted({netlist.master[inst].split('_ASAP7')[0] for inst in idle}))
         out.append(f'  {len(idle)} logic cells drive no load ({masters}): '
