@@ -8,7 +8,7 @@ import pathlib
 import re
 import sys
 
-SHARED_CLOCK = 'clock tree, ungated'
+UNGATED_TREE = 'clock tree, ungated'
 PORTS = 'ports'
 SPARES = 'spares'
 PHYSICAL = 'physical cells'
@@ -275,13 +275,15 @@ def owner(inst, kind):
     return unit
 
 
+# A cell on the ungated side whose sinks lie in more than one unit goes to a
+# row of the ungated tree's own, since it serves the whole block.
 def clock_units(tree, kind):
     units = {}
     for inst in tree.cells:
         found = {owner(sink, kind) for sink in tree.below[inst]}
         if not found:
             raise SplitError(f'clock cell {inst} reaches no register or SRAM, so it has no unit')
-        units[inst] = {SHARED_CLOCK} if len(found) > 1 and not tree.gated[inst] else found
+        units[inst] = {UNGATED_TREE} if len(found) > 1 and not tree.gated[inst] else found
     return units
 
 
@@ -319,6 +321,7 @@ def cone_units(netlist, kind, fixed):
                         found |= fixed[load]
                     else:
                         found.add(owner(load, kind))
+            # Output ports count only for a cone that reaches nothing else.
             if len(found) > 1:
                 found.discard(PORTS)
             units[inst] = found
@@ -419,11 +422,11 @@ def print_classes(out, power, rows, figures):
 
 def print_units(out, power, rows, units, flops, total):
     table = collections.defaultdict(lambda: [0.0] * 4)
-    shared = 0
+    split = 0
     for inst, row in rows.items():
         found = units[inst]
         share = 1.0 / len(found)
-        shared += len(found) > 1
+        split += len(found) > 1
         group = GROUP_OF.get(row, row)
         column = {'clock network': 0, 'registers': 1, 'combinational': 2}.get(group, 3)
         for unit in found:
@@ -431,7 +434,7 @@ def print_units(out, power, rows, units, flops, total):
     summed = sum(sum(values) for values in table.values())
     if abs(summed - total[3]) > 1e-9 + 1e-6 * total[3]:
         raise SplitError(f'the units sum to {summed * MILLIWATT:.4f} mW, the classes to {total[3] * MILLIWATT:.4f} mW')
-    common = (SHARED_CLOCK, PORTS, SPARES, PHYSICAL)
+    common = (UNGATED_TREE, PORTS, SPARES, PHYSICAL)
     order = sorted((unit for unit in table if unit not in common), key=lambda unit: -sum(table[unit]))
     order += [unit for unit in common if unit in table]
     out.append('Power by unit (mW)')
@@ -441,7 +444,7 @@ def print_units(out, power, rows, units, flops, total):
         values = milliwatts(table[unit])
         out.append(f'  {unit:<24} {flops[unit]:6d} {values[0]:8.3f} {values[1]:9.3f} {values[2]:8.3f} {values[3]:8.3f} '
                    f'{sum(values):8.3f} {100 * sum(table[unit]) / total[3]:5.1f}%')
-    out.append(f'  {shared} cells reach more than one unit, and their power is split equally among those units.')
+    out.append(f'  {split} cells reach more than one unit, and their power is split equally among those units.')
 
 
 # Clock gating
