@@ -479,9 +479,10 @@ def print_gating(out, tree, kind, power, activity):
             parent = tree.parent[parent]
 
     out.append('')
-    out.append('Clock gates (enable: duty of ENA; clock ratio: GCLK toggles over CLK toggles; power in uW)')
-    out.append(f'  {"gate":<58} {"clock":<8} {"flops":>5} {"enable":>6} {"ratio":>6} {"buffers":>7} '
-               f'{"buffer":>7} {"gate":>6}')
+    out.append('Clock gates (enable: duty of ENA; ratio: GCLK toggles over CLK toggles; '
+               'below: buffers and dummy loads under the gate; power in uW)')
+    out.append(f'  {"gate":<58} {"clock":<8} {"flops":>5} {"enable":>6} {"ratio":>6} {"below":>7} '
+               f'{"power":>7} {"gate":>6}')
     weighted = [0.0, 0]
     for gate in sorted(inst for inst in tree.cells if kind[inst] == 'gate'):
         flops = sum(kind[sink] == 'register' for sink in tree.below[gate])
