@@ -96,6 +96,28 @@ check-views: $(VIEW_FILES)
 	@echo "== check_views"
 	@$(STAGE_ENV) $(VIEW_ENV) $(OPENROAD) scripts/check_views.tcl
 
+# The abstract's pins and outline against release 1.2's, which the cluster
+# was floorplanned with. check-pins-fault moves one pin of a copy under
+# build/ and passes only when the compare reports that pin.
+PIN_REFERENCE := eco/release_1.2_pins.txt
+VIEW_LEF := $(VIEW_DIR)/$(DESIGN_NAME).lef
+PIN_FAULT_DIR := $(BUILD_DIR)/pin_fault
+.PHONY: check-pins check-pins-fault
+check-pins: $(VIEW_LEF)
+	@echo "== check_pins"
+	@$(PYTHON_EXE) scripts/lef_pins.py compare $(PIN_REFERENCE) $(VIEW_LEF)
+
+check-pins-fault: $(VIEW_LEF)
+	@echo "== check_pins_fault"
+	@mkdir -p $(PIN_FAULT_DIR)
+	@$(PYTHON_EXE) tests/faults/move_pin.py $(VIEW_LEF) $(PIN_FAULT_DIR)/$(DESIGN_NAME).lef
+	@$(PYTHON_EXE) scripts/lef_pins.py compare $(PIN_REFERENCE) $(PIN_FAULT_DIR)/$(DESIGN_NAME).lef \
+	  > $(PIN_FAULT_DIR)/compare.log 2>&1; status=$$?; \
+	cat $(PIN_FAULT_DIR)/compare.log; \
+	test $$status -eq 1 && grep -q '^pin refill_data\[224\]: shape added' $(PIN_FAULT_DIR)/compare.log \
+	  || { echo "FAIL  the moved pin of refill_data[224] was not reported"; exit 1; }; \
+	echo "PASS  the moved pin of refill_data[224] was reported"
+
 # Each timing model against the flat netlist with its parasitics in the
 # same boundary context, both in plain OpenSTA. The checks build nothing
 # and fail on a missing view.
