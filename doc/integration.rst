@@ -422,7 +422,9 @@ when one of its inputs has left its group's ties.
      - ``make check-views``: outline equal to the die, every pin a port
        with the layout's direction, use and shapes, signal pins on M4 to M7
        at the north, west or east edge, and M1 to M7 blocked over the whole
-       outline
+       outline. ``make check-pins``: size, origin and every pin's direction,
+       use, layers and shapes equal to release 1.2's, as listed in
+       ``eco/release_1.2_pins.txt``
    * - ``warp_engine.v``
      - none
      - ``views.tcl``: ``write_verilog`` without taps, fillers and decaps
