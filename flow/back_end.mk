@@ -200,7 +200,7 @@ signoff: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.odb $(NETLIST) view-files
 	@signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	  echo "signoff $$?" > $(SIGNOFF_OUT).status; tail -1 $(SIGNOFF_OUT).log
 	@$(MAKE) --no-print-directory -k check check-final check-views reset-xcheck; echo "project checks $$?" >> $(SIGNOFF_OUT).status
-	@$(MAKE) --no-print-directory -k check-model check-sdc check-hold; echo "view and hold checks $$?" >> $(SIGNOFF_OUT).status
+	@$(MAKE) --no-print-directory -k check-model check-sdc check-hold check-pins; echo "view and hold checks $$?" >> $(SIGNOFF_OUT).status
 	@bash tests/scan_shift/run.sh $(RESULTS_DIR)/final.odb $(dir $(SIGNOFF_OUT))scan_shift; \
 	  echo "scan shift $$?" >> $(SIGNOFF_OUT).status
 	@cat $(SIGNOFF_OUT).status

@@ -143,3 +143,11 @@ command = "make check-model"
 says = "sample_valid late: model untimed"
 needs = ["build/flow/views/*"]
 release = true
+
+[[fault]]
+name = "moved_pin"
+build = "python3 tests/faults/move_pin.py build/flow/views/warp_engine.lef build/flow/views/warp_engine.lef"
+command = "make check-pins"
+says = "pin refill_data[224]: shape added"
+needs = ["build/flow/views/*"]
+release = true
