@@ -949,3 +949,70 @@ sinks below it. The split also gives each clock gate's enable duty, the
 clock tree's cells by level and size, and the toggle rates of the widest
 buses. It stops on a missing activity or power table, on a cell left
 without a unit, and when its classes do not add up to signoff's figure.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-split`` on run 018's sign-off output (run 019) puts the
+standard cells' 18.149 mW at 3.95 mW in the clock network, 5.79 mW in
+registers and 8.41 mW in combinational logic. The filter datapath takes
+9.70 mW of it and the feature bus 2.81 mW. Most clock gates are enabled on
+0.87 of the cycles, since each accepted beat issues a forward and a
+backward footprint, so the gated registers already load only data that is
+used and their combinational logic is quiet in the bubbles. Two things
+stand out instead.
+
+The tree builder uses its one buffer, BUFx12, at every level, and builds
+each clock gate's subtree as a small tree of its own. Release 1.2 has 489
+of them, 408 below the clock gates, most driving six to twelve registers,
+and 247 dummy loads that even out their leaves. They take 3.26 mW, against
+0.49 mW for the balance chains and 0.11 mW for the gates.
+
+Synthesis maps a quarter of the cells to SLVT, and most of them lie on
+paths with hundreds of ps to spare: of the 6,257 SLVT logic cells on run
+018's database after the tree, 6,246 have more than 200 ps of setup slack
+at the slow corner. In these libraries an SLVT cell takes more internal power per
+transition than its RVT twin: the 6,405 SLVT logic cells of run 018's final
+database take 1.94 mW of internal power, and 1.34 mW as RVT cells on the
+same activity. The flavour therefore shows at TT through switching, not
+leakage.
+
+Changes
+~~~~~~~
+
+Each change was judged on the database after the clock tree, with run
+018's activity and the placement estimate (``make power-estimate``, run
+020), before any routing. The estimate reads the SRAM's own view, which
+signoff replaces, and reads 0.07 mW under signoff on run 018's final
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Expected saving
+   * - Clock tree buffers sized to their loads: each buffer, roots first,
+       takes the smallest of BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8 and BUFx12
+       that keeps the slow-corner slew at its loads within 40 ps. No dummy
+       loads. The 30 um clustering limit, the balance chains and the SRAM
+       branch stay.
+     - 1.66 mW after the tree (17.11 to 15.45 mW), of which 0.34 mW from
+       the dummy loads
+   * - Flavour recovery before the setup and hold passes after the tree:
+       every logic cell in SLVT or LVT with more than 60 ps of setup slack
+       at the slow corner moves to RVT, the most slack first, and goes
+       back if its own slack falls under 60 ps. Registers, clock gates,
+       the clock network and spares keep their flavour.
+     - 0.78 mW after the repair (17.42 to 16.63 mW on run 018's database)
+
+Both together give 15.04 mW after the repair against 17.42 mW for run 018,
+2.38 mW less, or an expected 15.8 mW at sign-off against the bound of
+16.33 mW.
+
+Three other ideas were measured and dropped. OpenROAD's power recovery
+(``repair_timing -recover_power``) resized 990 cells of run 018's database
+and changed the estimate by +0.02 mW. XOR and XNOR cells at drive 1 in
+place of drive 2 read 0.06 mW more on run 018's final database, because
+the smaller cells take more internal power in these libraries. A placement
+density of 0.70 in place of 0.60, for shorter wires, stopped the detailed
+placer (DPL-0036) at the clock tree.

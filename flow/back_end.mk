@@ -14,6 +14,10 @@ CTS_CLUSTER_SIZE := 20
 # far from other registers, were gathered with seven datapath flops into
 # one leaf 71 um wide, 59 ps of clock slew at TT against 60.
 CTS_CLUSTER_DIAMETER := 30
+# Each tree buffer then takes the smallest size that keeps the slow-corner
+# slew at its loads within CLOCK_BUFFER_SLEW ps.
+CLOCK_BUFFER_SIZES := BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12
+CLOCK_BUFFER_SLEW := 40
 CLOCK_TRIM_BUFFER := BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 CLOCK_TRIM_LEAF_BUFFER := BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 CLOCK_TRIM_TOLERANCE := 8
@@ -35,6 +39,10 @@ HOLD_DELAY_CELLS := */HB*xp67_ASAP7_75t_R
 PORT_HOLD_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 SLEW_MARGIN := 20
 STRONG_SLEW_MARGIN := 30
+# Logic cells with more setup slack than this at the slow corner move to
+# RVT before the setup and hold passes (ps).
+RECOVERY_SLACK_MARGIN := 60
+RECOVERY_FLAVOUR := R
 
 # Routing
 GLOBAL_ROUTE_ADJUSTMENT := 0.12
@@ -54,6 +62,7 @@ KLAYOUT_TECH := $(BUILD_DIR)/objects/klayout.lyt
 
 BACK_END_ENV = CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CTS_BUFFERS='$(CTS_BUFFERS)' \
   CTS_CLUSTER_SIZE='$(CTS_CLUSTER_SIZE)' CTS_CLUSTER_DIAMETER='$(CTS_CLUSTER_DIAMETER)' \
+  CLOCK_BUFFER_SIZES='$(CLOCK_BUFFER_SIZES)' CLOCK_BUFFER_SLEW='$(CLOCK_BUFFER_SLEW)' \
   CLOCK_TRIM_BUFFER='$(CLOCK_TRIM_BUFFER)' CLOCK_TRIM_LEAF_BUFFER='$(CLOCK_TRIM_LEAF_BUFFER)' \
   CLOCK_TRIM_TOLERANCE='$(CLOCK_TRIM_TOLERANCE)' CLOCK_TRIM_STEP='$(CLOCK_TRIM_STEP)' \
   SRAM_CLOCK_LEAD='$(SRAM_CLOCK_LEAD)' PORT_INPUT_LEAD='$(PORT_INPUT_LEAD)' \
@@ -61,6 +70,7 @@ BACK_END_ENV = CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CTS_BUFFERS='$(CTS_BUFFERS)'
   SRAM_LEAF_BUFFER='$(SRAM_LEAF_BUFFER)' SRAM_DELAY_BUFFER='$(SRAM_DELAY_BUFFER)' \
   REGISTER_HOLD_MARGIN='$(REGISTER_HOLD_MARGIN)' PORT_HOLD_MARGIN='$(PORT_HOLD_MARGIN)' HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
   PORT_HOLD_CELLS='$(PORT_HOLD_CELLS)' SLEW_MARGIN='$(SLEW_MARGIN)' STRONG_SLEW_MARGIN='$(STRONG_SLEW_MARGIN)' \
+  RECOVERY_SLACK_MARGIN='$(RECOVERY_SLACK_MARGIN)' RECOVERY_FLAVOUR='$(RECOVERY_FLAVOUR)' \
   GLOBAL_ROUTE_ADJUSTMENT='$(GLOBAL_ROUTE_ADJUSTMENT)' \
   DETAILED_ROUTE_END_ITERATION='$(DETAILED_ROUTE_END_ITERATION)' \
   RCX_RULES='$(RCX_RULES)' \
@@ -78,7 +88,8 @@ endef
 # Content stamps, as for the stages before
 BACK_END_STAGES := cts cts_repair global_route detail_route eco finish
 HELPER_SCRIPTS := $(SCRIPT_DIR)/clock_report.tcl $(SCRIPT_DIR)/timing_summary.tcl \
-  $(SCRIPT_DIR)/legalize.tcl $(SCRIPT_DIR)/port_hold.tcl $(SCRIPT_DIR)/hold_margin.tcl
+  $(SCRIPT_DIR)/legalize.tcl $(SCRIPT_DIR)/port_hold.tcl $(SCRIPT_DIR)/hold_margin.tcl \
+  $(SCRIPT_DIR)/flavour_recovery.tcl
 STAMP_INPUTS_cts = $(STAMP_DIR)/place.sum $(SCRIPT_DIR)/cts.tcl $(SCRIPT_DIR)/clock_report.tcl
 STAMP_INPUTS_cts_repair = $(STAMP_DIR)/cts.sum $(SCRIPT_DIR)/cts_repair.tcl $(HELPER_SCRIPTS)
 STAMP_INPUTS_global_route = $(STAMP_DIR)/cts_repair.sum $(SCRIPT_DIR)/global_route.tcl $(HELPER_SCRIPTS)

@@ -34,7 +34,7 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -repair_clock_nets
+  -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
 # Branch balance
@@ -67,6 +67,55 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Removed $removed delay buffers of the tree builder from core_clk"
+
+# Clock buffer sizes
+# The tree builder uses its one buffer at every level. Each buffer is then
+# brought down to the smallest size that keeps the slow-corner slew at its
+# loads within CLOCK_BUFFER_SLEW. Roots go first, so that each buffer is
+# judged with its final input slew, and a buffer only ever lightens the
+# load of the one above it.
+proc clock_depth { inst } {
+  set depth 0
+  while { 1 } {
+    set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    if { $driver eq "" } {
+      return $depth
+    }
+    set inst [$driver instance]
+    incr depth
+  }
+}
+proc load_slew { inst } {
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  return $worst
+}
+estimate_parasitics -placement
+set clock_buffers {}
+foreach inst [get_cells clkbuf_*] {
+  lappend clock_buffers [list $inst [clock_depth $inst]]
+}
+set sizes [dict create]
+foreach entry [lsort -integer -index 1 $clock_buffers] {
+  set inst [lindex $entry 0]
+  set original [get_property $inst ref_name]
+  regexp {^BUFx[0-9a-z]+_(.*)$} $original -> flavour
+  foreach size $::env(CLOCK_BUFFER_SIZES) {
+    replace_cell $inst ${size}_$flavour
+    if { [load_slew $inst] <= $::env(CLOCK_BUFFER_SLEW) } {
+      break
+    }
+  }
+  if { [load_slew $inst] > $::env(CLOCK_BUFFER_SLEW) } {
+    replace_cell $inst $original
+  }
+  dict incr sizes [get_property $inst ref_name]
+}
+puts "Clock buffers by size: $sizes"
 
 proc net_driver { net } {
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {

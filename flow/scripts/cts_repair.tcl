@@ -6,6 +6,7 @@ source [file dirname [info script]]/timing_summary.tcl
 source [file dirname [info script]]/legalize.tcl
 source [file dirname [info script]]/port_hold.tcl
 source [file dirname [info script]]/hold_margin.tcl
+source [file dirname [info script]]/flavour_recovery.tcl
 load_design $::env(RESULTS_DIR)/4_1_cts.odb
 
 # Constraints of the built tree
@@ -41,6 +42,12 @@ repair_port_hold $::env(REGISTER_HOLD_MARGIN) $::env(SETUP_SLACK_MARGIN) {estima
 legalize_new_cells $placed
 estimate_parasitics -placement
 report_corner_timing "After the port hold delays"
+
+# Flavours
+# Before the setup and hold passes, so that they see the recovered cells
+recover_flavours $::env(RECOVERY_SLACK_MARGIN) $::env(RECOVERY_FLAVOUR)
+estimate_parasitics -placement
+report_corner_timing "After flavour recovery"
 
 # Setup first, then hold without giving setup back.
 for { set pass 1 } { $pass <= 2 } { incr pass } {
