@@ -17,3 +17,23 @@ power-split:
 .PHONY: power-split-fault
 power-split-fault: power-split
 	@bash tests/power_split/run.sh $(POWER_SIGNOFF_DIR) $(POWER_NETLIST) $(dir $(POWER_SPLIT_OUT))fault
+
+# Estimate on a flow database with the activity of a signoff run, to judge
+# a change at the clock tree or global route before routing it
+POWER_ESTIMATE_DB ?= $(RESULTS_DIR)/4_2_cts_repair.odb
+POWER_ESTIMATE_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+POWER_ESTIMATE_PARASITICS ?= placement
+POWER_ESTIMATE_SPEF ?=
+POWER_ESTIMATE_TABLE ?= build/power/estimate.tsv
+.PHONY: power-estimate
+power-estimate:
+	@mkdir -p $(dir $(POWER_ESTIMATE_TABLE))
+	@test -f $(POWER_ESTIMATE_DB) -a -f $(POWER_ESTIMATE_ACTIVITY) \
+	  || { echo "power-estimate needs $(POWER_ESTIMATE_DB) and $(POWER_ESTIMATE_ACTIVITY)"; exit 1; }
+	@$(STAGE_ENV) $(BACK_END_ENV) POWER_ESTIMATE_DB='$(POWER_ESTIMATE_DB)' \
+	  POWER_ESTIMATE_ACTIVITY='$(POWER_ESTIMATE_ACTIVITY)' \
+	  POWER_ESTIMATE_PARASITICS='$(POWER_ESTIMATE_PARASITICS)' POWER_ESTIMATE_SPEF='$(POWER_ESTIMATE_SPEF)' \
+	  POWER_ESTIMATE_TABLE='$(POWER_ESTIMATE_TABLE)' \
+	  $(OPENROAD) scripts/power_estimate.tcl > $(POWER_ESTIMATE_TABLE:.tsv=.log) 2>&1 \
+	  || { tail -20 $(POWER_ESTIMATE_TABLE:.tsv=.log); exit 1; }
+	@grep -E '^(Clock pins|Standard cells)' $(POWER_ESTIMATE_TABLE:.tsv=.log)
