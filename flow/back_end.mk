@@ -2,7 +2,8 @@
 # Included by the Makefile after its own stages.
 
 # Clock tree
-# Registers hang on a BUFx12 tree. Branches are then balanced with small
+# Registers hang on a tree built with BUFx12, whose buffers are then sized
+# down to their loads and left without dummy loads. Branches are balanced with small
 # buffers to within CLOCK_TRIM_TOLERANCE ps of the latest one, leaves fed
 # only by input ports PORT_INPUT_LEAD ps earlier, and the SRAMs get a
 # branch of their own that leads the registers' mean arrival by
