@@ -916,6 +916,9 @@ hold margins by endpoint class and every other target of release 1.1. The
 LEF's pins must equal 1.2's, which ``make check-pins`` shows by comparing
 pin shapes. The Liberty models may change in value.
 
+The RTL of release 1.3 is that of commit e8bce56, which folded release
+1.2's change in, and is frozen there: release 1.3 changes no RTL.
+
 The feature bus stages are not touched. Their data follows the input in
 every cycle, valid or not, so a clock gate on them would change what the
 cluster sees. The SRAM clocks and enables stay as well, since the SRAM
