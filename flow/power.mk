@@ -25,6 +25,8 @@ POWER_ESTIMATE_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 POWER_ESTIMATE_PARASITICS ?= placement
 POWER_ESTIMATE_SPEF ?=
 POWER_ESTIMATE_TABLE ?= build/power/estimate.tsv
+# TT for the workload's power, SS for leakage beside the SLVT share
+POWER_ESTIMATE_CORNER ?= TT
 .PHONY: power-estimate
 power-estimate:
 	@mkdir -p $(dir $(POWER_ESTIMATE_TABLE))
@@ -34,6 +36,7 @@ power-estimate:
 	  POWER_ESTIMATE_ACTIVITY='$(POWER_ESTIMATE_ACTIVITY)' \
 	  POWER_ESTIMATE_PARASITICS='$(POWER_ESTIMATE_PARASITICS)' POWER_ESTIMATE_SPEF='$(POWER_ESTIMATE_SPEF)' \
 	  POWER_ESTIMATE_TABLE='$(POWER_ESTIMATE_TABLE)' \
+	  POWER_ESTIMATE_LIBERTY='$(strip $(call liberty,$(POWER_ESTIMATE_CORNER)))' \
 	  $(OPENROAD) scripts/power_estimate.tcl > $(POWER_ESTIMATE_TABLE:.tsv=.log) 2>&1 \
 	  || { tail -20 $(POWER_ESTIMATE_TABLE:.tsv=.log); exit 1; }
 	@grep -E '^(Clock pins|Standard cells)' $(POWER_ESTIMATE_TABLE:.tsv=.log)

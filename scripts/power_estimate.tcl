@@ -1,6 +1,7 @@
-# Standard-cell power of a flow database on the workload, at TT, before sign-off
+# Standard-cell power of a flow database on the workload, at TT before sign-off,
+# or its leakage at SS
 
-foreach file $::env(TYPICAL_LIBERTY) {
+foreach file $::env(POWER_ESTIMATE_LIBERTY) {
   read_liberty $file
 }
 read_db $::env(POWER_ESTIMATE_DB)
@@ -62,6 +63,7 @@ foreach inst [get_cells -quiet {clkbuf_* clock_trim_* sram_clock_*}] {
 set table [open $::env(POWER_ESTIMATE_TABLE) w]
 puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 set cells 0.0
+set leakage 0.0
 set macros 0.0
 foreach inst [sta::network_leaf_instances] {
   set power [sta::instance_power $inst [sta::cmd_scene]]
@@ -71,8 +73,10 @@ foreach inst [sta::network_leaf_instances] {
     set macros [expr { $macros + [lindex $power 3] }]
   } else {
     set cells [expr { $cells + [lindex $power 3] }]
+    set leakage [expr { $leakage + [lindex $power 2] }]
   }
 }
 close $table
 puts "Clock pins given the activity of their source: $added"
-puts [format "Standard cells %.3f mW, SRAM abstract %.3f mW" [expr { $cells * 1e3 }] [expr { $macros * 1e3 }]]
+puts [format "Standard cells %.3f mW, of which leakage %.4f mW; SRAM abstract %.3f mW" \
+  [expr { $cells * 1e3 }] [expr { $leakage * 1e3 }] [expr { $macros * 1e3 }]]
