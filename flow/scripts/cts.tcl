@@ -68,54 +68,45 @@ foreach inst [$block getInsts] {
 }
 puts "Removed $removed delay buffers of the tree builder from core_clk"
 
-# Clock buffer sizes
-# The tree builder uses its one buffer at every level. Each buffer is then
-# brought down to the smallest size that keeps the slow-corner slew at its
-# loads within CLOCK_BUFFER_SLEW. Roots go first, so that each buffer is
-# judged with its final input slew, and a buffer only ever lightens the
-# load of the one above it.
-proc clock_depth { inst } {
-  set depth 0
-  while { 1 } {
-    set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-    if { $driver eq "" } {
-      return $depth
-    }
-    set inst [$driver instance]
-    incr depth
+# Clock gates beside their clock
+# The tree builder puts a gate's subtree at the gate, and the gate's clock
+# comes from a leaf among the registers around it. Where a gate stands
+# apart from that leaf, the clock runs out to the gate and back: bank 6's
+# address gate stood west of banks 5 and 6 and its leaf east of them, and
+# half of its registers came 50 ps after every other branch. Such a gate
+# moves, with the first buffer of its subtree, beside the leaf that drives
+# it, which never lengthens the clock's path. The enable paths take the
+# longer wire.
+set moved 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
   }
-}
-proc load_slew { inst } {
-  set output [get_pins -of_objects $inst -filter "direction == output"]
-  set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    set worst [expr { max($worst, [get_property $pin slew_max]) }]
-  }
-  return $worst
-}
-estimate_parasitics -placement
-set clock_buffers {}
-foreach inst [get_cells clkbuf_*] {
-  lappend clock_buffers [list $inst [clock_depth $inst]]
-}
-set sizes [dict create]
-foreach entry [lsort -integer -index 1 $clock_buffers] {
-  set inst [lindex $entry 0]
-  set original [get_property $inst ref_name]
-  regexp {^BUFx[0-9a-z]+_(.*)$} $original -> flavour
-  foreach size $::env(CLOCK_BUFFER_SIZES) {
-    replace_cell $inst ${size}_$flavour
-    if { [load_slew $inst] <= $::env(CLOCK_BUFFER_SLEW) } {
-      break
+  set source ""
+  foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set source [$iterm getInst]
     }
   }
-  if { [load_slew $inst] > $::env(CLOCK_BUFFER_SLEW) } {
-    replace_cell $inst $original
+  if { $source eq "" } {
+    continue
   }
-  dict incr sizes [get_property $inst ref_name]
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [$source getLocation] source_x source_y
+  if { abs($source_x - $gate_x) + abs($source_y - $gate_y) <= 10 * $dbu } {
+    continue
+  }
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set root [$iterm getInst]
+    if { [string match clkbuf_* [$root getName]] } {
+      $root setLocation $source_x $source_y
+    }
+  }
+  $gate setLocation $source_x $source_y
+  incr moved
 }
-puts "Clock buffers by size: $sizes"
+detailed_placement
+puts "Clock gates moved beside the leaf that drives them: $moved"
 
 proc net_driver { net } {
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -223,6 +214,126 @@ foreach pin [get_fanout -flat -endpoints_only -from $sources] {
   }
 }
 set input_lead $::env(PORT_INPUT_LEAD)
+
+# Clock buffer sizes
+# The tree builder uses its one buffer at every level. Each buffer is then
+# brought down to the smallest size that keeps the slow-corner slew at its
+# loads within CLOCK_BUFFER_SLEW. Roots go first, so that each buffer is
+# judged with its final input slew, and a buffer only ever lightens the
+# load of the one above it.
+proc clock_depth { inst } {
+  set depth 0
+  while { [set driver [clock_driver $inst]] ne "" } {
+    set inst $driver
+    incr depth
+  }
+  return $depth
+}
+proc clock_driver { inst } {
+  set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  if { $driver eq "" } {
+    return ""
+  }
+  return [$driver instance]
+}
+proc load_slew { inst } {
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  return $worst
+}
+proc subtree_buffers { inst } {
+  set found {}
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set load [$pin instance]
+    if { [string match clkbuf_* [get_full_name $load]] } {
+      lappend found $load {*}[subtree_buffers $load]
+    }
+  }
+  return $found
+}
+proc branch_means {} {
+  global registers time_unit branch_loads
+  set branches [dict create]
+  set branch_loads [dict create]
+  foreach pin $registers {
+    lassign [register_branch $pin] branch load cell
+    dict lappend branches $branch [expr { [clock_arrival $pin slow] / $time_unit }]
+    dict set branch_loads $branch $load
+  }
+  set means [dict create]
+  dict for { branch times } $branches {
+    dict set means $branch [mean $times]
+  }
+  return $means
+}
+estimate_parasitics -placement
+set full_size_latest [tcl::mathfunc::max {*}[dict values [branch_means]]]
+
+set clock_buffers {}
+foreach inst [get_cells clkbuf_*] {
+  lappend clock_buffers [list $inst [clock_depth $inst]]
+}
+set originals [dict create]
+foreach entry [lsort -integer -index 1 $clock_buffers] {
+  set inst [lindex $entry 0]
+  set original [get_property $inst ref_name]
+  dict set originals [get_full_name $inst] $original
+  regexp {^BUFx[0-9a-z]+_(.*)$} $original -> flavour
+  foreach size $::env(CLOCK_BUFFER_SIZES) {
+    replace_cell $inst ${size}_$flavour
+    if { [load_slew $inst] <= $::env(CLOCK_BUFFER_SLEW) } {
+      break
+    }
+  }
+  if { [load_slew $inst] > $::env(CLOCK_BUFFER_SLEW) } {
+    replace_cell $inst $original
+  }
+}
+
+# A branch that the smaller buffers made later than the latest branch of
+# the full-size tree would set the balance target, and every other branch
+# would take a trim chain to reach it. Such a branch gets its buffers, and
+# the path from the root to it, back at full size.
+for { set pass 1 } { $pass <= 4 } { incr pass } {
+  detailed_placement
+  estimate_parasitics -placement
+  set late {}
+  dict for { branch time } [branch_means] {
+    if { $time > $full_size_latest } {
+      lappend late $branch
+    }
+  }
+  if { [llength $late] == 0 } {
+    break
+  }
+  set restored 0
+  foreach branch $late {
+    set head [[dict get $branch_loads $branch] instance]
+    set path [subtree_buffers $head]
+    for { set inst $head } { $inst ne "" } { set inst [clock_driver $inst] } {
+      lappend path $inst
+    }
+    foreach inst $path {
+      set name [get_full_name $inst]
+      if { [dict exists $originals $name] && [get_property $inst ref_name] ne [dict get $originals $name] } {
+        replace_cell $inst [dict get $originals $name]
+        incr restored
+      }
+    }
+  }
+  puts [format "Sizing pass %d: %d branches after the full-size tree's latest (%.1f ps), %d buffers restored" \
+    $pass [llength $late] $full_size_latest $restored]
+}
+set sizes [dict create]
+foreach inst [get_cells clkbuf_*] {
+  dict incr sizes [get_property $inst ref_name]
+}
+puts "Clock buffers by size: $sizes"
 
 set trims [dict create]
 set moves [dict create]
