@@ -390,8 +390,9 @@ SPEF's ``*DATE`` line reads ``not recorded``, so a rebuild from the same
 commit gives every view the same SHA-256 and the checksums can be compared
 between builds.
 
-Release 1.2's views are written from the edited database into
-``build/eco/views`` by ``make eco-views``, with the same files and checks.
+Release 1.2's views were written from the edited database into
+``build/eco/views`` by ``make eco-views`` of its commit 9db1134, with the
+same files and checks.
 Each spare entry of its manifest also gives a ``use``: ``free``, or the
 part of the change that the spare serves (``full_forward register``,
 ``full_forward read_back`` or ``full_forward mask``). ``make

@@ -476,9 +476,13 @@ design (run 003). The sign-off figure comes from the workload's activity.
 Clock tree
 ----------
 
-The registers of ``core_clk`` hang on a tree of BUFx12 buffers, clusters of
-up to 20 sinks within 30 um (50 um up to release 1.0, which gathered the
-spare flops of release 1.1 into one leaf 71 um wide). Each clock gate's subtree, and each leaf of the
+The registers of ``core_clk`` hang on a tree built with BUFx12 buffers,
+clusters of up to 20 sinks within 30 um (50 um up to release 1.0, which
+gathered the spare flops of release 1.1 into one leaf 71 um wide). From
+release 1.3 on, each clock gate then stands beside the leaf that drives
+it, every tree buffer takes the smallest size that keeps the slow-corner
+slew at its loads within 40 ps, and the tree has no dummy loads (see
+Release 1.3). Each clock gate's subtree, and each leaf of the
 ungated registers, is then raised to within 8 ps of the latest branch by a
 chain of BUFx2 at its input. Leaves whose registers all take their data
 straight from an input port are balanced 10 ps early, which moves hold
@@ -796,7 +800,10 @@ ungated register with a write mux and a synchronous reset, like
 ``enable``, and the two terms above, so that the patched RTL and the layout
 have the same structure. Resynthesising the copy gives the netlist that the
 ECO's sign-off configuration names in ``files.synth``, and signoff's
-equivalence then proves the netlist patch against the new RTL.
+equivalence then proves the netlist patch against the new RTL. The patch,
+the netlist edit and the change's make rules are those of release 1.2's
+commit 9db1134. Release 1.3 folded the change into the RTL, model and bench
+and no longer carries them.
 
 The netlist patch is written by hand as the difference on 1.1's own nets,
 in ``flow/scripts/eco_full_forward.tcl``. Copying the resynthesised cones
@@ -1001,6 +1008,14 @@ database.
        branch stay.
      - 1.66 mW after the tree (17.11 to 15.45 mW), of which 0.34 mW from
        the dummy loads
+   * - Clock gates beside the leaf that drives them, and branches made
+       later than the full-size tree's latest put back at full size. On
+       release 1.3's netlist bank 6's address gate stood west of banks 5
+       and 6 with its leaf and half of its registers east of them, its
+       registers came 50 ps after every other branch, and the balance
+       raised every other branch to them with 478 trim buffers.
+     - 158 trim buffers in place of 478; 0.5 mW after the repair on
+       release 1.3's netlist (15.36 to 14.86 mW)
    * - Flavour recovery before the setup and hold passes after the tree:
        every logic cell in SLVT or LVT with more than 60 ps of setup slack
        at the slow corner moves to RVT, the most slack first, and goes
@@ -1008,8 +1023,10 @@ database.
        the clock network and spares keep their flavour.
      - 0.78 mW after the repair (17.42 to 16.63 mW on run 018's database)
 
-Both together give 15.04 mW after the repair against 17.42 mW for run 018,
-2.38 mW less, or an expected 15.8 mW at sign-off against the bound of
+On release 1.1's netlist the first two together give 15.04 mW after the
+repair against 17.42 mW for run 018. On release 1.3's netlist, with the
+activity of its own gate-level simulation, all three give 14.86 mW, 2.56
+mW under run 018, or an expected 15.6 mW at sign-off against the bound of
 16.33 mW.
 
 Three other ideas were measured and dropped. OpenROAD's power recovery

@@ -145,8 +145,8 @@ Own checks
 Release 1.2
 -----------
 
-The bench, model and RTL of release 1.2 are the patched copy
-(``eco/full_forward.patch``), on which CI runs lock, design, bench,
+The bench, model and RTL of release 1.2 (commit 9db1134) are the patched
+copy (``eco/full_forward.patch``), on which that commit's CI runs lock, design, bench,
 coverage and mutants with ``signoff/warp_engine_eco.toml``, the model's
 self-test and the four-state reset check. The patch adds one bench run and
 teaches the bench's own model the full forward bit: a weight of 255 gives
