@@ -10,7 +10,10 @@ set reports $::env(REPORT_DIR)
 
 # The end columns of the SRAM row carry every west and east port on few
 # rows, and overflowed there with the platform's 25% of each layer held
-# back. The router itself proposed 12% (GRT-0704).
+# back. The router itself proposed 12% (GRT-0704). With release 1.3's
+# clock gates beside their leaves, 12% left a few gcells of the channel
+# between banks 0 and 1 over by one track, and the route after the repair
+# did not end in 20 minutes; 9% routed with three extra iterations.
 set_global_routing_layer_adjustment \
   $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
 
