@@ -184,3 +184,29 @@ SRAMs.
      - 0 (global route, 1.1)
      - 0 (router check and signoff deck)
      - as run 014; 15 spares wired, 39 nets routed
+   * - :doc:`019-power-split-1.2`
+     - power split of run 018's signoff output (nothing built)
+     - as run 018
+     - 0
+     - as run 018
+     - n/a
+     - n/a
+     - as run 018
+   * - :doc:`020-power-at-clock-tree`
+     - clock tree and repair of run 018's and run 021's placed databases,
+       global route of the latter: clock buffer sizes, flavour recovery,
+       gates beside their leaves, layer share held back
+     - +1.0 (global route, 9% held back)
+     - 0
+     - +11.0 fast
+     - 0 at 9% and 6%; 12% not finished
+     - not routed
+     - as run 018
+   * - :doc:`021-first-build-1.3`
+     - global route, stopped: 478 trims, incremental route did not end
+     - +10.6 (after the tree's repair)
+     - 0
+     - +9.7 fast
+     - not finished
+     - not routed
+     - as run 018
