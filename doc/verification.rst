@@ -214,6 +214,53 @@ the writes in mid-traffic catch.
      - ``make eco-check-views``
      - a manifest that calls ``spare_g14_oai22_0`` free
 
+Release 1.3
+-----------
+
+Release 1.3 folds release 1.2's change into the RTL, the model and the
+design description, and the bench is release 1.2's patched bench
+unchanged, with its twelve runs. Release 1.3 changes no RTL beyond the
+fold, so every run keeps covering what it covered in release 1.2, and the
+feature bus, whose data follows the input in every cycle, is still checked
+at every edge. CI runs lock, design, bench, coverage and mutants on the
+source itself, with the model's self-test and the four-state reset check.
+On the folded source the bench passes all twelve runs, coverage is 421 of
+421 lines and 165 of 165 branches, and the mutants are caught 30 of 30 and
+20 of 20.
+
+The folded read-back of CONTROL bit 3 keeps the patch's separate OR term in
+front of ``read_data[3]``. Moving the bit into the register mux's CONTROL
+case was proved equal on every output, but synthesis then gave 28.9% SLVT
+cells at global placement against the limit of 28% (25.7% with the
+separate term).
+
+Release 1.3 adds three checks of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+     - Seen to fail on
+   * - The abstract's pins (name, direction, use, layer and shapes) and
+       size equal release 1.2's, listed in ``eco/release_1.2_pins.txt``
+     - ``make check-pins`` in ``make signoff``, ``scripts/lef_pins.py``
+     - release 1.2's abstract with ``refill_data[224]`` moved 24 nm east
+       (``make check-pins-fault``, and the release fault ``moved_pin``)
+   * - The power split adds up to signoff's standard-cell power, and every
+       cell has a class and a unit
+     - ``make power-split``, ``scripts/power_split.py``
+     - four broken copies of run 018's sign-off output: no activity, an
+       instance unknown to the database, a power table that does not sum
+       to ``report.json``, a cell without a unit (``make
+       power-split-fault``)
+   * - The standard cells' power on the workload at TT within the bound
+       of the specification
+     - signoff's goal ``standard_cell_power_mw``
+     - release 1.1's layout of run 018 with this configuration (power,
+       layout and goals only): ``fail standard_cell_power_mw: 18.146 (at
+       most 16.33)``
+
 Hand-off views
 --------------
 
