@@ -32,6 +32,17 @@ port budgets below hold for both releases, since signoff times them on
 each. Software sets the new bit as the section Software sequence
 describes.
 
+Release 1.3 is the layout of run 022, a clean ``make signoff`` of commit
+b32f21c, a full respin with release 1.2's function, which gave SIGNOFF
+PASS with every project check passing. Its abstract is byte-identical to
+release 1.2's (SHA-256 124a465c ... 1e21), and ``make check-pins`` holds
+its pins to 1.2's shape by shape. Its netlist, parasitics and timing models
+are new, since the block was placed, clocked and routed again: the clock
+arrives about 24 ps earlier at SS, the input setup and hold arcs move by
+tens of ps per bit, and the standard cells take 15.1% less power (sections
+Clock insertion delay, Release 1.3's timing models and Power). Software
+and the port budgets are unchanged.
+
 Placement in the cluster row
 ----------------------------
 
@@ -266,6 +277,74 @@ read:
      - 137.4 / 145.3
      - 81.2 / 85.3
 
+In release 1.3 (run 022, ``final_clocks_*.log`` of the finish stage, on
+the final database and its SPEF) the tree is smaller and earlier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - ``core_clk``
+     - 3,389 register pins
+     - 237.3 / 255.9 / 276.1
+     - 131.7 / 143.1 / 162.4
+   * - ``core_clk``
+     - 8 SRAMs
+     - 196.0 / 203.4 / 211.6
+     - 102.2 / 109.6 / 117.7
+   * - ``cfg_clk``
+     - 65 registers
+     - 147.2 / 150.7 / 160.4
+     - 77.9 / 79.8 / 85.8
+
+The SRAMs lead the registers' mean by 52.5 ps at SS and 33.5 ps at FF. The
+functional models of run 022 give ``core_clk`` 175.1 / 262.9 ps (SS) and
+94.8 / 157.7 ps (FF) as minimum and maximum clock tree path, and
+``cfg_clk`` 125.5 / 147.2 ps and 68.9 / 81.0 ps (release 1.2, run 018:
+194.3 / 303.9, 105.5 / 186.9, 144.8 / 151.7 and 85.9 / 93.7 ps).
+
+Release 1.3's timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every table of release 1.3's four models differs from release 1.2's,
+because the block was placed, clocked and routed again
+(``scripts/liberty_compare.py`` on the two sets). The first entry of each
+table of the functional SS model moved as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Change from release 1.2 (ps), smallest / largest / mean
+   * - ``core_clk`` clock tree path, max and min
+     - -43.5 / -19.2, the tree is shorter
+   * - ``feature_in_data`` setup
+     - -120.7 / +244.3 / +35.1
+   * - ``feature_in_data`` hold
+     - -235.2 / +114.4 / -35.0
+   * - ``refill_data`` setup and hold
+     - -174.4 / +177.3 / +31.5 and -172.0 / +172.2 / -31.9
+   * - ``flow_data`` setup
+     - -93.4 / +54.7 / +18.1
+   * - ``feature_out_data`` clock to output
+     - -126.9 / +141.3 / -14.6
+   * - ``sample_data`` clock to output
+     - -13.8 / +7.6 / -2.7
+   * - ``core_rst_n`` setup and hold
+     - +78.1 and -36.8
+
+The input arcs move bit by bit because each bit's hold delay was placed
+again: a bit without a delay cell in 1.2 may have one in 1.3, and the
+other way round, so the constraints of one bus spread differently. Every
+arc still lies within the port budgets, which signoff times on the block.
+The FF model moves the same way by about half as much. In the scan shift
+models 24 tables of scan ports are in one release only, because the chains
+are stitched by placement and begin and end at other flops. The cluster
+must time release 1.3 with its own models, SDCs and SPEF.
+
 Feature bus
 -----------
 
@@ -351,6 +430,38 @@ to 40.24 mW. Both SRAM
 figures rest on a typical-only view or on an estimate, so every figure that
 includes them is an estimate too.
 
+Release 1.3 takes less on the same workload (run 022, ``make
+power-split`` on its signoff output):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2 (run 018, mW)
+     - Release 1.3 (run 022, mW)
+   * - standard cells: clock network
+     - 3.954
+     - 2.219
+   * - standard cells: registers, spare flops aside
+     - 5.729
+     - 5.695
+   * - standard cells: combinational logic and spares
+     - 8.466
+     - 7.494
+   * - standard cells, all
+     - 18.149
+     - 15.408
+   * - SRAMs, view and estimate
+     - 38.817
+     - 38.820
+   * - total
+     - 56.966
+     - 54.228
+
+The standard cells leak 0.013 mW at TT and 0.131 mW at SS, since 82.6% of
+the cells are RVT and 0.0% SLVT. The SRAMs' part is unchanged and counts
+them twice as above.
+
 Static IR drop
 --------------
 
@@ -358,7 +469,9 @@ The specification gives the block 3% of the supply on each rail, counted
 from its M9 pins. With ideal supplies at the 17 straps of each net and the
 workload's power above, run 014 has a drop of 1.65% on ``VDD`` (11.6 mV)
 and 1.81% on ``VSS`` (12.7 mV) of 0.7 V (run 009: 1.24% and 1.33%). That power puts both SRAM figures
-on each SRAM (4.83 to 4.87 mW), so the drop is pessimistic. The cluster
+on each SRAM (4.83 to 4.87 mW), so the drop is pessimistic. Release 1.3
+drops 1.31% on ``VDD`` (9.2 mV) and 1.31% on ``VSS`` (9.2 mV) on its own
+workload power (run 022). The cluster
 grid's drop to the pins adds to the block's, and the cluster's own share
 must leave the block its 3%.
 

@@ -1,6 +1,153 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is a full respin of release 1.2 for the cluster's next
+tapeout. Its function is 1.2's (CONTROL bit 3, full forward, now part of
+the RTL, model and bench), and its ports, pins, outline, SRAMs, clocks,
+port budgets, pipeline depth, latency, rate, scan chains and spares are
+those of 1.2. Its standard cells take 15.1% less power on the workload at
+TT, from a clock tree sized to its loads and from flavour recovery to RVT
+before routing. The Liberty models change in value, and the integration
+notes give the changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Version
+     - 1.3, commit b32f21c for every input of the build. The commits
+       after it change only documents, run records and
+       ``runs/signoff.csv``.
+   * - Layout
+     - run 022: ``make signoff SIGNOFF_FLAGS=--record RUN=022`` from a
+       fresh clone of commit b32f21c into an empty build folder, SIGNOFF
+       PASS (28 checks), every project check passed, 84 minutes on 8
+       threads
+   * - Release bars
+     - ``signoff run signoff/warp_engine.toml --release`` on run 022's
+       build: RELEASE_RESULT
+   * - Metal-only trial
+     - ``make eco-trial-signoff`` on run 022's final database:
+       TRIAL_RESULT
+   * - RTL, bench and model
+     - release 1.2's change folded into the source (commit e8bce56); the
+       bench is release 1.2's patched bench, locked, with twelve runs
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Aim or bound
+     - Release 1.2 (run 018)
+     - Release 1.3 (run 022)
+   * - Standard-cell power, workload, TT
+     - at most 16.33 mW
+     - 18.149 mW
+     - 15.408 mW
+   * - SRAM power, beside it
+     - not counted
+     - 38.817 mW
+     - 38.820 mW
+   * - Setup, worst of both modes and three corners
+     - at least 0
+     - +10.10 ps
+     - +12.34 ps
+   * - Hold, register to register and scan, every corner
+     - at least 6 ps
+     - +11.08 ps (scan, FF)
+     - +8.58 ps (scan, FF)
+   * - Hold, input ports, FF
+     - positive
+     - +0.79 ps
+     - +4.33 ps
+   * - Port registers from the registers' mean, SS, extracted
+     - within 30 ps
+     - -20.1 to +35.3 ps
+     - -10.5 to +20.2 ps
+   * - Clock slew, TT
+     - at most 60 ps
+     - 49.6 ps
+     - 42.3 ps
+   * - Setup at global route against extraction
+     - within about 15 ps
+     - 17.4 ps (run 014)
+     - 25.9 ps (missed)
+   * - Post-route ECO
+     - a few dozen cells
+     - 82 swaps (run 014)
+     - 14 cells
+   * - Cells, taps and fillers aside
+     - limit 50,000
+     - 27,107
+     - 26,729
+   * - SLVT share
+     - at most 28%
+     - 23.6%
+     - 0.0%
+   * - Leakage of the standard cells, SS
+     - reported
+     - 0.597 mW
+     - 0.131 mW
+   * - Static drop, worst rail
+     - at most 3%
+     - 1.81%
+     - 1.31%
+
+.. list-table:: Release 1.3's hand-off views (run 022)
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``warp_engine.gds``
+     - 07e9a2e0 ... 86f3
+   * - ``warp_engine.lef``
+     - 124a465c ... 1e21
+   * - ``warp_engine.spef``
+     - b7e6377f ... 75ff
+   * - ``warp_engine.v``
+     - 8bb58dc4 ... 1e40
+   * - ``warp_engine_ff.lib``
+     - a471e932 ... a69c
+   * - ``warp_engine_ff.sdc``
+     - 5335dd03 ... a0d7
+   * - ``warp_engine_pg.v``
+     - 54b8d351 ... 3967
+   * - ``warp_engine_shift_ff.lib``
+     - 7d10b2cf ... 457f
+   * - ``warp_engine_shift_ff.sdc``
+     - 1b2b45f8 ... 1873
+   * - ``warp_engine_shift_ss.lib``
+     - c09ea57f ... 7b91
+   * - ``warp_engine_shift_ss.sdc``
+     - 2570c2ce ... 4c0a
+   * - ``warp_engine_ss.lib``
+     - 2716da69 ... f82a
+   * - ``warp_engine_ss.sdc``
+     - 37531db1 ... 95b7
+
+The releases before 1.3 stay buildable from their commits with ``make
+signoff``, but signoff's lock check now fails at the commits of releases
+1.1 (f8dc7b1) and 1.2 (9db1134) alone. The lock holds release 1.2's patched
+bench at ``tb/warp_engine_tb.sv``, while those commits keep release 1.1's
+bench there (1.2 patches a copy), so neither can be signed off again as it
+stands.
+
+Known limits of release 1.3:
+
+- The setup gap between global route and extraction is 25.9 ps against an
+  aim of about 15. The registers' insertion delay reads 21.1 ps shorter on
+  extraction than at global route, and the ECO closed the difference with
+  14 cells.
+- Five input port paths hold under 6 ps at FF (worst +4.33 ps on
+  ``feature_in_data[155]``). Port paths keep the margin of release 1.0.
+- The limits of release 1.0 on the SRAM abstract (typical only, power
+  counted twice), LVS by metal trace, the DRC deck's sample of windows and
+  the models without derate still stand.
+
 Release 1.2
 -----------
 

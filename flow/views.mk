@@ -98,16 +98,18 @@ check-views: $(VIEW_FILES)
 
 # The abstract's pins and outline against release 1.2's, which the cluster
 # was floorplanned with. check-pins-fault moves one pin of a copy under
-# build/ and passes only when the compare reports that pin.
+# build/ and passes only when the compare reports that pin. Like the other
+# view checks they build nothing: in the copy that a release fault plants,
+# a prerequisite on the abstract made the whole flow run again.
 PIN_REFERENCE := eco/release_1.2_pins.txt
 VIEW_LEF := $(VIEW_DIR)/$(DESIGN_NAME).lef
 PIN_FAULT_DIR := $(BUILD_DIR)/pin_fault
 .PHONY: check-pins check-pins-fault
-check-pins: $(VIEW_LEF)
+check-pins:
 	@echo "== check_pins"
 	@$(PYTHON_EXE) scripts/lef_pins.py compare $(PIN_REFERENCE) $(VIEW_LEF)
 
-check-pins-fault: $(VIEW_LEF)
+check-pins-fault:
 	@echo "== check_pins_fault"
 	@mkdir -p $(PIN_FAULT_DIR)
 	@$(PYTHON_EXE) tests/faults/move_pin.py $(VIEW_LEF) $(PIN_FAULT_DIR)/$(DESIGN_NAME).lef
