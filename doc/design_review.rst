@@ -295,7 +295,8 @@ the SRAM abstract's Liberty view, not from a measurement.
        SRAM power is reported beside the goal.
      - the goal ``standard_cell_power_mw`` in ``signoff/warp_engine.toml``
        and its derivation in the specification (Release 1.3, How power is
-       measured)
+       measured); run 022 passed it at 15.408 mW with the SRAMs' 38.82 mW
+       beside it
    * - RV-11
      - The feature bus stages cannot be gated by valid. The interface has
        ``feature_out_data`` equal ``feature_in_data`` two cycles earlier in
@@ -305,7 +306,8 @@ the SRAM abstract's Liberty view, not from a measurement.
      - The feature bus is not a candidate and counts as fixed power. Every
        RTL change names the existing bench run that covers it, since the
        bench already has signoff's twelve runs.
-     - the locked bench on 1.3's RTL; release 1.3 changes no RTL
+     - the locked bench's twelve runs on 1.3's RTL and netlists (run
+       022); release 1.3 changes no RTL beyond the fold
    * - RV-12
      - Wider leaf clusters bring back the clock slew miss of 1.1 (59.1 ps
        at TT on a 71 um leaf against 60) and clock port registers later,
@@ -315,7 +317,9 @@ the SRAM abstract's Liberty view, not from a measurement.
      - The 30 um clustering limit stays. A clock tree change counts only
        after the port-register spread and the TT clock slew are measured
        on extracted parasitics.
-     - the clock figures and hold by class in release 1.3's record
+     - run 022 on extracted parasitics: port registers -10.5 to +20.2 ps
+       of the mean at SS, clock slew 42.3 ps at TT, hold by class at
+       least +8.58 ps (scan, FF) and ports +4.33 ps
    * - RV-13
      - Flavour recovery does not show at TT, where the standard cells leak
        only 0.09 mW, and done on the routed database it is an ECO of
@@ -323,9 +327,12 @@ the SRAM abstract's Liberty view, not from a measurement.
      - serious
      - Sizing and flavour recovery run in the repair steps before routing,
        only their effect at TT counts toward the goal, and leakage at SS
-       is reported beside the SLVT share.
-     - the power table of release 1.3's record with leakage at SS, and the
-       ECO's size
+       is reported beside the SLVT share. The recovery turned out to show
+       at TT through internal power, which SLVT cells take more of than
+       RVT ones, not through leakage.
+     - run 022's power table: 0.971 mW less in combinational logic at TT,
+       leakage 0.131 mW at SS against 0.597, SLVT share 0.0%, and an ECO
+       of 14 cells
    * - RV-14
      - The fallback of the plan cannot be signed off under the new lock.
        The lock holds 1.2's patched bench at ``tb/warp_engine_tb.sv``,

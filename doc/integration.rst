@@ -34,7 +34,9 @@ describes.
 
 Release 1.3 is the layout of run 022, a clean ``make signoff`` of commit
 b32f21c, a full respin with release 1.2's function, which gave SIGNOFF
-PASS with every project check passing. Its abstract is byte-identical to
+PASS with every project check passing. Its function is release 1.2's:
+release 1.2's bench, locked, passes all twelve runs on 1.3's RTL and on
+its synthesized and routed netlists. Its abstract is byte-identical to
 release 1.2's (SHA-256 124a465c ... 1e21), and ``make check-pins`` holds
 its pins to 1.2's shape by shape. Its netlist, parasitics and timing models
 are new, since the block was placed, clocked and routed again: the clock

@@ -20,8 +20,13 @@ notes give the changes.
      - Value
    * - Version
      - 1.3, commit b32f21c for every input of the build. The commits
-       after it change only documents, run records and
-       ``runs/signoff.csv``.
+       after it change documents, run records, ``runs/signoff.csv`` and
+       the pictures, and drop the prerequisite of ``make check-pins`` on
+       the abstract, which in the copy planted by the release fault
+       ``moved_pin`` started the whole flow again. ``git diff b32f21c``
+       over ``rtl``, ``constraints``, ``flow``, ``scripts``, ``signoff``,
+       ``tb`` and ``design.json`` shows only that rule. The release bars
+       ran at commit 70ab9b6 on run 022's build.
    * - Layout
      - run 022: ``make signoff SIGNOFF_FLAGS=--record RUN=022`` from a
        fresh clone of commit b32f21c into an empty build folder, SIGNOFF
@@ -29,10 +34,18 @@ notes give the changes.
        threads
    * - Release bars
      - ``signoff run signoff/warp_engine.toml --release`` on run 022's
-       build: RELEASE_RESULT
+       build, at commit 70ab9b6: SIGNOFF PASS, 30 checks passed in 764 s,
+       among them the release faults ``dropped_model_arc`` (1.3's SS
+       model without an arc, caught by ``make check-model``) and
+       ``moved_pin`` (the abstract with ``refill_data[224]`` moved 24 nm,
+       caught by ``make check-pins``), and the record within its bounds
+       of ``runs/signoff.csv``
    * - Metal-only trial
-     - ``make eco-trial-signoff`` on run 022's final database:
-       TRIAL_RESULT
+     - ``make eco-trial-signoff`` on run 022's final database: a spare
+       BUFx8 of group 0 cut into a net with slack, 3 nets routed with
+       27,664 held, 27,766 other nets' wiring unchanged, and signoff's
+       frozen (12 of 12), placement, routing, corners, parasitics, slack
+       and electrical checks pass, in 275 s
    * - RTL, bench and model
      - release 1.2's change folded into the source (commit e8bce56); the
        bench is release 1.2's patched bench, locked, with twelve runs

@@ -1029,6 +1029,10 @@ activity of its own gate-level simulation, all three give 14.86 mW, 2.56
 mW under run 018, or an expected 15.6 mW at sign-off against the bound of
 16.33 mW.
 
+Release 1.3's build (run 022) measured 15.408 mW at sign-off, 2.741 mW
+(15.1%) under run 018. The clock network fell by 1.735 mW and the
+combinational logic by 0.971 mW, and the registers stayed within 0.04 mW.
+
 Three other ideas were measured and dropped. OpenROAD's power recovery
 (``repair_timing -recover_power``) resized 990 cells of run 018's database
 and changed the estimate by +0.02 mW. XOR and XNOR cells at drive 1 in

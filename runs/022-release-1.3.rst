@@ -16,6 +16,17 @@ PASS with every project check passing::
    scan shift 0
    exit 0
 
+``signoff run signoff/warp_engine.toml --release -j 8`` on this build
+then passed in 764 s, with both release faults caught. It ran at commit
+70ab9b6, whose only change to the flow's inputs drops the prerequisite of
+``make check-pins`` on the abstract: a first release run at commit
+b32f21c was stopped, because in the fault's copy that prerequisite started
+the whole flow again::
+
+   PASS  faults       2 of 2 items passed, 226 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS warp_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 The project checks are the floorplan and scan targets on the placed and
 the final database, the views read back, the four-state reset check, each
 timing model against flat timing, the delivered SDC, hold by endpoint
@@ -294,6 +305,27 @@ Cells and layout
 Stage times on 8 threads: synthesis 66 s, floorplan to placement 210 s,
 clock tree 198 s, its repair 170 s, global route 138 s, detailed route
 2,967 s, extraction and ECO 69 s, fill 45 s.
+
+Metal-only trial
+----------------
+
+``make eco-trial-signoff`` on this build's final database took the first
+free spare buffer and the nearest net with slack, as in run 015, and passed
+in 275 s::
+
+   Spare: spare_g00_buf_0 (BUFx8_ASAP7_75t_L) at 11340 11610
+   Net: port_hold_net_9804605, driver port_hold_9804623/Y
+   Held nets: 27664, changed nets: 3, other nets left to route: 0
+   Detailed route: 0 violations left
+   Held nets compared: 27766, with other wiring: 0; changed nets: port_hold_net_9804605 spare_g00_buf_0_output spare_g00_low
+   PASS  frozen       12 of 12 items passed, 78 s
+   SIGNOFF PARTIAL warp_engine_eco_trial (not signed off): 7 passed; not applicable: antenna; not run: ...
+
+The trial's signoff run leaves out DRC and LVS, as its make target does.
+
+``runs/floorplan.png`` (cells by unit, from the final database) and
+``runs/routed.png`` (the GDS) are of this run, written by ``make picture``
+inside ``make signoff``.
 
 Not checked
 -----------

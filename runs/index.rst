@@ -210,3 +210,13 @@ SRAMs.
      - not finished
      - not routed
      - as run 018
+   * - :doc:`022-release-1.3`
+     - clean ``make signoff`` of release 1.3: SIGNOFF PASS, every project
+       check passed, the power goal met at 15.408 mW, ``--release``
+       passed
+     - +12.3 (signoff)
+     - 0
+     - +4.3 fast (registers and scan +8.6)
+     - 0 (global route, 9% held back)
+     - 0 (router check and signoff deck)
+     - 26,729 cells, 50.3% routed

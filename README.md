@@ -80,7 +80,7 @@ the release notes.
 | Post-route ECO | aim: a few dozen cells | 14 cells swapped | run 022 |
 | DRC, LVS, routing | clean | router check: 0 markers; deck: 0 judged violations (sampled windows); LVS by metal trace: 0 opens, 0 shorts | signoff |
 | Hand-off views | read back, models within their bound | check-views, check-model, check-sdc, check-pins pass | project checks in `make signoff` |
-| Metal-only trial on the final database | passes | TRIAL_RESULT | `make eco-trial-signoff` |
+| Metal-only trial on the final database | passes | one spare buffer cut into a net, 3 nets routed with every other wire held; frozen 12 of 12, routing and timing pass | `make eco-trial-signoff` |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants |
 | Line and branch coverage | 90% | 100% of 421 lines and 165 branches | signoff coverage |
 
