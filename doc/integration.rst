@@ -743,6 +743,10 @@ both AO22, both strong buffers and both delay cells, but none of its
 NAND, NOR, AOI or OAI gates, so a further change of a condition at the
 blend draws on groups 6, 13 or 15.
 
+In release 1.3 the full forward bit is part of the RTL, so all 480 spares
+are free again, in the same 24 groups (run 022's final database, checked by
+``make check-final``).
+
 What the cluster must not do
 ----------------------------
 

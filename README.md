@@ -20,7 +20,9 @@ from flavour recovery to RVT on paths with slack before the repairs after
 the tree. Release 1.3 is run 022, one clean `make signoff
 SIGNOFF_FLAGS=--record RUN=022` of commit b32f21c from a fresh clone,
 which gave SIGNOFF PASS with every project check passing, and `signoff run
-signoff/warp_engine.toml --release` passed on that build. Release 1.2's
+signoff/warp_engine.toml --release` passed on that build (at commit
+70ab9b6, whose only change to the flow's inputs is a make rule of the pin
+check; see the release notes). Release 1.2's
 change (CONTROL bit 3, full forward) is now part of the RTL, model and
 bench.
 
@@ -171,7 +173,7 @@ OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and gzip.
 | `make eco-trial-signoff` | the metal-only trial on the final database and its signoff run (`signoff/warp_engine_eco_trial.toml`) |
 | `python3 model/warp_model.py cases` | regenerates `tests/cases/` |
 
-CI (`.ci/run`, which runs `make ci`) took CI_TIME on this machine for
-commit CI_COMMIT, with an empty HOME, within its aim of 20 minutes.
+CI (`.ci/run`, which runs `make ci`) took 7 minutes (428 s) on this machine for
+commit 8bd04d5, with an empty HOME, within its aim of 20 minutes.
 
 `build/` holds every generated file and can be a link to a cache folder.
