@@ -83,7 +83,11 @@ On release 1.3's netlist
 
 Run 021 built release 1.3's netlist with the two changes and stopped at
 global route. Its placed database then took the clock tree and repair
-stages again here. Moving each clock gate beside the leaf that drives it
+stages again here. The activity of its netlist came from signoff's
+gate-level simulation of run 021's repaired database, run through a
+configuration kept outside the repository whose ``[files]`` named that
+database; its power check then stopped, as the database had no wires.
+Moving each clock gate beside the leaf that drives it
 took bank 6's address registers from 50 ps after every other branch back
 among them, and the balance from 478 trim buffers to 158. With the
 activity of signoff's gate-level simulation of run 021's repaired

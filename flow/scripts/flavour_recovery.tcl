@@ -12,8 +12,8 @@ proc output_slack { inst } {
 }
 
 # Logic cells in SLVT and LVT whose slow-corner setup slack exceeds the
-# margin move to RVT, the most slack first. SLVT cells take about a third
-# more internal power per transition than RVT ones in these libraries, and
+# margin move to RVT, the most slack first. SLVT cells take about 45% more
+# internal power per transition than RVT ones in these libraries, and
 # synthesis maps many of them on paths with hundreds of ps to spare. A
 # batch is timed once, and each of its cells whose own slack fell under
 # the margin goes back. Registers, clock gates and the clock network keep
