@@ -25,9 +25,12 @@ notes give the changes.
        the abstract, which in the copy planted by the release fault
        ``moved_pin`` started the whole flow again. ``git diff b32f21c``
        over ``rtl``, ``constraints``, ``flow``, ``scripts``, ``signoff``,
-       ``tb`` and ``design.json`` shows only that rule and a comment of
-       ``flow/scripts/flavour_recovery.tcl`` (commit ac2eb6d). The release
-       bars ran at commit 70ab9b6 on run 022's build.
+       ``tb`` and ``design.json`` shows only that rule, a comment of
+       ``flow/scripts/flavour_recovery.tcl`` (commit ac2eb6d) and the clock
+       tree script's driver lookup written with its existing procedures;
+       that script on run 022's placed database gave a log equal to run
+       022's line for line. The release bars ran at commit 70ab9b6 on run
+       022's build.
    * - Layout
      - run 022: ``make signoff SIGNOFF_FLAGS=--record RUN=022`` from a
        fresh clone of commit b32f21c into an empty build folder, SIGNOFF

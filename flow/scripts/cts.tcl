@@ -230,8 +230,7 @@ proc clock_depth { inst } {
   return $depth
 }
 proc clock_driver { inst } {
-  set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  set driver [net_driver [[input_pin $inst] net]]
   if { $driver eq "" } {
     return ""
   }
