@@ -344,3 +344,97 @@ the SRAM abstract's Liberty view, not from a measurement.
        the best routed database. The release notes say that the commits
        of 1.1 and 1.2 now fail the lock check alone.
      - release notes and README of release 1.3
+
+Release 1.4
+-----------
+
+The plan of release 1.4 (a 1.2 GHz speed grade, a full respin) was
+reviewed the same way, from the requirements, the plan, the locked files,
+signoff's help and release 1.3's documents, records, constraints and
+scripts. Three serious faults and three minor points were shown. RV-17 is
+answered by the plan as it stands. Figures in the failing cases are
+arithmetic on the run records, not measurements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RV-15
+     - At the grade's shares the refill inputs keep 386 ps inside the
+       block instead of 470, and the feature bus 345 instead of 420. Run
+       022's worst refill path would read about -72 ps and the feature bus
+       about -99 ps, while both classes hold only +5.3 and +4.33 ps at
+       FF, so delay taken out by sizing or flavour must go back as hold
+       delay at about three times its FF value. Moving the feature bus
+       stages to their pins and the hold delays beside the registers were
+       done in release 1.1 already.
+     - serious
+     - The two used levers are struck. Each input class is measured as
+       its smallest SS delay with FF hold met, split into port buffer,
+       wire, hold delay and capture clock. The levers that separate the
+       corners are a clock offset of the port registers, listed under
+       ``[[timing.offset]]`` within 41.7 ps, and hold delay that scales
+       less between corners. The shares stay.
+     - run 023 (1.3's database at 0.833 ns, input classes split), and
+       the input classes' setup and hold in release 1.4's record
+   * - RV-16
+     - Release 1.3 reads 15.408 mW against its bound of 16.33 mW, and
+       giving back its flavour recovery alone would read about 16.38 mW,
+       so a grade that passes its timing could fail the block's
+       configuration. A bound of 19.60 mW at 1.2 GHz is the same energy
+       per cycle and adds no check.
+     - serious
+     - Every attempt is held to 16.33 mW at 1.0 GHz with ``make
+       power-estimate`` before routing, and one over it counts as a miss.
+       The grade's configuration records its power without a bound. On a
+       miss the grade's flow settings stay behind ``TIMING_MODE`` and
+       release 1.4 is built against ``func`` alone.
+     - the power estimate in each attempt's record, and the goal of
+       ``signoff/warp_engine.toml`` in release 1.4's sign-off
+   * - RV-17
+     - The locked limits of the grade's configuration name only ``func``
+       and ``shift``, so an SDC at 0.90 ns with the configuration's
+       entries edited to match would pass the lock check and could give
+       SIGNOFF PASS.
+     - serious
+     - None needed in the locked file: the grade's period and budgets
+       are targets of this release and stand in the project's
+       configuration, derived in the specification, as release 1.3's
+       power goal did. The entries equal the specification's table, a
+       miss is listed in ``signoff/pending`` and never met by loosening
+       an entry, and the configuration carries a goal ``period_ns`` of
+       at most 0.833.
+     - the specification's section "Release 1.4", the goal, and
+       ``signoff/warp_engine_grade.toml``
+   * - RV-18
+     - ``core_rst_n`` to ``refill_ready`` measured 158 to 160 ps at SS in
+       runs 014, 018 and 022, against 833 - 250 - 417 - 30 = 136 ps at a
+       reset budget of 30% of the period.
+     - minor
+     - The core reset has 200 ps at the grade, from one synchronizer flop
+       of the cluster (about 140 ps at SS), which leaves 186 ps to
+       ``refill_ready`` and 228 ps to ``flow_ready``. 1.0 GHz keeps 300
+       ps.
+     - run 023 (+41.7 ps on 1.3's database at 0.833 ns), the reset paths
+       in release 1.4's record, and the integration notes
+   * - RV-19
+     - The metal-only trial's configuration times only ``func`` and
+       ``shift``, so a trial on 1.4's database would not show that the
+       spares serve at 0.833 ns.
+     - minor
+     - The trial's configuration times ``func_1g2`` too.
+     - the trial on release 1.4's final database
+   * - RV-20
+     - The drop at 1.2 GHz counts the SRAMs at the locked 2 mW each,
+       which does not scale with the clock.
+     - minor
+     - None needed: the abstract's own power, which signoff adds beside
+       it and which does scale, already counts the SRAMs a second time,
+       and the drop was 1.31% against 3% in run 022. The specification
+       says how the drop at 1.2 GHz counts the SRAMs.
+     - IR drop at both clocks in release 1.4's record

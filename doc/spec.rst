@@ -1040,3 +1040,224 @@ place of drive 2 read 0.06 mW more on run 018's final database, because
 the smaller cells take more internal power in these libraries. A placement
 density of 0.70 in place of 0.60, for shorter wires, stopped the detailed
 placer (DPL-0036) at the clock tree.
+
+Release 1.4
+-----------
+
+Release 1.4 adds a 1.2 GHz speed grade. The chip's premium parts drive 4K
+panels at 144 Hz, so their NPU cluster clocks its core at 144/120 of the
+4K120 rate, 1.2 GHz. One layout and one set of views serve both parts: the
+block closes at 0.833 ns at the same slow corner (SS, 0.63 V, 100 C), with
+the same uncertainty (30 ps setup, 8 ps hold) and derates, and still meets
+every limit of 1.0 GHz and release 1.3's power bound there.
+
+What stays
+~~~~~~~~~~
+
+The function, the model, the bench and its cases, and the RTL of commit
+e8bce56 stay. Everything the cluster sees stays as in release 1.3: the
+ports, pin places and layers (the LEF's pins equal to 1.2's by ``make
+check-pins``), the outline, the SRAMs and their places, the two feature bus
+stages, latency (15 cycles against 17), rate, the 16 scan chains and the
+480 spares in 24 groups, all free. So do the SLVT share (at most 28% of
+cells), the drop (at most 3% per rail, at both clocks), the hold margins by
+endpoint class, the starting utilization of 46%, and the bound of 16.33 mW
+on the standard cells' power at 1.0 GHz. An RTL change is allowed only
+where a report shows a path of the grade that placement, sizing, flavour
+and clock cannot close.
+
+The grade's mode
+~~~~~~~~~~~~~~~~
+
+The third mode, ``func_1g2``, clocks ``core_clk`` at 0.833 ns and leaves
+``cfg_clk`` at 10 ns. The cluster closes its neighbours at the same grade,
+so every interface keeps its share of the core period. The shares are the
+cluster's split and are not moved to suit the block. Each ready output
+takes its interface's figure, and minimum delays stay 0. The time left
+inside the block is the period less the budget and 30 ps of setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Share
+     - ``func`` (ps)
+     - ``func_1g2`` (ps)
+     - Inside the block at 1.2 GHz (ps)
+   * - Flow in, ``flow_ready``
+     - 45%
+     - 450
+     - 374.85
+     - 428
+   * - Refill in, ``refill_ready``
+     - 50%
+     - 500
+     - 416.5
+     - 386
+   * - Sample out, ``sample_ready``
+     - 40%
+     - 400
+     - 333.2
+     - 470
+   * - Feature bus in and out
+     - 55%
+     - 550
+     - 458.15
+     - 345
+   * - Scan pins of the core chains
+     - 50%
+     - 500
+     - 416.5
+     - 386
+   * - ``core_rst_n``
+     -
+     - 300
+     - 200
+     - 603
+   * - Register port, ``cfg_rst_n``, scan chain 15
+     -
+     - 4,000, 3,000, 5,000
+     - the same
+     -
+   * - Crossings between the clocks
+     - one core period
+     - 1,000
+     - 833
+     -
+
+The core reset comes from one synchronizer flop of the cluster, about 140
+ps of clock-to-output and wire at SS, which leaves 200 ps at the grade. The
+one-gate paths from ``core_rst_n`` to ``refill_ready`` and ``flow_ready``
+then have 833 - 200 - 416.5 - 30 = 186 ps and 228 ps, against about 160 ps
+measured at 1.0 GHz. At 1.0 GHz the reset keeps 300 ps. Scan shift stays at
+100 MHz.
+
+The constraints are ``constraints/func.sdc`` and ``constraints/func_1g2.sdc``.
+Each sets the core period and the reset's delay, and reads
+``constraints/functional.sdc``, which derives every interface budget from
+the period by its share. Synthesis reads ``constraints/synth.sdc`` and
+still maps for 1.0 GHz, so the netlist is release 1.3's.
+
+Every budget of ``func_1g2`` is at least as tight as that of ``func``, and
+hold does not depend on the period. The flow therefore closes the layout
+in ``func_1g2`` (make variable ``TIMING_MODE``), and ``TIMING_MODE=func``
+closes it at 1.0 GHz alone.
+
+Sign-off configurations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One build is signed off twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Modes
+     - Limits and goals
+     - Power and drop
+   * - ``signoff/warp_engine.toml``, the 1.0 GHz part
+     - ``func``, ``shift``
+     - the block's locked limits; standard cells at most 16.33 mW
+     - workload at 1.0 GHz
+   * - ``signoff/warp_engine_1g2.toml``, the 1.2 GHz part
+     - ``func_1g2``, ``func``, ``shift``
+     - the grade's locked limits, which are the block's; the grade's clock
+       and port entries; ``period_ns`` at most 0.833; standard cells
+       recorded without a bound
+     - workload at 0.833 ns (``+period_ns=0.833``)
+
+The grade's clock and port entries stand in ``signoff/warp_engine_grade.toml``
+as shares of the period, and equal the table above. They are targets of
+this release, so a miss is listed in ``signoff/pending`` under the grade's
+configuration and never met by loosening an entry. The settings that follow
+the implementation (port drivers and loads, shift and scan budgets,
+crossings, inserted scan) stand in ``signoff/warp_engine_settings.toml``,
+which every configuration of the block includes. The metal-only trial's
+configuration times ``func_1g2`` as well.
+
+The standard cells' power at 1.2 GHz has no bound of its own. At the same
+activity per cycle it follows from the bound at 1.0 GHz, so a second bound
+would add no check. The drop at 1.2 GHz counts the SRAMs at the locked 2 mW
+each, which does not scale with the clock, beside the abstract's own power,
+which does.
+
+Where release 1.3 fails at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make path-classes`` times a routed database in one mode, counts failing
+endpoints by class, and gives the worst path of each class and the parts
+of each input class's delay. On release 1.3's final database (run 023),
+``func_1g2`` fails on 325 endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Failing at SS
+     - Worst (ps)
+     - Worst at 1.0 GHz (ps)
+     - Worst path
+   * - Register to register
+     - 262 of 5,518
+     - -134.7
+     - +32.3
+     - 13 RVT cells in the blend unit
+   * - Refill in
+     - 44 of 604
+     - -70.3
+     - +13.2
+     - ``refill_data[56]``, an input buffer and two delay cells (334 ps)
+   * - Feature bus in
+     - 17 of 257
+     - -61.3
+     - +13.8
+     - ``feature_in_data[167]``, an input buffer and one delay cell (184 ps)
+   * - Feature bus out
+     - 2 of 257
+     - -24.9
+     - +50.2
+     - ``east_data[199]`` to its pin, 140 um of wire
+
+Every other class passes. The SRAMs' read and write paths keep 535 and
+154 ps, the clock gates 51 ps, the reset to the ready outputs 42 ps, and
+hold passes in every class at FF.
+
+The delay cells in front of the input registers are most of the input
+classes' miss. ``refill_data[56]`` has 118 ps of hold to spare at FF and
+272 ps at SS, with 131 ps of delay cells at FF: the path needs about a
+sixth of that. The first round of the port hold step had sized each chain
+with guesses of a third of the cells' real gain, and later rounds could
+only add cells. Of the 61 input endpoints within 20 ps of failing, 29
+carry such chains, and sized to their FF hold they would all pass with at
+least 120 ps to spare. The other 32 are logic paths without delay cells
+(``refill_addr`` to the banks' address registers, ``refill_valid`` to the
+banks' address gates), with weak RVT drivers on 140 ps slews and at least
+77 ps of hold at FF.
+
+Changes
+~~~~~~~
+
+Each change is judged after the tree and at global route, with ``make
+power-estimate`` on release 1.3's activity at 1.0 GHz, before any routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Expected gain
+   * - The flow closes in ``func_1g2``: placement repair, the repairs after
+       the tree and at global route, and the flavour recovery (60 ps of
+       setup slack) all time the grade, so the recovery keeps LVT and
+       SLVT where the grade needs them.
+     - Register to register and the logic input paths pass at global
+       route. Run 014 had +230 ps at 1.0 GHz before any recovery, +63 ps
+       at the grade. Power rises by part of 1.3's 0.78 mW of recovery.
+   * - Port hold chains sized both ways: each round sizes an endpoint's
+       chain afresh from the hold of its bare path, with run 022's
+       measured cell delays as the first guess, and shrinks or removes
+       a chain that gives too much. The step runs again at global route,
+       on routed wires and the clock as it then stands.
+     - The refill and feature bus inputs pass with some 100 ps or more,
+       since their chains carry 184 to 334 ps at SS; fewer delay cells,
+       and less power in them.
