@@ -15,7 +15,11 @@ STAMP_DIR := $(BUILD_DIR)/stamps
 SCRIPT_DIR := flow/scripts
 
 NETLIST := $(SYNTH_NETLIST)
-SDC := constraints/func.sdc
+# The flow closes the layout in the mode of the 1.2 GHz grade, whose
+# budgets are tighter than those of func in every path class. TIMING_MODE=func
+# closes it at 1.0 GHz alone.
+TIMING_MODE := func_1g2
+SDC := constraints/$(TIMING_MODE).sdc
 
 # Libraries of the threshold voltages that synthesis used
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -94,7 +98,7 @@ endef
 # A stage reruns when the content of its inputs changes, not their dates. Its
 # stamp holds a checksum of its scripts, its settings and the stamp of the
 # stage before it.
-STAMP_INPUTS_floorplan = $(NETLIST) $(SDC) $(SCRIPT_DIR)/load.tcl $(SCRIPT_DIR)/floorplan.tcl
+STAMP_INPUTS_floorplan = $(NETLIST) $(SDC) constraints/functional.sdc $(SCRIPT_DIR)/load.tcl $(SCRIPT_DIR)/floorplan.tcl
 STAMP_INPUTS_power_grid = $(STAMP_DIR)/floorplan.sum $(SCRIPT_DIR)/power_grid.tcl
 STAMP_INPUTS_scan_replace = $(STAMP_DIR)/power_grid.sum $(SCRIPT_DIR)/scan_replace.tcl
 STAMP_INPUTS_global_place = $(STAMP_DIR)/scan_replace.sum $(SCRIPT_DIR)/global_place.tcl \
@@ -165,12 +169,15 @@ ci-flow: $(RESULTS_DIR)/3_1_global_place.odb
 # reset check, the flow through global placement and the constraints on the
 # placed database
 SIGNOFF_CONFIG := signoff/warp_engine.toml
+SIGNOFF_CONFIG_GRADE := signoff/warp_engine_1g2.toml
 .PHONY: ci signoff-quick signoff-early reset-xcheck model-check scan-shift
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/signoff
+	signoff run $(SIGNOFF_CONFIG_GRADE) --only lock --out build/ci/signoff_1g2
 
 signoff-early: $(RESULTS_DIR)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/ci/early
+	signoff run $(SIGNOFF_CONFIG_GRADE) --early $< --out build/ci/early_1g2
 
 reset-xcheck:
 	sh tests/reset_xcheck/run.sh rtl build/ci/reset_xcheck
@@ -200,3 +207,4 @@ include flow/views.mk
 include flow/hold.mk
 include flow/eco_trial.mk
 include flow/power.mk
+include flow/grade.mk

@@ -196,13 +196,15 @@ finish: $(RESULTS_DIR)/final.odb
 gds: $(RESULTS_DIR)/final.gds
 
 # Sign-off from a clean checkout: the layout to GDS and the hand-off views,
-# the whole signoff run with its output in a log, then the project's own
+# the whole signoff run of each configuration (the block at 1.0 GHz, then
+# the 1.2 GHz grade) with its output in a log, then the project's own
 # checks (floorplan and scan targets on the placed and the final database,
 # the views read back, the four-state reset check and the scan shift
 # simulation on the final database). Every check runs, each exit status
 # is kept, and the target fails if any of them failed. The signoff run stays on a line
 # of its own without $(MAKE), so that make -n does not start it.
 SIGNOFF_OUT := build/signoff/warp_engine
+SIGNOFF_OUT_GRADE := build/signoff/warp_engine_1g2
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS :=
 .PHONY: signoff
@@ -211,6 +213,9 @@ signoff: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.odb $(NETLIST) view-files
 	@echo "== signoff run, log in $(SIGNOFF_OUT).log"
 	@signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	  echo "signoff $$?" > $(SIGNOFF_OUT).status; tail -1 $(SIGNOFF_OUT).log
+	@echo "== signoff run of the 1.2 GHz grade, log in $(SIGNOFF_OUT_GRADE).log"
+	@signoff run $(SIGNOFF_CONFIG_GRADE) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_GRADE) > $(SIGNOFF_OUT_GRADE).log 2>&1; \
+	  echo "signoff 1.2 GHz $$?" >> $(SIGNOFF_OUT).status; tail -1 $(SIGNOFF_OUT_GRADE).log
 	@$(MAKE) --no-print-directory -k check check-final check-views reset-xcheck; echo "project checks $$?" >> $(SIGNOFF_OUT).status
 	@$(MAKE) --no-print-directory -k check-model check-sdc check-hold check-pins; echo "view and hold checks $$?" >> $(SIGNOFF_OUT).status
 	@bash tests/scan_shift/run.sh $(RESULTS_DIR)/final.odb $(dir $(SIGNOFF_OUT))scan_shift; \

@@ -6,7 +6,7 @@ export PLATFORM = asap7
 PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/synth.sdc
 
 # Tile cache SRAMs
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef

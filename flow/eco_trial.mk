@@ -13,7 +13,7 @@ ECO_TRIAL_RADIUS := 15
 ECO_TRIAL_SETUP_MARGIN := 100
 ECO_TRIAL_HOLD_MARGIN := 10
 ECO_TRIAL_SIGNOFF_CONFIG := signoff/warp_engine_eco_trial.toml
-ECO_TRIAL_SIGNOFF_CHECKS := frozen,placement,routing,antenna,corners,parasitics,slack,electrical
+ECO_TRIAL_SIGNOFF_CHECKS := frozen,placement,routing,antenna,corners,parasitics,slack,electrical,drc,lvs
 ECO_TRIAL_SIGNOFF_OUT := build/signoff/eco_trial
 
 ECO_TRIAL_OPENROAD := openroad -no_init -no_splash -threads $(ECO_TRIAL_THREADS) -exit

@@ -1,11 +1,11 @@
-# Hold slack by endpoint class on signoff's layout and parasitics, in both
-# modes at every corner. The register and scan classes are held to
+# Hold slack by endpoint class on signoff's layout and parasitics, in every
+# mode at every corner. The register and scan classes are held to
 # HOLD_CLASS_MARGIN ps. HOLD_SIGNOFF_DIR may name another run's output,
 # which the check only reads.
 HOLD_CHECK_DIR := build/hold_check
 HOLD_SIGNOFF_DIR := $(SIGNOFF_OUT)
 HOLD_CLASS_MARGIN := 6
-HOLD_MODES := func shift
+HOLD_MODES := func func_1g2 shift
 HOLD_CORNERS := SS TT FF
 HOLD_CASES := $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(mode)_$(corner)))
 HOLD_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
@@ -29,7 +29,7 @@ HOLD_RUNS := $(addprefix hold-,$(HOLD_CASES))
 .PHONY: check-hold $(HOLD_RUNS)
 $(HOLD_RUNS): hold-%: $(foreach corner,$(HOLD_CORNERS),$(call hold_liberty,$(corner)))
 	@mkdir -p $(HOLD_CHECK_DIR)
-	@HOLD_MODE=$(firstword $(subst _, ,$*)) HOLD_CORNER=$(lastword $(subst _, ,$*)) \
+	@HOLD_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) HOLD_CORNER=$(lastword $(subst _, ,$*)) \
 	  HOLD_LIBERTY='$(strip $(call hold_liberty,$(lastword $(subst _, ,$*))))' \
 	  HOLD_SIGNOFF_DIR='$(HOLD_SIGNOFF_DIR)' HOLD_CLASS_MARGIN='$(HOLD_CLASS_MARGIN)' \
 	  $(HOLD_OPENROAD) scripts/check_hold.tcl > $(HOLD_CHECK_DIR)/$*.log 2>&1; \

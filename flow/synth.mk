@@ -17,7 +17,7 @@ SYNTH_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(wildcard rtl/*.v) constraints/func.sdc flow/config.mk flow/synth.mk
+$(SYNTH_NETLIST): $(wildcard rtl/*.v) constraints/synth.sdc flow/config.mk flow/synth.mk
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	mkdir -p $(SYNTH_WORK)
 	$(SYNTH_ORFS) clean_synth

@@ -20,7 +20,8 @@ VIEW_ENV = VIEW_DB='$(VIEW_DB)' VIEW_SPEF='$(VIEW_SPEF)' VIEW_DIR='$(VIEW_DIR)' 
 VIEW_RUN := $(if $(filter command line,$(origin RUN)),$(RUN),unrecorded)
 
 VIEW_LAYOUT := $(addprefix $(VIEW_DIR)/$(DESIGN_NAME),.lef .v _pg.v)
-VIEW_TAGS := ss ff shift_ss shift_ff
+VIEW_TAGS := ss ff func_1g2_ss func_1g2_ff shift_ss shift_ff
+view_mode = $(if $(findstring shift,$(1)),shift,$(if $(findstring 1g2,$(1)),func_1g2,func))
 VIEW_MODELS := $(foreach tag,$(VIEW_TAGS),$(VIEW_DIR)/$(DESIGN_NAME)_$(tag).lib)
 VIEW_SDCS := $(foreach tag,$(VIEW_TAGS),$(VIEW_DIR)/$(DESIGN_NAME)_$(tag).sdc)
 VIEW_FILES := $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_SDCS) \
@@ -59,8 +60,10 @@ $(VIEW_DIR)/$(DESIGN_NAME)_$(1).lib $(VIEW_DIR)/$(DESIGN_NAME)_$(1).sdc &: $(VIE
   $(SCRIPT_DIR)/timing_model.tcl
 	$$(call run_view,timing_model,timing_model_$(1),$(VIEW_DIR)/$(DESIGN_NAME)_$(1).lib $(VIEW_DIR)/$(DESIGN_NAME)_$(1).sdc,VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_SDC=$(4))
 endef
-$(eval $(call timing_view,ss,slow,func,$(SDC)))
-$(eval $(call timing_view,ff,fast,func,$(SDC)))
+$(eval $(call timing_view,ss,slow,func,constraints/func.sdc))
+$(eval $(call timing_view,ff,fast,func,constraints/func.sdc))
+$(eval $(call timing_view,func_1g2_ss,slow,func_1g2,constraints/func_1g2.sdc))
+$(eval $(call timing_view,func_1g2_ff,fast,func_1g2,constraints/func_1g2.sdc))
 $(eval $(call timing_view,shift_ss,slow,shift,$(SHIFT_SDC)))
 $(eval $(call timing_view,shift_ff,fast,shift,$(SHIFT_SDC)))
 
@@ -79,8 +82,8 @@ $(VIEW_MANIFEST): $(VIEW_FILES) $(VIEW_SPARES) FORCE
 	  --spares $(VIEW_SPARES) $(if $(VIEW_SPARE_USE),--spare-use $(VIEW_SPARE_USE)) \
 	  $(DESIGN_NAME).gds:layout $(DESIGN_NAME).lef:abstract \
 	  $(DESIGN_NAME).v:netlist $(DESIGN_NAME)_pg.v:netlist $(DESIGN_NAME).spef:parasitics \
-	  $(foreach tag,$(VIEW_TAGS),$(DESIGN_NAME)_$(tag).lib:liberty:$(lastword $(subst _, ,$(tag))):$(if $(findstring shift,$(tag)),shift,func) \
-	    $(DESIGN_NAME)_$(tag).sdc:sdc:$(lastword $(subst _, ,$(tag))):$(if $(findstring shift,$(tag)),shift,func))
+	  $(foreach tag,$(VIEW_TAGS),$(DESIGN_NAME)_$(tag).lib:liberty:$(lastword $(subst _, ,$(tag))):$(call view_mode,$(tag)) \
+	    $(DESIGN_NAME)_$(tag).sdc:sdc:$(lastword $(subst _, ,$(tag))):$(call view_mode,$(tag)))
 
 # The views read back against the routed block's ports, its GDS and its
 # spare cells. check-views reads the manifest's spare table, so it runs
@@ -131,7 +134,7 @@ check-model:
 	@status=0; \
 	for tag in $(VIEW_TAGS); do \
 	  corner=$$(case $$tag in *ss) echo slow;; *) echo fast;; esac); \
-	  mode=$$(case $$tag in shift*) echo shift;; *) echo func;; esac); \
+	  mode=$$(case $$tag in shift*) echo shift;; func_1g2*) echo func_1g2;; *) echo func;; esac); \
 	  settings="MODEL_CORNER=$$corner MODEL_MODE=$$mode MODEL_CHECK_DIR=$(MODEL_CHECK_DIR)"; \
 	  env $(STAGE_ENV) $(VIEW_ENV) $$settings MODEL_SIDE=flat $(STA) scripts/check_model.tcl \
 	    > $(MODEL_CHECK_DIR)/flat_$$tag.log 2>&1 \
@@ -143,16 +146,20 @@ check-model:
 	done; \
 	exit $$status
 
-# The delivered functional constraints at SS and FF against the signoff
-# run's figures
+# The delivered functional constraints at SS and FF against the figures of
+# the signoff run of each functional mode: func from the block's
+# configuration, func_1g2 from the grade's
 check-sdc:
 	@echo "== check_sdc"
 	@mkdir -p $(MODEL_CHECK_DIR)
 	@status=0; \
-	for corner in slow fast; do \
-	  env $(STAGE_ENV) $(VIEW_ENV) SDC_CORNER=$$corner SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
-	    $(STA) scripts/check_sdc.tcl > $(MODEL_CHECK_DIR)/sdc_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL) |^Error' $(MODEL_CHECK_DIR)/sdc_$$corner.log \
-	    || { tail -5 $(MODEL_CHECK_DIR)/sdc_$$corner.log; status=1; }; \
+	for mode in func func_1g2; do \
+	  report=$$(case $$mode in func) echo $(SIGNOFF_OUT);; *) echo $(SIGNOFF_OUT_GRADE);; esac)/report.json; \
+	  for corner in slow fast; do \
+	    log=$(MODEL_CHECK_DIR)/sdc_$${mode}_$$corner.log; \
+	    env $(STAGE_ENV) $(VIEW_ENV) SDC_MODE=$$mode SDC_CORNER=$$corner SIGNOFF_REPORT=$$report \
+	      $(STA) scripts/check_sdc.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) |^Error' $$log || { tail -5 $$log; status=1; }; \
+	  done; \
 	done; \
 	exit $$status

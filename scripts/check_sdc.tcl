@@ -1,11 +1,16 @@
 # Delivered netlist, parasitics and constraints in a plain OpenSTA session,
-# against the signoff run's worst slacks of the functional mode
+# against the signoff run's worst slacks of one functional mode
 
 source [file dirname [info script]]/judge.tcl
 set corner $::env(SDC_CORNER)
 set design $::env(DESIGN_NAME)
 set views $::env(VIEW_DIR)
-set tag [dict get {slow ss fast ff} $corner]
+set mode $::env(SDC_MODE)
+set corner_tag [dict get {slow SS fast FF} $corner]
+set tag [string tolower $corner_tag]
+if { $mode ne "func" } {
+  set tag ${mode}_$tag
+}
 
 # Kit libraries of the corner and the hand-off files, nothing else
 # The kit's cell libraries give hundreds of warnings 1111 and 1212 (arc
@@ -27,7 +32,7 @@ set channel [open $::env(SIGNOFF_REPORT)]
 set report [read $channel]
 close $channel
 foreach check {setup hold} min_max {max min} {
-  set figure ${check}_slack_func_[string toupper $tag]_ns
+  set figure ${check}_slack_${mode}_${corner_tag}_ns
   set matches [regexp -all -inline "\"$figure\"\\s*:\\s*(\[-+0-9.eE\]+)" $report]
   set values [lsort -unique [lmap {match value} $matches { set value }]]
   if { [llength $values] != 1 } {

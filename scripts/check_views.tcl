@@ -237,7 +237,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set delays [dict create]
-foreach tag {ss ff shift_ss shift_ff} {
+foreach tag {ss ff func_1g2_ss func_1g2_ff shift_ss shift_ff} {
   set file $views/${design}_$tag.lib
   if { [catch { read_liberty $file } message] } {
     judge 0 "$tag model reads" $message
@@ -308,7 +308,7 @@ foreach tag {ss ff shift_ss shift_ff} {
 
 # Each corner in its own session, or the fast model carries the slow
 # clock-to-output
-foreach mode {{} shift_} {
+foreach mode {{} func_1g2_ shift_} {
   if { ![dict exists $delays ${mode}ss] || ![dict exists $delays ${mode}ff] } {
     continue
   }
@@ -320,7 +320,7 @@ foreach mode {{} shift_} {
       lappend not_faster $pin
     }
   }
-  set label [expr { $mode eq "" ? "functional" : "shift" }]
+  set label [dict get {{} functional func_1g2_ {1.2 GHz functional} shift_ shift} $mode]
   judge [expr { [dict size $slow] > 0 && [llength $not_faster] == 0 }] \
     "$label fast clock-to-output below the slow one" \
     "[dict size $slow] outputs, [llength $not_faster] not faster [lrange $not_faster 0 4]"

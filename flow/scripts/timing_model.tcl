@@ -117,7 +117,7 @@ close $channel
 if { [regsub -all {(\n\s*area\s*:[ \t]*)[-+0-9.eE]+[ \t]*;?} $text "\\1$outline;" text] != 1 } {
   error "$file: no single cell area to replace"
 }
-set description "$design, [dict get {func functional shift {scan shift}} $mode] mode,\
+set description "$design, [dict get {func functional func_1g2 {1.2 GHz functional} shift {scan shift}} $mode] mode,\
   $corner corner at $voltage V, written by flow/scripts/timing_model.tcl"
 if { [regsub {comment\s*:\s*"[^"]*"\s*;} $text "comment : \"$description\";" text] != 1 } {
   error "$file: no library comment"
