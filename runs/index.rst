@@ -220,3 +220,12 @@ SRAMs.
      - 0 (global route, 9% held back)
      - 0 (router check and signoff deck)
      - 26,729 cells, 50.3% routed
+   * - :doc:`023-grade-on-1.3`
+     - release 1.3's final database timed at 0.833 ns (``func_1g2``), no
+       new layout
+     - -134.7
+     - -19,873
+     - +4.4 fast
+     - as run 022
+     - as run 022
+     - as run 022
