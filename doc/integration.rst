@@ -216,6 +216,51 @@ input registers.
 combinationally, so that no transfer completes at an edge that applies the
 reset.
 
+The 1.2 GHz grade
+~~~~~~~~~~~~~~~~~
+
+From release 1.4 the same layout and views also serve the premium parts,
+whose cluster clocks ``core_clk`` at 1.2 GHz (0.833 ns) at the same slow
+corner, uncertainty and derates. The mode is ``func_1g2``
+(``constraints/func_1g2.sdc``, delivered as ``warp_engine_func_1g2_ss.sdc``
+and ``warp_engine_func_1g2_ff.sdc``). Each interface keeps its share of
+the core period, which is the cluster's split between the block and its
+neighbours, and minimum delays stay 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Share of the core period
+     - Inputs and outputs at 1.2 GHz (ps)
+   * - flow in, ``flow_ready``
+     - 45%
+     - 374.85
+   * - refill in, ``refill_ready``
+     - 50%
+     - 416.5
+   * - sample out, ``sample_ready``
+     - 40%
+     - 333.2
+   * - feature bus
+     - 55%
+     - 458.15
+   * - scan chains 0 to 14, functional mode
+     - 50%
+     - 416.5
+   * - ``core_rst_n``
+     -
+     - 200
+   * - register port, ``cfg_rst_n``, scan chain 15 (``cfg_clk``)
+     -
+     - 4000, 3000 and 5000, as at 1.0 GHz
+
+The core reset's budget assumes one synchronizer flop of the cluster
+driving ``core_rst_n``, about 140 ps of clock-to-output and wire at SS.
+The register port crossings are bounded to one core period, 833 ps.
+``cfg_clk`` stays at 10 ns and scan shift at 100 MHz. A part that runs at
+1.0 GHz uses ``func`` and the budgets above, unchanged.
+
 Clock insertion delay
 ---------------------
 

@@ -1253,11 +1253,26 @@ power-estimate`` on release 1.3's activity at 1.0 GHz, before any routing.
      - Register to register and the logic input paths pass at global
        route. Run 014 had +230 ps at 1.0 GHz before any recovery, +63 ps
        at the grade. Power rises by part of 1.3's 0.78 mW of recovery.
-   * - Port hold chains sized both ways: each round sizes an endpoint's
-       chain afresh from the hold of its bare path, with run 022's
-       measured cell delays as the first guess, and shrinks or removes
-       a chain that gives too much. The step runs again at global route,
-       on routed wires and the clock as it then stands.
+   * - Port hold chains sized both ways: each round of the step after
+       the tree sizes an endpoint's chain afresh from the hold of its bare
+       path, with run 022's measured cell delays as the first guess, and
+       sizes down a chain that gives too much. The chains aim 5
+       ps above the margin there, for the hold that global route takes.
+       At global route the port paths are hidden from the resizer's hold
+       repair, which would put its cell at the pin, and at the end of the
+       stage each chain is resized to the margin on the routed wires.
      - The refill and feature bus inputs pass with some 100 ps or more,
-       since their chains carry 184 to 334 ps at SS; fewer delay cells,
-       and less power in them.
+       since their chains carry 184 to 334 ps at SS; fewer and smaller
+       delay cells, and less power in them.
+   * - Wire values of the global-route estimate fitted to the extracted
+       clock nets of run 022 (``set_layer_rc`` on M2 to M7, global route
+       stage only). Global route counts clock nets about a quarter longer
+       than the router draws them (short nets up to 39%), and the root
+       nets' double spacing lowers their coupling, so the platform's
+       values put 23% too much capacitance on the clock and the
+       registers' clock 21 ps late.
+     - The gap from global route to extraction falls from 25.9 ps to
+       under 15 ps: re-estimating run 022's routed database with these
+       values read the registers' mean insertion 0.2 ps from extraction
+       and setup 2.7 ps from it, against 23.4 and 17.7 ps with the
+       platform's values.

@@ -36,6 +36,10 @@ SRAM_DELAY_BUFFER := BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 # case. The specification derives both.
 REGISTER_HOLD_MARGIN := 11
 PORT_HOLD_MARGIN := 5
+# The port hold delays after the tree aim this much higher, for the hold
+# that the clock and wires lose by global route, where a port path can no
+# longer get a delay cell of its own (ps).
+PORT_HOLD_DRIFT := 5
 HOLD_DELAY_CELLS := */HB*xp67_ASAP7_75t_R
 PORT_HOLD_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 SLEW_MARGIN := 20
@@ -69,7 +73,8 @@ BACK_END_ENV = CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CTS_BUFFERS='$(CTS_BUFFERS)'
   SRAM_CLOCK_LEAD='$(SRAM_CLOCK_LEAD)' PORT_INPUT_LEAD='$(PORT_INPUT_LEAD)' \
   SRAM_TRUNK_BUFFER='$(SRAM_TRUNK_BUFFER)' \
   SRAM_LEAF_BUFFER='$(SRAM_LEAF_BUFFER)' SRAM_DELAY_BUFFER='$(SRAM_DELAY_BUFFER)' \
-  REGISTER_HOLD_MARGIN='$(REGISTER_HOLD_MARGIN)' PORT_HOLD_MARGIN='$(PORT_HOLD_MARGIN)' HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
+  REGISTER_HOLD_MARGIN='$(REGISTER_HOLD_MARGIN)' PORT_HOLD_MARGIN='$(PORT_HOLD_MARGIN)' \
+  PORT_HOLD_DRIFT='$(PORT_HOLD_DRIFT)' HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
   PORT_HOLD_CELLS='$(PORT_HOLD_CELLS)' SLEW_MARGIN='$(SLEW_MARGIN)' STRONG_SLEW_MARGIN='$(STRONG_SLEW_MARGIN)' \
   RECOVERY_SLACK_MARGIN='$(RECOVERY_SLACK_MARGIN)' RECOVERY_FLAVOUR='$(RECOVERY_FLAVOUR)' \
   GLOBAL_ROUTE_ADJUSTMENT='$(GLOBAL_ROUTE_ADJUSTMENT)' \
@@ -93,7 +98,8 @@ HELPER_SCRIPTS := $(SCRIPT_DIR)/clock_report.tcl $(SCRIPT_DIR)/timing_summary.tc
   $(SCRIPT_DIR)/flavour_recovery.tcl
 STAMP_INPUTS_cts = $(STAMP_DIR)/place.sum $(SCRIPT_DIR)/cts.tcl $(SCRIPT_DIR)/clock_report.tcl
 STAMP_INPUTS_cts_repair = $(STAMP_DIR)/cts.sum $(SCRIPT_DIR)/cts_repair.tcl $(HELPER_SCRIPTS)
-STAMP_INPUTS_global_route = $(STAMP_DIR)/cts_repair.sum $(SCRIPT_DIR)/global_route.tcl $(HELPER_SCRIPTS)
+STAMP_INPUTS_global_route = $(STAMP_DIR)/cts_repair.sum $(SCRIPT_DIR)/global_route.tcl \
+  $(SCRIPT_DIR)/route_rc.tcl $(HELPER_SCRIPTS)
 STAMP_INPUTS_detail_route = $(STAMP_DIR)/global_route.sum $(SCRIPT_DIR)/detail_route.tcl \
   $(SCRIPT_DIR)/sram_route_guard.tcl
 STAMP_INPUTS_eco = $(STAMP_DIR)/detail_route.sum $(SCRIPT_DIR)/extract.tcl $(SCRIPT_DIR)/eco.tcl \

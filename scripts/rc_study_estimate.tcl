@@ -11,7 +11,8 @@ if { ![grt::have_routes] } {
 }
 
 # The flow's own wire values, or with STUDY_RC=platform those of the
-# platform and M5 for clocks, which the flow used up to run 009
+# platform and M5 for clocks, which the flow used up to run 009. The
+# global-route estimate takes the global route stage's values.
 if { [info exists ::env(STUDY_RC)] && $::env(STUDY_RC) eq "platform" } {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -22,6 +23,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement -spef_file $out/placement.spef
 
 # Global-route estimate
+if { ![info exists ::env(STUDY_RC)] || $::env(STUDY_RC) ne "platform" } {
+  source $::env(PROJECT_ROOT)/flow/scripts/route_rc.tcl
+}
 estimate_parasitics -global_routing -spef_file $out/global_route.spef
 
 # Routed length of each net and layer in the global route

@@ -38,7 +38,8 @@ unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
 # Port hold delays beside the registers
 set placed [movable_cells]
-repair_port_hold $::env(REGISTER_HOLD_MARGIN) $::env(SETUP_SLACK_MARGIN) {estimate_parasitics -placement}
+repair_port_hold [expr { $::env(REGISTER_HOLD_MARGIN) + $::env(PORT_HOLD_DRIFT) }] \
+  $::env(SETUP_SLACK_MARGIN) {estimate_parasitics -placement}
 legalize_new_cells $placed
 estimate_parasitics -placement
 report_corner_timing "After the port hold delays"

@@ -5,8 +5,10 @@ source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/timing_summary.tcl
 source [file dirname [info script]]/legalize.tcl
 source [file dirname [info script]]/hold_margin.tcl
+source [file dirname [info script]]/port_hold.tcl
 load_design $::env(RESULTS_DIR)/4_2_cts_repair.odb
 set reports $::env(REPORT_DIR)
+source [file dirname [info script]]/route_rc.tcl
 
 # The end columns of the SRAM row carry every west and east port on few
 # rows, and overflowed there with the platform's 25% of each layer held
@@ -32,8 +34,15 @@ credit_port_hold
 
 report_corner_timing "Before repair"
 
+
 # Repair, with the changed nets routed again. Hold repair may use the
-# delay cells, as after the tree.
+# delay cells, as after the tree. The resizer puts a hold cell at a net's
+# driver, which for a port path is the pin, and that cell then drives the
+# wire across the block (-91.6 ps at SS on feature_in_data[210] in a trial
+# of release 1.4). Port paths are therefore hidden from these repairs by
+# 100 ps more credit, and their own delays beside the registers are sized
+# at the end of the stage.
+credit_port_hold 100
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
@@ -146,6 +155,35 @@ foreach inst $locked {
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
 estimate_parasitics -global_routing
+
+# Port hold delays sized again on the routed wires and the clock as it now
+# stands. A cell's size changed after the global-route estimate leaves the
+# estimate unusable for the resizer's repairs (EST-0104), even after a new
+# route, so this comes last. Each round times every endpoint first, then
+# resizes, legalizes and routes again.
+credit_port_hold
+set port_hold_placed {}
+foreach inst [movable_cells] {
+  if { ![string match port_hold_* [$inst getName]] } {
+    lappend port_hold_placed $inst
+  }
+}
+proc port_hold_route {} {
+  legalize_new_cells $::port_hold_placed
+  global_route -congestion_iterations 30 \
+    -congestion_report_file $::reports/global_route_port_hold_congestion.rpt
+  estimate_parasitics -global_routing
+}
+set port_hold_round 0
+proc port_hold_parasitics {} {
+  if { [incr ::port_hold_round] > 1 } {
+    port_hold_route
+  }
+}
+repair_port_hold $::env(REGISTER_HOLD_MARGIN) $::env(SETUP_SLACK_MARGIN) port_hold_parasitics 1
+port_hold_route
+check_placement -verbose
+report_corner_timing "After the port hold delays"
 
 report_corner_timing "After repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -29,9 +29,18 @@ proc end_columns {} {
 proc legalize_new_cells { old_cells } {
   set block [ord::get_db_block]
   set old [dict create]
+  set locked {}
   foreach inst $old_cells {
+    set name [$inst getName]
+    dict set old $name 1
+    # A cell that a repair resized since movable_cells listed it may
+    # overlap its neighbours now, so it is legalized with the new ones.
+    if { [dict exists $::listed_masters $name] \
+           && [dict get $::listed_masters $name] ne [[$inst getMaster] getName] } {
+      continue
+    }
     $inst setPlacementStatus LOCKED
-    dict set old [$inst getName] 1
+    lappend locked $inst
   }
 
   # A new buffer starts at the centre of its loads, so that it settles
@@ -69,15 +78,18 @@ proc legalize_new_cells { old_cells } {
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
   }
-  foreach inst $old_cells {
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
+# Placed cells, with their masters as they stand now
+set listed_masters [dict create]
 proc movable_cells {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { [$inst getPlacementStatus] eq "PLACED" } {
       lappend cells $inst
+      dict set ::listed_masters [$inst getName] [[$inst getMaster] getName]
     }
   }
   return $cells

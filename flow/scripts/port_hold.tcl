@@ -38,29 +38,94 @@ proc hold_chain { need cells gains } {
   }
 }
 
+# Sizes for a chain of a fixed length that give at least the needed delay,
+# each position grown one size at a time from the smallest cell
+proc sized_chain { need length cells gains } {
+  set sizes [lrepeat $length 0]
+  set total [expr { $length * [dict get $gains [lindex $cells 0]] }]
+  while { $total < $need } {
+    set smallest -1
+    for { set position 0 } { $position < $length } { incr position } {
+      set size [lindex $sizes $position]
+      if { $size < [llength $cells] - 1 && ($smallest < 0 || $size < [lindex $sizes $smallest]) } {
+        set smallest $position
+      }
+    }
+    if { $smallest < 0 } {
+      break
+    }
+    set size [lindex $sizes $smallest]
+    set total [expr { $total - [dict get $gains [lindex $cells $size]] \
+      + [dict get $gains [lindex $cells [expr { $size + 1 }]]] }]
+    lset sizes $smallest [expr { $size + 1 }]
+  }
+  return [lmap size $sizes { lindex $cells $size }]
+}
+
+# The delay cells in front of an endpoint, from the port's side to the
+# register's. A cell that setup repair has resized to a buffer ends it.
+proc existing_chain { pin } {
+  set chain {}
+  set net [get_nets -quiet -of_objects $pin]
+  while { $net ne "" } {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 || [$driver is_top_level_port] } {
+      break
+    }
+    set inst [$driver instance]
+    if { ![string match port_hold_* [get_full_name $inst]] \
+           || [get_property $inst ref_name] ni $::env(PORT_HOLD_CELLS) } {
+      break
+    }
+    set chain [linsert $chain 0 [get_full_name $inst]]
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+  }
+  return $chain
+}
+
 # margin: hold slack to reach (ps); setup_margin: setup slack to keep (ps);
-# parasitics: the command that estimates the wires
-proc repair_port_hold { margin setup_margin parasitics } {
+# parasitics: the command that estimates the wires at the start of a round;
+# resize_only: 0 to add cells to the chains that lack hold, 1 to keep every
+# chain's cells and size them afresh from the hold that the path would
+# have without them, so that a chain shrinks once the clock or the wires
+# have moved. The two never mix in one session: after insert_buffer a
+# resize or removal, and after a global-route estimate an insert_buffer,
+# left the estimate inconsistent (EST-0104). So after the tree chains only
+# grow, and at global route they only change size, shrinking in the first
+# round while later rounds give back what it took too far.
+proc repair_port_hold { margin setup_margin parasitics { resize_only 0 } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells $::env(PORT_HOLD_CELLS)
 
-  # Starting guesses of each cell's delay beside a register at the fast
-  # corner and its cost at the slow one; each round measures them again.
+  # Starting figures of each cell's hold gain and setup cost, as run 022
+  # measured them beside the registers; each round measures them again.
+  # Guesses of a third of these had made the first round put in chains of
+  # up to three times the delay that was missing.
   set gains [dict create]
   set costs [dict create]
-  set step 1
-  foreach cell $cells {
-    dict set gains $cell [expr { 8.0 * $step }]
-    dict set costs $cell [expr { 25.0 * $step }]
-    incr step
+  foreach cell $cells gain {12.6 23.2 33.5 47.9} cost {35.6 51.4 72.7 99.1} {
+    dict set gains $cell $gain
+    dict set costs $cell $cost
   }
 
   set ends [port_hold_endpoints]
   set chains [dict create]
+  foreach pin $ends {
+    set chain [existing_chain $pin]
+    if { [llength $chain] > 0 } {
+      dict set chains [get_full_name $pin] [list $pin $chain 0 0 0]
+    }
+  }
+  puts "Port hold: [dict size $chains] endpoints start with a chain"
+
   set serial 0
+  while { [$block findInst port_hold_$serial] ne "NULL" } {
+    incr serial
+  }
   set inserted 0
-  for { set round 1 } { $round <= 6 } { incr round } {
+  set resized 0
+  for { set round 1 } { $round <= 8 } { incr round } {
     {*}$parasitics
 
     # Measure what the last round's new chains gave
@@ -86,22 +151,37 @@ proc repair_port_hold { margin setup_margin parasitics } {
       dict set costs $cell [expr { max(1.0, $setup / [llength $samples]) }]
     }
 
-    set changes 0
+    # On the global-route estimate every endpoint is timed before any
+    # change, since a timing query between resizes left it inconsistent
+    # (EST-0104). On the placement estimate the endpoints are timed as
+    # they come, as in release 1.3.
+    set states {}
     foreach pin $ends {
+      if { $resize_only } {
+        lappend states [list $pin [get_property $pin slack_min] [get_property $pin slack_max]]
+      } else {
+        lappend states [list $pin]
+      }
+    }
+    set changes 0
+    foreach state $states {
+      lassign $state pin hold setup
+      if { !$resize_only } {
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+      }
       set name [get_full_name $pin]
-      set hold [get_property $pin slack_min]
-      set setup [get_property $pin slack_max]
       set chain {}
       if { [dict exists $chains $name] } {
         set chain [lindex [dict get $chains $name] 1]
         dict set chains $name [lreplace [dict get $chains $name] 4 4 0]
       }
-      if { $hold >= $margin } {
+      if { [llength $chain] == 0 && $hold >= $margin } {
         continue
       }
 
-      # The whole chain that gives what is missing on top of what the
-      # present one gives, grown from the present one
+      # What the present chain gives, and the chain that the bare path
+      # needs
       set present 0.0
       set present_cost 0.0
       set masters {}
@@ -111,12 +191,34 @@ proc repair_port_hold { margin setup_margin parasitics } {
         set present [expr { $present + [dict get $gains $cell] }]
         set present_cost [expr { $present_cost + [dict get $costs $cell] }]
       }
-      set wanted [hold_chain [expr { $margin - $hold + $present }] $cells $gains]
+      set need [expr { $margin - $hold + $present }]
+      if { $resize_only } {
+        set wanted [sized_chain $need [llength $chain] $cells $gains]
+      } elseif { $hold < $margin } {
+        set wanted [concat $masters [hold_chain [expr { $margin - $hold }] $cells $gains]]
+      } else {
+        continue
+      }
+      if { $wanted eq $masters } {
+        continue
+      }
       set cost 0.0
       foreach cell $wanted {
         set cost [expr { $cost + [dict get $costs $cell] }]
       }
-      if { $setup - ($cost - $present_cost) < $setup_margin } {
+      if { $resize_only && $round > 1 && $cost < $present_cost } {
+        continue
+      }
+      # Giving back what the first round took too far restores a chain that
+      # setup had already paid for.
+      set giving_back [expr { $resize_only && $round > 1 }]
+      if { !$giving_back && $cost > $present_cost && $setup - ($cost - $present_cost) < $setup_margin } {
+        continue
+      }
+      # A chain that holds the margin stays unless a shorter one saves at
+      # least a smallest cell's cost.
+      if { $cost <= $present_cost && $hold >= $margin \
+             && $present_cost - $cost < [dict get $costs [lindex $cells 0]] } {
         continue
       }
 
@@ -124,23 +226,27 @@ proc repair_port_hold { margin setup_margin parasitics } {
       set location [list [expr { [lindex $location 0] / double($dbu) }] \
         [expr { [lindex $location 1] / double($dbu) }]]
       set fresh [expr { [llength $chain] == 0 && [llength $wanted] == 1 }]
+      set kept {}
       set index 0
-      foreach cell $wanted {
-        if { $index < [llength $chain] } {
-          set inst [$block findInst [lindex $chain $index]]
-          if { [[$inst getMaster] getName] ne $cell } {
-            replace_cell $inst $cell
-            incr changes
-          }
-        } else {
-          set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
-            -buffer_name port_hold_$serial -net_name port_hold_net_$serial]
-          lappend chain [get_full_name $buffer]
-          incr serial
-          incr inserted
+      foreach inst_name $chain {
+        set inst [$block findInst $inst_name]
+        set cell [lindex $wanted $index]
+        if { [[$inst getMaster] getName] ne $cell } {
+          replace_cell [get_cells $inst_name] $cell
+          incr resized
           incr changes
         }
+        lappend kept $inst_name
         incr index
+      }
+      set chain $kept
+      foreach cell [lrange $wanted [llength $chain] end] {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+          -buffer_name port_hold_$serial -net_name port_hold_net_$serial]
+        lappend chain [get_full_name $buffer]
+        incr serial
+        incr inserted
+        incr changes
       }
       dict set chains $name [list $pin $chain $hold $setup $fresh]
     }
@@ -151,5 +257,9 @@ proc repair_port_hold { margin setup_margin parasitics } {
       break
     }
   }
-  puts "Port hold: $inserted delay cells on [dict size $chains] endpoints"
+  set cells_now 0
+  dict for { name entry } $chains {
+    incr cells_now [llength [lindex $entry 1]]
+  }
+  puts "Port hold: $inserted delay cells inserted, $resized resized, $cells_now on [dict size $chains] endpoints"
 }
