@@ -15,18 +15,3 @@ warp_engine,standard_cell_power_mw,15.4079
 warp_engine,synth_cells,22982
 warp_engine,timed_endpoints,15694
 warp_engine,wire_length_um,238803
-warp_engine_eco,bench_footprints_per_cycle,0.9672
-warp_engine_eco,bench_latency_cycles,15
-warp_engine_eco,cell_area_um2,3900.44
-warp_engine_eco,core_area_um2,14055.7
-warp_engine_eco,die_area_um2,14651.3
-warp_engine_eco,excepted_endpoints,252
-warp_engine_eco,exceptions,10
-warp_engine_eco,hold_slack_ns,0.000788
-warp_engine_eco,max_delays_ns,1
-warp_engine_eco,period_ns,1
-warp_engine_eco,power_mw,56.9664
-warp_engine_eco,setup_slack_ns,0.010096
-warp_engine_eco,synth_cells,22982
-warp_engine_eco,timed_endpoints,15692
-warp_engine_eco,wire_length_um,250096
