@@ -229,3 +229,12 @@ SRAMs.
      - as run 022
      - as run 022
      - as run 022
+   * - :doc:`024-grade-trials`
+     - the grade's flow to global route in scratch builds, port hold and
+       global-route estimate reworked
+     - +6.7 (global route)
+     - 0
+     - +9.6 fast (global route)
+     - 0 (global route)
+     - not routed
+     - not routed

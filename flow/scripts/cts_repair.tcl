@@ -44,6 +44,10 @@ legalize_new_cells $placed
 estimate_parasitics -placement
 report_corner_timing "After the port hold delays"
 
+# Setup repair would size the delay cells up into buffers, which give no
+# hold, so they stay as they are until the stage is written.
+set_dont_touch [get_cells -quiet port_hold_*]
+
 # Flavours
 # Before the setup and hold passes, so that they see the recovered cells
 recover_flavours $::env(RECOVERY_SLACK_MARGIN) $::env(RECOVERY_FLAVOUR)
@@ -72,4 +76,5 @@ report_design_area
 report_clock_groups slow
 report_clock_groups fast
 
+unset_dont_touch [get_cells -quiet port_hold_*]
 write_db $::env(RESULTS_DIR)/4_2_cts_repair.odb

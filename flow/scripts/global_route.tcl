@@ -41,8 +41,11 @@ report_corner_timing "Before repair"
 # wire across the block (-91.6 ps at SS on feature_in_data[210] in a trial
 # of release 1.4). Port paths are therefore hidden from these repairs by
 # 100 ps more credit, and their own delays beside the registers are sized
-# at the end of the stage.
+# at the end of the stage. Setup repair would size those delays up into
+# buffers, which give no hold (four feature bus and refill bits lost 17 ps
+# so in a trial), so they stay as they are until then.
 credit_port_hold 100
+set_dont_touch [get_cells -quiet port_hold_*]
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
@@ -162,6 +165,7 @@ estimate_parasitics -global_routing
 # route, so this comes last. Each round times every endpoint first, then
 # resizes, legalizes and routes again.
 credit_port_hold
+unset_dont_touch [get_cells -quiet port_hold_*]
 set port_hold_placed {}
 foreach inst [movable_cells] {
   if { ![string match port_hold_* [$inst getName]] } {
