@@ -1253,14 +1253,14 @@ power-estimate`` on release 1.3's activity at 1.0 GHz, before any routing.
      - Register to register and the logic input paths pass at global
        route. Run 014 had +230 ps at 1.0 GHz before any recovery, +63 ps
        at the grade. Power rises by part of 1.3's 0.78 mW of recovery.
-   * - Port hold chains sized both ways: each round of the step after
-       the tree sizes an endpoint's chain afresh from the hold of its bare
-       path, with run 022's measured cell delays as the first guess, and
-       sizes down a chain that gives too much. The chains aim 5
-       ps above the margin there, for the hold that global route takes.
+   * - Port hold chains sized on measured delays: the step after the
+       tree starts from run 022's measured cell delays, where it had
+       guessed a third of them, and aims 5 ps above the margin, for the
+       hold that global route takes.
        At global route the port paths are hidden from the resizer's hold
-       repair, which would put its cell at the pin, and at the end of the
-       stage each chain is resized to the margin on the routed wires.
+       repair, which would put its cell at the pin, the delay cells are
+       dont_touch while the resizer works, and at the end of the stage
+       each chain is resized to the margin on the routed wires.
      - The refill and feature bus inputs pass with some 100 ps or more,
        since their chains carry 184 to 334 ps at SS; fewer and smaller
        delay cells, and less power in them.

@@ -261,6 +261,40 @@ Release 1.3 adds three checks of its own:
        layout and goals only): ``fail standard_cell_power_mw: 18.146 (at
        most 16.33)``
 
+Release 1.4
+-----------
+
+Release 1.4 changes no RTL, model, bench or case file: the RTL is that of
+commit e8bce56 and the locked bench passes unchanged, so every run covers
+what it covered in release 1.3. The netlist is also release 1.3's, since
+synthesis still maps for 1.0 GHz (``constraints/synth.sdc``); apart from
+the source paths in its attributes a fresh synthesis equals run 022's.
+What is new is the grade's mode, so the checks that read a mode's
+constraints or views cover ``func_1g2`` beside ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it now covers
+   * - ``make check-views``
+     - the ``func_1g2`` models at SS and FF: pins, area, supplies, and the
+       fast clock-to-output under the slow one
+   * - ``make check-model``
+     - the ``func_1g2`` models against flat timing at 0.833 ns
+   * - ``make check-sdc``
+     - the delivered ``func_1g2`` constraints at SS and FF against the
+       worst slacks of the grade's signoff run
+   * - ``make check-hold``
+     - hold by endpoint class in ``func_1g2`` at SS, TT and FF
+   * - CI
+     - signoff's lock check and ``--early`` on the grade's configuration
+       as well
+
+``make path-classes`` counts failing endpoints by class and splits the
+input classes' delay. It is a measurement, not a check: it fails only when
+OpenROAD or its reports fail.
+
 Hand-off views
 --------------
 
