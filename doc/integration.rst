@@ -219,9 +219,10 @@ reset.
 The 1.2 GHz grade
 ~~~~~~~~~~~~~~~~~
 
-From release 1.4 the same layout and views also serve the premium parts,
-whose cluster clocks ``core_clk`` at 1.2 GHz (0.833 ns) at the same slow
-corner, uncertainty and derates. The mode is ``func_1g2``
+Release 1.4, which is not yet built or signed off, is to serve the
+premium parts with the same layout and views. Their cluster clocks
+``core_clk`` at 1.2 GHz (0.833 ns) at the same slow corner, uncertainty
+and derates. The mode is ``func_1g2``
 (``constraints/func_1g2.sdc``, delivered as ``warp_engine_func_1g2_ss.sdc``
 and ``warp_engine_func_1g2_ff.sdc``). Each interface keeps its share of
 the core period, which is the cluster's split between the block and its

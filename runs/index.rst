@@ -238,3 +238,12 @@ SRAMs.
      - 0 (global route)
      - not routed
      - not routed
+   * - :doc:`025-first-build-1.4`
+     - first clean build of release 1.4, stopped in detailed routing with 5
+       violations left after 19 iterations
+     - +6.7 (global route)
+     - 0
+     - +9.6 fast (global route)
+     - 0 (global route)
+     - 5 (router, not finished)
+     - not finished

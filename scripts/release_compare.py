@@ -51,6 +51,8 @@ def main():
     parser.add_argument("before", help="report.json of the earlier release")
     parser.add_argument("after", help="report.json of the later release")
     parser.add_argument("--names", nargs=2, default=("before", "after"))
+    parser.add_argument("--modes", nargs="+", default=list(MODES),
+                        help="modes to compare; one that the earlier run lacks reads n/a there")
     arguments = parser.parse_args()
     reports = [load(arguments.before), load(arguments.after)]
     items = [slack_items(report) for report in reports]
@@ -58,17 +60,20 @@ def main():
 
     # Slack by mode and corner
     rows = []
-    for mode in MODES:
+    for mode in arguments.modes:
         for corner in CORNERS:
             for kind in ("setup", "hold"):
                 row = [f"{kind}, {mode}, {corner}"]
-                values = []
-                for report in reports:
-                    key = f"{kind}_slack_{mode}_{corner}_ns"
-                    if key not in report["figures"]:
-                        sys.exit(f"no figure {key}")
-                    values.append(report["figures"][key] * 1000)
-                row += [f"{value:+.2f}" for value in values] + [f"{values[1] - values[0]:+.2f}"]
+                key = f"{kind}_slack_{mode}_{corner}_ns"
+                if key not in reports[1]["figures"]:
+                    sys.exit(f"no figure {key} in {arguments.after}")
+                after_value = reports[1]["figures"][key] * 1000
+                if key in reports[0]["figures"]:
+                    before_value = reports[0]["figures"][key] * 1000
+                    row += [f"{before_value:+.2f}", f"{after_value:+.2f}",
+                            f"{after_value - before_value:+.2f}"]
+                else:
+                    row += ["n/a", f"{after_value:+.2f}", ""]
                 rows.append(row)
     print(table(["Slack, ps", before, after, "change"], rows))
 

@@ -26,6 +26,18 @@ check; see the release notes). Release 1.2's
 change (CONTROL bit 3, full forward) is now part of the RTL, model and
 bench.
 
+**Release 1.4, a 1.2 GHz speed grade, is under way and not signed off.**
+One layout is to serve both parts, closed at 0.833 ns in the grade's mode
+`func_1g2` (each interface keeps its share of the period) while it meets
+every limit of 1.0 GHz and release 1.3's power bound. Its constraints,
+the grade's sign-off configuration (`signoff/warp_engine_1g2.toml`), the
+measurement of release 1.3 at 0.833 ns (run 023: 325 failing endpoints,
+worst -134.7 ps) and the flow's changes (run 024) have landed. The flow
+reached global route at the grade with +6.7 ps of setup and hold met, at
+an estimated 15.59 mW of standard-cell power at 1.0 GHz (release 1.3: 15.43
+mW on the same estimate). The release build has not finished yet, so no
+figure of release 1.4 at sign-off exists.
+
 Release 1.2 is commit 9db1134 (run 018), release 1.1 commit f8dc7b1 (run
 014) and release 1.0 commit 0517444 (run 009). Each is rebuilt by `make
 signoff` in a checkout of its commit, but signoff's lock check now fails
@@ -117,6 +129,16 @@ Closed:
   (now -10.5 to +20.2 ps) and a post-route ECO of a few dozen cells (now
   14), and the thin refill hold of 1.2 (now +28.2 ps on `refill_data[224]`,
   +5.3 ps on the worst refill bit).
+- Release 1.4's plan and first steps: the specification's section
+  "Release 1.4" with the grade's budgets by share, review rows RV-15 to
+  RV-20, the grade's mode `func_1g2` (`constraints/func_1g2.sdc`, both
+  functional SDCs reading `constraints/functional.sdc`), its sign-off
+  configuration with the locked `signoff/warp_engine_1g2.limits.toml`
+  (lock check and `--early` in CI), views, SDC and hold checks for
+  `func_1g2`, the measurement of release 1.3 at 0.833 ns by endpoint
+  class (`make path-classes`, run 023), and the flow closed in `func_1g2`
+  with port hold chains sized on measured delays and resized at global
+  route (run 024).
 - The project's own checks, each seen to fail once on a bad input: model
   self-test and cases, four-state reset simulation, scan shift through all
   16 chains of the final netlist, floorplan, scan and spare targets on the
@@ -126,11 +148,24 @@ Closed:
   pins against release 1.2's, and the power split.
 
 Open:
-- The setup gap between global route and extraction is 25.9 ps against an
-  aim of about 15 (17.4 ps in 1.1). The registers' insertion delay reads
-  21.1 ps shorter on extraction than at global route, and the feature bus
-  inputs carry it; the ECO closed it with 14 cells. It was not traced
-  further.
+- Release 1.4 is not built or signed off. Its first clean build (run 025,
+  commit cac5a61, from a fresh clone) passed global route at the grade
+  and was still in detailed routing when the session had to land: 5
+  violations (M3 spacing and short, M6 shorts) stayed through the
+  router's stubborn-tile iterations, where release 1.3 reached 0 by its
+  tenth. The build was stopped with the session. Sign-off of both
+  configurations, `--release`, the metal-only trial with DRC and LVS,
+  power at both clocks and the records of release 1.4 follow from the
+  next build.
+- The setup gap between global route and extraction was 25.9 ps in
+  release 1.3 against an aim of about 15. Its cause is traced (run 024
+  and the specification's section "Release 1.4"): global route counts the
+  clock nets about a quarter longer than the router draws them, and the
+  root nets' double spacing lowers their coupling, so the clock read 21 ps
+  late. The global-route stage now uses wire values fitted to the
+  extracted clock nets, which re-read release 1.3's routed database within
+  2.7 ps of extraction; the gap of a routed 1.4 build is not measured
+  yet.
 - Five input port paths hold less than 6 ps at FF (worst +4.33 ps,
   `feature_in_data[155]`); port paths keep the margin of release 1.0 by
   design, and signoff's hold passes.
@@ -159,15 +194,16 @@ OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and gzip.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff`, the model's self-test and the four-state reset check, the flow through global placement with its checks, `signoff --early` on the placed database, and the scan shift |
+| `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff`, the lock check of the grade's configuration, the model's self-test and the four-state reset check, the flow through global placement with its checks, `signoff --early` of both configurations on the placed database, and the scan shift |
 | `make synth` | synthesis at the slow corner into `build/flow/results/1_synth.v` |
 | `make place` | floorplan, power grid, scan, global and detailed placement, repair |
 | `make check` | the floorplan and scan check on the placed database |
 | `make gds` | clock tree, repair, global and detailed route, ECO, fill and GDS |
 | `make views RUN=label` | the hand-off views and `MANIFEST.json` in `build/flow/views`, read back against the routed block; `make check-model`, `make check-sdc` and `make check-pins` hold them to the routed netlist, signoff's report and release 1.2's pins |
 | `make picture` | the routed layout from the GDS and the floorplan by unit from the final database, in `build/flow/reports` |
-| `make signoff` | release 1.3 from a clean checkout to GDS and its views, `signoff run signoff/warp_engine.toml` and the project's checks (add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`); run 022 took 84 minutes on 8 threads, 49 of them in detailed routing |
-| `make check-hold` | hold by endpoint class on signoff's layout, both modes at SS, TT and FF |
+| `make signoff` | the block from a clean checkout to GDS and its views, closed in `func_1g2` (`TIMING_MODE=func` closes it at 1.0 GHz alone), then `signoff run` on `signoff/warp_engine.toml` (1.0 GHz part) and on `signoff/warp_engine_1g2.toml` (1.2 GHz part), and the project's checks (add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`); run 022 (release 1.3, one configuration) took 84 minutes on 8 threads, 49 of them in detailed routing |
+| `make check-hold` | hold by endpoint class on signoff's layout, in `func`, `func_1g2` and `shift` at SS, TT and FF |
+| `make path-classes` | failing endpoints by class in one mode on a routed database, the worst path of each class and the parts of each input class's delay (`CLASS_MODE`, `CLASS_DB`, `CLASS_SPEF`) |
 | `make power-split` | the standard cells' power of a signoff run by class, unit, clock gate, clock tree level and bus (`POWER_SIGNOFF_DIR`, by default `build/signoff/warp_engine`) |
 | `make power-estimate` | the standard cells' power of a flow database on a signoff run's activity, at TT on an estimate or an extraction, or its leakage at SS (`POWER_ESTIMATE_DB`, `POWER_ESTIMATE_ACTIVITY`, `POWER_ESTIMATE_CORNER`) |
 | `make eco-trial-signoff` | the metal-only trial on the final database and its signoff run (`signoff/warp_engine_eco_trial.toml`) |
