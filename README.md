@@ -32,11 +32,12 @@ One layout is to serve both parts, closed at 0.833 ns in the grade's mode
 every limit of 1.0 GHz and release 1.3's power bound. Its constraints,
 the grade's sign-off configuration (`signoff/warp_engine_1g2.toml`), the
 measurement of release 1.3 at 0.833 ns (run 023: 325 failing endpoints,
-worst -134.7 ps) and the flow's changes (run 024) have landed. The flow
-reached global route at the grade with +6.7 ps of setup and hold met, at
-an estimated 15.59 mW of standard-cell power at 1.0 GHz (release 1.3: 15.43
-mW on the same estimate). The release build has not finished yet, so no
-figure of release 1.4 at sign-off exists.
+worst -134.7 ps) and the flow's changes (run 024) have landed. The first
+clean build of release 1.4 (run 025, commit cac5a61) reached global route
+at the grade with +6.7 ps of setup and hold met, at an estimated 15.59 mW
+of standard-cell power at 1.0 GHz (release 1.3: 15.43 mW on the same
+estimate), but detailed routing stalled at five violations and the build
+was stopped there, so no figure of release 1.4 at sign-off exists.
 
 Release 1.2 is commit 9db1134 (run 018), release 1.1 commit f8dc7b1 (run
 014) and release 1.0 commit 0517444 (run 009). Each is rebuilt by `make
@@ -149,14 +150,14 @@ Closed:
 
 Open:
 - Release 1.4 is not built or signed off. Its first clean build (run 025,
-  commit cac5a61, from a fresh clone) passed global route at the grade
-  and was still in detailed routing when the session had to land: 5
-  violations (M3 spacing and short, M6 shorts) stayed through the
-  router's stubborn-tile iterations, where release 1.3 reached 0 by its
-  tenth. The build was stopped with the session. Sign-off of both
-  configurations, `--release`, the metal-only trial with DRC and LVS,
-  power at both clocks and the records of release 1.4 follow from the
-  next build.
+  commit cac5a61, from a fresh clone) passed global route at the grade,
+  but detailed routing kept 5 violations (M3 spacing and short, M6
+  shorts) through six stubborn-tile iterations, where release 1.3 reached
+  0 by its tenth, and the build was stopped after 19 iterations. Sign-off
+  of both configurations, `--release`, the metal-only trial with DRC and
+  LVS, power at both clocks and the records of release 1.4 follow from
+  the next build. The checks extended to `func_1g2` (views, models, SDC,
+  hold) have not yet run on a build of it.
 - The setup gap between global route and extraction was 25.9 ps in
   release 1.3 against an aim of about 15. Its cause is traced (run 024
   and the specification's section "Release 1.4"): global route counts the
