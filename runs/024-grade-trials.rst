@@ -27,7 +27,7 @@ Port hold chains
 With run 022's measured cell delays as the first guess the step after the
 tree put 997 delay cells on 909 endpoints (run 022: 1,070 on 884 at a 5 ps
 lower aim), and its second round measured the gains within 3 ps of the
-guesses. Four faults of OpenROAD's estimate shaped the step
+guesses. Three faults of OpenROAD's estimate shaped the step
 (``EST-0104 inconsistent parasitics state``):
 
 - resizing a delay cell that insert_buffer had placed in the same
