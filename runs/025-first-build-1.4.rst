@@ -52,3 +52,9 @@ global route is that of release 1.3 (9,499 against 9,483 um2, 68% and 67%
 of the rows), so density alone is an unlikely cause. A candidate is the
 full global route that follows the resizing of the port hold cells at the
 end of the stage, whose guides, not incremental ones, went to the router.
+
+``runs/placed-1.4.png`` shows this run's cells after global route coloured
+by unit (``flow/scripts/cell_dump.tcl`` and
+``flow/scripts/placement_picture.py`` on ``5_1_global_route.odb``): 27,021
+cells and SRAMs, with the same unit layout as release 1.3's
+``runs/floorplan.png``. No routed picture of release 1.4 exists.

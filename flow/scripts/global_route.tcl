@@ -34,7 +34,6 @@ credit_port_hold
 
 report_corner_timing "Before repair"
 
-
 # Repair, with the changed nets routed again. Hold repair may use the
 # delay cells, as after the tree. The resizer puts a hold cell at a net's
 # driver, which for a port path is the pin, and that cell then drives the
@@ -187,7 +186,6 @@ proc port_hold_parasitics {} {
 repair_port_hold $::env(REGISTER_HOLD_MARGIN) $::env(SETUP_SLACK_MARGIN) port_hold_parasitics 1
 port_hold_route
 check_placement -verbose
-report_corner_timing "After the port hold delays"
 
 report_corner_timing "After repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

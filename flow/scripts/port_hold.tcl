@@ -206,12 +206,12 @@ proc repair_port_hold { margin setup_margin parasitics { resize_only 0 } } {
       foreach cell $wanted {
         set cost [expr { $cost + [dict get $costs $cell] }]
       }
-      if { $resize_only && $round > 1 && $cost < $present_cost } {
+      # After the first round of resizing a chain only gives back what that
+      # round took too far, which setup had already paid for.
+      set giving_back [expr { $resize_only && $round > 1 }]
+      if { $giving_back && $cost < $present_cost } {
         continue
       }
-      # Giving back what the first round took too far restores a chain that
-      # setup had already paid for.
-      set giving_back [expr { $resize_only && $round > 1 }]
       if { !$giving_back && $cost > $present_cost && $setup - ($cost - $present_cost) < $setup_margin } {
         continue
       }
@@ -226,20 +226,13 @@ proc repair_port_hold { margin setup_margin parasitics { resize_only 0 } } {
       set location [list [expr { [lindex $location 0] / double($dbu) }] \
         [expr { [lindex $location 1] / double($dbu) }]]
       set fresh [expr { [llength $chain] == 0 && [llength $wanted] == 1 }]
-      set kept {}
-      set index 0
-      foreach inst_name $chain {
-        set inst [$block findInst $inst_name]
-        set cell [lindex $wanted $index]
-        if { [[$inst getMaster] getName] ne $cell } {
+      foreach inst_name $chain cell [lrange $wanted 0 [expr { [llength $chain] - 1 }]] {
+        if { [[[$block findInst $inst_name] getMaster] getName] ne $cell } {
           replace_cell [get_cells $inst_name] $cell
           incr resized
           incr changes
         }
-        lappend kept $inst_name
-        incr index
       }
-      set chain $kept
       foreach cell [lrange $wanted [llength $chain] end] {
         set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
           -buffer_name port_hold_$serial -net_name port_hold_net_$serial]
