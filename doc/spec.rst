@@ -1276,3 +1276,17 @@ power-estimate`` on release 1.3's activity at 1.0 GHz, before any routing.
        values read the registers' mean insertion 0.2 ps from extraction
        and setup 2.7 ps from it, against 23.4 and 17.7 ps with the
        platform's values.
+   * - SRAM pin edges held back in global route: over a strip from 1 um
+       inside each SRAM's pin edge to the halo's outer edge, global route
+       counts half of M5 and M6 as taken
+       (``SRAM_PIN_EDGE_ADJUSTMENT``, ``SRAM_PIN_EDGE_LAYERS``), and
+       detailed routing ends by its 24th iteration with its markers
+       listed. Run 025's route kept two M6 shorts at bank 0's pin edge,
+       between the bank's write data jogs and feature bus wires, and its
+       global route had put 23% more M5 and 8% more M6 guides over that
+       edge than run 022's.
+     - Detailed routing reaches no violations by about its tenth
+       iteration, as release 1.3's did, and timing at global route stays
+       within a few ps of run 025's (+6.7 ps setup at SS, +9.6 ps hold at
+       FF), since the strips lie over the SRAMs and their halos, where no
+       cell stands.

@@ -51,7 +51,13 @@ RECOVERY_FLAVOUR := R
 
 # Routing
 GLOBAL_ROUTE_ADJUSTMENT := 0.09
-DETAILED_ROUTE_END_ITERATION := 64
+# M5 and M6 held back over each SRAM's pin edge (global_route.tcl)
+SRAM_PIN_EDGE_ADJUSTMENT := 0.5
+SRAM_PIN_EDGE_LAYERS := M5 M6
+# Release 1.3 routed clean by the tenth iteration. Release 1.4's first
+# build kept five markers from the fourteenth to the nineteenth, when it was
+# stopped; a route that stalls so ends by the 24th with its markers listed.
+DETAILED_ROUTE_END_ITERATION := 24
 
 # Fill and extraction
 # Fill follows the implant of its neighbours, so every flavour in use has
@@ -77,7 +83,8 @@ BACK_END_ENV = CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CTS_BUFFERS='$(CTS_BUFFERS)'
   PORT_HOLD_DRIFT='$(PORT_HOLD_DRIFT)' HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
   PORT_HOLD_CELLS='$(PORT_HOLD_CELLS)' SLEW_MARGIN='$(SLEW_MARGIN)' STRONG_SLEW_MARGIN='$(STRONG_SLEW_MARGIN)' \
   RECOVERY_SLACK_MARGIN='$(RECOVERY_SLACK_MARGIN)' RECOVERY_FLAVOUR='$(RECOVERY_FLAVOUR)' \
-  GLOBAL_ROUTE_ADJUSTMENT='$(GLOBAL_ROUTE_ADJUSTMENT)' \
+  GLOBAL_ROUTE_ADJUSTMENT='$(GLOBAL_ROUTE_ADJUSTMENT)' SRAM_PIN_EDGE_ADJUSTMENT='$(SRAM_PIN_EDGE_ADJUSTMENT)' \
+  SRAM_PIN_EDGE_LAYERS='$(SRAM_PIN_EDGE_LAYERS)' \
   DETAILED_ROUTE_END_ITERATION='$(DETAILED_ROUTE_END_ITERATION)' \
   RCX_RULES='$(RCX_RULES)' \
   TYPICAL_LIBERTY='$(strip $(call liberty,TT))'

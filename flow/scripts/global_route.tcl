@@ -19,6 +19,66 @@ source [file dirname [info script]]/route_rc.tcl
 set_global_routing_layer_adjustment \
   $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
 
+# SRAM pin edges
+# Each SRAM's pins stand on M4 along one side edge, and the router reaches
+# many of them through M5 and M6 jogs right over that edge. The west
+# feature bus crosses bank 0 on M6 and drops to the channel at the same
+# edge, and in release 1.4's first build the bank's write data also ran
+# up M5 over it. Detailed routing then kept two M6 shorts there, between
+# write data jogs and feature bus wires, through every late iteration.
+# Over bank 0's pin edge the first build's global route held 23% more M5
+# guides and 8% more M6 guides than release 1.3's, which routed clean.
+# Global routing counts M5 and M6 over the edge as free, so a strip from
+# 1 um inside the pin edge to the halo's outer edge keeps back part of
+# those layers for the pins' own jogs.
+proc sram_pin_strips {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] != "BLOCK" } {
+      continue
+    }
+    set box [$inst getBBox]
+    # The pin edge is the side edge nearest the signal pins' mean
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set sum [expr { $sum + ([$pin xMin] + [$pin xMax]) / 2.0 }]
+      incr count
+    }
+    if { $count == 0 } {
+      error "[$inst getName] has no connected signal pin"
+    }
+    set mean [expr { $sum / $count }]
+    set x0 [expr { [$box xMin] / double($dbu) }]
+    set x1 [expr { [$box xMax] / double($dbu) }]
+    set y0 [expr { [$box yMin] / double($dbu) }]
+    set y1 [expr { [$box yMax] / double($dbu) }]
+    if { abs($mean - [$box xMin]) < abs($mean - [$box xMax]) } {
+      lappend strips [list [expr { $x0 - $::env(MACRO_HALO) }] $y0 [expr { $x0 + 1.0 }] $y1]
+    } else {
+      lappend strips [list [expr { $x1 - 1.0 }] $y0 [expr { $x1 + $::env(MACRO_HALO) }] $y1]
+    }
+  }
+  if { [llength $strips] == 0 } {
+    error "no SRAM found for the pin edge strips"
+  }
+  return $strips
+}
+foreach strip [sram_pin_strips] {
+  foreach layer $::env(SRAM_PIN_EDGE_LAYERS) {
+    set_global_routing_region_adjustment $strip -layer $layer \
+      -adjustment $::env(SRAM_PIN_EDGE_ADJUSTMENT)
+  }
+  puts [format "SRAM pin edge strip (%.3f %.3f) to (%.3f %.3f): %s at %.0f%%" \
+    {*}$strip $::env(SRAM_PIN_EDGE_LAYERS) [expr { 100 * $::env(SRAM_PIN_EDGE_ADJUSTMENT) }]]
+}
+
 # Congestion is judged at the end of the route: any overflow left stops
 # the stage (GRT-0116), so detailed routing never starts on it.
 global_route -congestion_iterations 30 -congestion_report_file $reports/global_route_congestion.rpt \
