@@ -58,3 +58,40 @@ by unit (``flow/scripts/cell_dump.tcl`` and
 ``flow/scripts/placement_picture.py`` on ``5_1_global_route.odb``): 27,021
 cells and SRAMs, with the same unit layout as release 1.3's
 ``runs/floorplan.png``. No routed picture of release 1.4 exists.
+
+Markers of the stalled route
+----------------------------
+
+A second detailed route of this run's ``5_1_global_route.odb`` (12
+threads, a DRC report after every iteration, end at the 16th iteration)
+came down the same way (12119, 2788, 2417, 472, 234, 125, 112, 104, 84,
+62, 16, 8, 7, 7, 5, 5, 5 violations) and kept five markers:
+
+- two M6 shorts at bank 0's pin edge, near (19.0-19.5, 77.8-78.2): one
+  between a port hold net of the feature bus and the bank's
+  ``write_data[58]``, one between ``feature_in_data[216]`` and
+  ``write_data[57]``. Bank 0 stands mirrored at x 2.592 to 19.312 with
+  its pins on M4 along its east edge. Its write data came up M5 over the
+  edge and jogged on M6, where the west feature bus (256 bits from pins on
+  the west edge) crosses the bank on M6 and drops into channel 0-1.
+- an M3 short and two M3 spacing markers at x 23.1 to 23.2, y 64.0 to
+  64.5, between signal wires (one of them a leaf of the clock to bank 1's
+  write gate) and the via stack of the VDD strap of channel 0-1, the only
+  strap pair of that channel, which feeds its rails.
+
+Over bank 0's pin edge (x 18.3 to 20.8) this global route held more guides
+than run 022's: M5 498 against 405 (+23%), M4 780 against 681, M3 483
+against 432, M2 583 against 533, M6 552 against 511 (+8%) and M7 74
+against 63. Channel 0-1 (x 20.8 to 25.7) is about 94% filled with cells in
+both builds (350 input port buffers, some 310 flops and some 300 port hold
+cells); channel 6-7 is about 91% and channels 2-3 and 4-5 about 80%. A
+scripted rip-up and reroute of the marked nets on the routed database
+raised the count to over a thousand, with 474 M1 spacing markers that
+did not clear, as the ECO stage's notes foresee, and was dropped. The
+die outline is locked, so the channels cannot widen, and the straps feed
+the channel's rails, so they stay.
+
+The diagnostic route and the guide counts were scratch runs whose scripts
+are not in the repository; these figures cannot be made again from it.
+The change that follows from them (the SRAM pin edges held back in global
+route) is in the specification's section "Release 1.4", table "Changes".
