@@ -1278,13 +1278,17 @@ power-estimate`` on release 1.3's activity at 1.0 GHz, before any routing.
        platform's values.
    * - SRAM pin edges held back in global route: over a strip from 1 um
        inside each SRAM's pin edge to the halo's outer edge, global route
-       counts half of M5 and M6 as taken
+       counts half of M5 as taken
        (``SRAM_PIN_EDGE_ADJUSTMENT``, ``SRAM_PIN_EDGE_LAYERS``), and
        detailed routing ends by its 24th iteration with its markers
        listed. Run 025's route kept two M6 shorts at bank 0's pin edge,
        between the bank's write data jogs and feature bus wires, and its
        global route had put 23% more M5 and 8% more M6 guides over that
-       edge than run 022's.
+       edge than run 022's. Half of M6 held back as well left overflow
+       through four rounds of 30 extra iterations of global route, where
+       the router began to drop the clock nets' rules, and that build was
+       stopped (run 026): M6 is the only horizontal layer that crosses the
+       SRAMs, and the west feature bus crosses bank 0 on it.
      - Detailed routing reaches no violations by about its tenth
        iteration, as release 1.3's did, and timing at global route stays
        within a few ps of run 025's (+6.7 ps setup at SS, +9.6 ps hold at

@@ -51,9 +51,11 @@ RECOVERY_FLAVOUR := R
 
 # Routing
 GLOBAL_ROUTE_ADJUSTMENT := 0.09
-# M5 and M6 held back over each SRAM's pin edge (global_route.tcl)
+# M5 held back over each SRAM's pin edge (global_route.tcl). M6 as well
+# left overflow through four rounds of extra iterations, since M6 is the
+# only horizontal layer that crosses the SRAMs.
 SRAM_PIN_EDGE_ADJUSTMENT := 0.5
-SRAM_PIN_EDGE_LAYERS := M5 M6
+SRAM_PIN_EDGE_LAYERS := M5
 # Release 1.3 routed clean by the tenth iteration. Release 1.4's first
 # build kept five markers from the fourteenth to the nineteenth, when it was
 # stopped; a route that stalls so ends by the 24th with its markers listed.
