@@ -1294,3 +1294,12 @@ power-estimate`` on release 1.3's activity at 1.0 GHz, before any routing.
        within a few ps of run 025's (+6.7 ps setup at SS, +9.6 ps hold at
        FF), since the strips lie over the SRAMs and their halos, where no
        cell stands.
+   * - Route repair: markers that detailed routing leaves at its end
+       have their nets routed again with every other wire held, by the
+       metal-only trial's route and splice steps (``route_repair.tcl``,
+       ``ROUTE_REPAIR``), and the held nets are compared with the
+       router's database. Any marker left after that fails the stage.
+     - A routed database without markers even where the router stalls
+       on a few, as run 025's did, at the cost of a few nets rerouted
+       (some minutes); timing moves only on those nets, and the ECO after
+       extraction sees them.

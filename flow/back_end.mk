@@ -60,6 +60,9 @@ SRAM_PIN_EDGE_LAYERS := M5
 # build kept five markers from the fourteenth to the nineteenth, when it was
 # stopped; a route that stalls so ends by the 24th with its markers listed.
 DETAILED_ROUTE_END_ITERATION := 24
+# Markers left at the end are rerouted among held wires (ROUTE_REPAIR := 0
+# leaves them as the stage's failure)
+ROUTE_REPAIR := 1
 
 # Fill and extraction
 # Fill follows the implant of its neighbours, so every flavour in use has
@@ -110,7 +113,8 @@ STAMP_INPUTS_cts_repair = $(STAMP_DIR)/cts.sum $(SCRIPT_DIR)/cts_repair.tcl $(HE
 STAMP_INPUTS_global_route = $(STAMP_DIR)/cts_repair.sum $(SCRIPT_DIR)/global_route.tcl \
   $(SCRIPT_DIR)/route_rc.tcl $(HELPER_SCRIPTS)
 STAMP_INPUTS_detail_route = $(STAMP_DIR)/global_route.sum $(SCRIPT_DIR)/detail_route.tcl \
-  $(SCRIPT_DIR)/sram_route_guard.tcl
+  $(SCRIPT_DIR)/sram_route_guard.tcl $(SCRIPT_DIR)/route_repair.tcl $(SCRIPT_DIR)/eco_trial_route.tcl \
+  $(SCRIPT_DIR)/eco_trial_splice.tcl $(SCRIPT_DIR)/eco_wires.py
 STAMP_INPUTS_eco = $(STAMP_DIR)/detail_route.sum $(SCRIPT_DIR)/extract.tcl $(SCRIPT_DIR)/eco.tcl \
   $(HELPER_SCRIPTS)
 STAMP_INPUTS_finish = $(STAMP_DIR)/eco.sum $(SCRIPT_DIR)/finish.tcl $(HELPER_SCRIPTS)
@@ -120,6 +124,7 @@ STAMP_INPUTS_finish = $(STAMP_DIR)/eco.sum $(SCRIPT_DIR)/finish.tcl $(HELPER_SCR
 ECO_SETUP_MARGIN := 10
 ECO_ENV = ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)'
 STAMP_ENV_eco = $(ECO_ENV)
+STAMP_ENV_detail_route = ROUTE_REPAIR='$(ROUTE_REPAIR)'
 FINISH_ENV = FILL_CELLS='$(FILL_CELLS)'
 STAMP_ENV_finish = $(FINISH_ENV)
 
@@ -146,8 +151,44 @@ $(RESULTS_DIR)/4_2_cts_repair.odb: $(STAMP_DIR)/cts_repair.sum $(RESULTS_DIR)/4_
 $(RESULTS_DIR)/5_1_global_route.odb: $(STAMP_DIR)/global_route.sum $(RESULTS_DIR)/4_2_cts_repair.odb
 	$(call run_stage,global_route,$(BACK_END_ENV))
 
+# Markers that detailed routing leaves at its end are repaired on its
+# database: their nets are routed again with every other wire held
+# (route_repair.tcl and the metal-only trial's route and splice steps), and
+# the held nets are compared with the start. Any marker left after that
+# fails the stage.
 $(RESULTS_DIR)/5_2_detail_route.odb: $(STAMP_DIR)/detail_route.sum $(RESULTS_DIR)/5_1_global_route.odb
-	$(call run_stage,detail_route,$(BACK_END_ENV))
+	@rm -rf $(RESULTS_DIR)/5_2_detail_route_failed.odb $(ROUTE_REPAIR_DIR)
+	$(call run_stage,detail_route,$(BACK_END_ENV) ROUTE_REPAIR='$(ROUTE_REPAIR)')
+	@if [ -f $(RESULTS_DIR)/5_2_detail_route_failed.odb ]; then \
+	  $(MAKE) --no-print-directory route-repair; else test -f $@; fi
+
+ROUTE_REPAIR_DIR := $(BUILD_DIR)/route_repair
+ROUTE_REPAIR_ENV = ECO_TRIAL_DIR='$(ROUTE_REPAIR_DIR)' ECO_TRIAL_THREADS=8
+# $(1) script
+define route_repair_step
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(STAGE_ENV) $(BACK_END_ENV) $(ROUTE_REPAIR_ENV) $(OPENROAD) $(SCRIPT_DIR)/$(1).tcl \
+	  > $(ROUTE_REPAIR_DIR)/logs/$(1).log 2>&1 || { tail -40 $(ROUTE_REPAIR_DIR)/logs/$(1).log; exit 1; }; \
+	echo "   $$(( $$(date +%s) - start )) s, log in $(ROUTE_REPAIR_DIR)/logs/$(1).log"
+endef
+.PHONY: route-repair
+route-repair:
+	@test -f $(RESULTS_DIR)/5_2_detail_route_failed.odb || { echo "route-repair needs 5_2_detail_route_failed.odb"; exit 1; }
+	@rm -rf $(ROUTE_REPAIR_DIR)
+	@mkdir -p $(ROUTE_REPAIR_DIR)/logs $(ROUTE_REPAIR_DIR)/objects $(ROUTE_REPAIR_DIR)/results
+	$(call route_repair_step,route_repair)
+	@grep -E '^(Marker|Changed net|Route repair)' $(ROUTE_REPAIR_DIR)/logs/route_repair.log
+	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_wires.py hold $(ROUTE_REPAIR_DIR)/objects/patched.def \
+	  $(ROUTE_REPAIR_DIR)/objects/changed_nets.txt $(firstword $(LEF_FILES)) $(ROUTE_REPAIR_DIR)/objects/held.def
+	$(call route_repair_step,eco_trial_route)
+	@grep -E '^(Detailed route|Routed net)' $(ROUTE_REPAIR_DIR)/logs/eco_trial_route.log
+	$(call route_repair_step,eco_trial_splice)
+	@grep -E '^(Spliced net|\[INFO ANT-0002\])' $(ROUTE_REPAIR_DIR)/logs/eco_trial_splice.log
+	@echo "== held nets against the router's database"
+	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_wires.py compare $(ROUTE_REPAIR_DIR)/objects/patched.def \
+	  $(ROUTE_REPAIR_DIR)/results/final.def $(ROUTE_REPAIR_DIR)/objects/changed_nets.txt
+	@cp $(ROUTE_REPAIR_DIR)/results/final.odb $(RESULTS_DIR)/5_2_detail_route.odb
 
 # The last setup and hold misses are repaired on the routed database, on
 # parasitics extracted in a session of their own.

@@ -29,6 +29,12 @@ if { [file exists $reports/detail_route_drc.rpt] } {
 puts "Detailed route: $markers violations left"
 if { $markers > 0 } {
   write_db $::env(RESULTS_DIR)/5_2_detail_route_failed.odb
+  # The make rule then reroutes the markers' nets among held wires
+  # (route_repair.tcl), and fails if any marker is left after that.
+  if { $::env(ROUTE_REPAIR) } {
+    puts "Detailed route: $markers markers left for the route repair"
+    exit 0
+  }
   error "$markers routing violations left, listed in $reports/detail_route_drc.rpt"
 }
 check_antennas -report_file $reports/detail_route_antennas.rpt
