@@ -30,5 +30,14 @@ A build of the same commit with ``SRAM_PIN_EDGE_LAYERS=M5`` given to make
 (``make detail_route``, a scratch build, not a release run) passed global
 route without overflow in 1,052 s, with +6.3 ps setup at SS and +5.5 ps
 hold at FF after the repairs (run 025: +6.7 and +9.6 ps with the port
-credit), and went on to detailed routing. The next commit makes M5 alone
-the default (run 027).
+credit). Its detailed route reached no violations at the 12th iteration,
+in 1 h 57 min on 8 threads with another build sharing the machine::
+
+   9269 2442 1889 274 105 12 7 7 2 2 2 1 0   (violations, 0th to 12th)
+   Detailed route: 0 violations left
+
+against run 025's five violations from the 14th iteration on. Commit
+81794ab makes M5 alone the default. Its clean build (run 027) repeated
+the scratch build's global route log line for line and was stopped in
+detailed routing, since commit 7ea9954 added the route repair for markers
+left at the router's end; run 028 is the clean build of that commit.

@@ -247,3 +247,13 @@ SRAMs.
      - 0 (global route)
      - 5 (router, not finished)
      - not finished
+   * - :doc:`026-pin-edge-m6`
+     - M5 and M6 held back over the SRAMs' pin edges, stopped in global
+       route with overflow; M5 alone in a scratch build routed clean by the
+       12th iteration
+     - +6.3 (global route, M5 alone)
+     - 0
+     - +5.5 fast (global route, M5 alone)
+     - overflow (M5 and M6); 0 (M5 alone)
+     - 0 (router, M5 alone, scratch build)
+     - not finished
