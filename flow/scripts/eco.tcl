@@ -57,7 +57,9 @@ proc path_cells { path_delay slack_max corner } {
       if { [get_full_name $pin] eq $start } {
         set in_data 1
       }
-      if { $in_data && [get_property $pin direction] eq "output" } {
+      # An output port at the path's end is no cell's pin
+      if { $in_data && [get_property $pin direction] eq "output"
+           && [get_pins -quiet [get_full_name $pin]] ne "" } {
         lappend pins [get_full_name $pin]
       }
     }
