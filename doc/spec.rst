@@ -1303,3 +1303,37 @@ power-estimate`` on release 1.3's activity at 1.0 GHz, before any routing.
        on a few, as run 025's did, at the cost of a few nets rerouted
        (some minutes); timing moves only on those nets, and the ECO after
        extraction sees them.
+
+Measured on the first routed layout of release 1.4 (run 027, a scratch
+build with the flow of commit a83fa72, not a release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Expected
+     - Measured
+   * - the flow closes in ``func_1g2``
+     - register to register and the logic inputs pass at global route
+     - setup at 1.2 GHz passes at sign-off with +11.8 ps at SS; 995 SLVT
+       cells (3.8%); 15.592 mW at 1.0 GHz, 0.18 mW above run 022
+   * - port hold chains sized on measured delays
+     - refill and feature bus inputs pass with some 100 ps
+     - every input passes setup at 1.2 GHz; hold at FF fails by 7.0 ps on
+       two feature bus inputs that have no chain, since extraction took
+       some 12 ps of hold that global route had counted
+   * - wire values fitted to the clock nets
+     - gap under 15 ps
+     - the clock reads within 0.3 ps of extraction, but the gap is
+       28.5 ps: signal nets read 15% to 18% low, and register-to-register
+       data 29.1 ps faster than on extraction
+   * - SRAM pin edges, M5 held back
+     - no violations by about the tenth iteration
+     - no violations at the 12th iteration; M5 and M6 together overflowed
+       global route (run 026)
+   * - route repair
+     - no marker left where the router stalls
+     - not run inside a build; by hand on run 027's layout, one net at
+       the clock rule's spacing kept 16 violations, and at its own rules
+       came to none by the second iteration, so the repair now routes
+       the nets at their own rules

@@ -163,7 +163,12 @@ $(RESULTS_DIR)/5_2_detail_route.odb: $(STAMP_DIR)/detail_route.sum $(RESULTS_DIR
 	  $(MAKE) --no-print-directory route-repair; else test -f $@; fi
 
 ROUTE_REPAIR_DIR := $(BUILD_DIR)/route_repair
-ROUTE_REPAIR_ENV = ECO_TRIAL_DIR='$(ROUTE_REPAIR_DIR)' ECO_TRIAL_THREADS=8
+# The rerouted nets keep their own rules (ECO_CLOCK_SPACING=0): a clock
+# net its rule from the DEF, a signal net the LEF's spacing. At the widest
+# clock rule's spacing, the metal-only trial's default, one signal net
+# rerouted on run 027's layout kept 16 violations; at its own it came to 0
+# by the second iteration.
+ROUTE_REPAIR_ENV = ECO_TRIAL_DIR='$(ROUTE_REPAIR_DIR)' ECO_TRIAL_THREADS=8 ECO_CLOCK_SPACING=0
 # $(1) script
 define route_repair_step
 	@echo "== $(1)"

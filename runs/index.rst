@@ -257,3 +257,13 @@ SRAMs.
      - overflow (M5 and M6); 0 (M5 alone)
      - 0 (router, M5 alone, scratch build)
      - not finished
+   * - :doc:`027-first-layout-1.4`
+     - first routed layout of release 1.4 (scratch build, flow of commit
+       a83fa72) through both signoff runs, which fail on hold at FF and
+       one pin's slew; clean builds 027 to 029 stopped
+     - +11.8 at 1.2 GHz, +19.3 at 1.0 GHz
+     - 0
+     - -7.0 fast (2 endpoints)
+     - 0
+     - 0 (router and signoff deck)
+     - 26,991 cells, 67.6% (signoff)

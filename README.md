@@ -32,12 +32,16 @@ One layout is to serve both parts, closed at 0.833 ns in the grade's mode
 every limit of 1.0 GHz and release 1.3's power bound. Its constraints,
 the grade's sign-off configuration (`signoff/warp_engine_1g2.toml`), the
 measurement of release 1.3 at 0.833 ns (run 023: 325 failing endpoints,
-worst -134.7 ps) and the flow's changes (run 024) have landed. The first
-clean build of release 1.4 (run 025, commit cac5a61) reached global route
-at the grade with +6.7 ps of setup and hold met, at an estimated 15.59 mW
-of standard-cell power at 1.0 GHz (release 1.3: 15.43 mW on the same
-estimate), but detailed routing stalled at five violations and the build
-was stopped there, so no figure of release 1.4 at sign-off exists.
+worst -134.7 ps) and the flow's changes (runs 024 to 027) have landed. The
+first clean build (run 025, commit cac5a61) stalled in detailed routing
+at five markers. With M5 held back over the SRAMs' pin edges in global
+route, the first routed layout of release 1.4 (run 027, a scratch build
+with the flow of commit a83fa72, not a release run) routed clean and meets
+setup at 1.2 GHz (+11.8 ps at SS) at 15.59 mW of standard-cell power at
+1.0 GHz (bound 16.33 mW), but signoff fails both configurations on two
+small misses: hold at FF of -7.0 ps on two feature bus inputs
+(`feature_in_data[227]` the worst) and a slew of 321.9 ps against 320 ps on
+one pin (`wire3689/A`). No release run of 1.4 exists.
 
 Release 1.2 is commit 9db1134 (run 018), release 1.1 commit f8dc7b1 (run
 014) and release 1.0 commit 0517444 (run 009). Each is rebuilt by `make
@@ -78,7 +82,8 @@ the release notes.
 | SRAM power, beside the goal | not counted | 38.82 mW (22.82 from the abstract, 16.00 added by the configuration); total 54.23 mW | signoff power |
 | Leakage of the standard cells | reported beside the SLVT share | 0.013 mW at TT, 0.131 mW at SS (run 018: 0.088 and 0.597) | signoff power, `make power-estimate` |
 | Clock | 1.0 GHz at SS 0.63 V 100 C | setup +12.3 ps, hold +4.3 ps, worst of both modes and all three corners | signoff slack |
-| Hold inside the block | register-to-register and scan paths at least 6 ps at SS, TT and FF | +8.6 ps (scan, FF); input ports +4.3 ps, 5 of 1,153 under 6 ps | `make check-hold` |
+| Hold inside the block | register-to-register and scan paths at least 6 ps at SS, TT and FF | +8.6 ps (scan, FF); input ports +4.3 ps, 5 of 1,153 under 6 ps | `make route-repair` | reroutes the nets of the markers in `build/flow/reports/detail_route_drc.rpt` on `5_2_detail_route_failed.odb` with every other wire held, as the detailed route stage does by itself when the router leaves markers |
+| `make check-hold` |
 | Function | release 1.2's, bit-exact | the locked bench's twelve runs pass on the RTL and both netlists | signoff bench, gatesim |
 | Pins | equal to release 1.2's | 1,238 pins and 1,270 shapes equal | `make check-pins` |
 | Sustained rate, one refill every 32 cycles | at least 0.95 footprints per cycle | 0.9672 | signoff bench, `test=workload` |
@@ -140,6 +145,12 @@ Closed:
   class (`make path-classes`, run 023), and the flow closed in `func_1g2`
   with port hold chains sized on measured delays and resized at global
   route (run 024).
+- Release 1.4's route: M5 held back over each SRAM's pin edge in global
+  route (M5 and M6 overflowed, run 026), after which detailed routing
+  came clean by its 12th iteration (run 027); the route repair stage for
+  markers left at the router's end, which stops on a marker without a
+  signal net (seen to fail on such a report, run 027's record); and the
+  ECO's setup pass, which stopped on a path ending at an output port.
 - The project's own checks, each seen to fail once on a bad input: model
   self-test and cases, four-state reset simulation, scan shift through all
   16 chains of the final netlist, floorplan, scan and spare targets on the
@@ -149,24 +160,34 @@ Closed:
   pins against release 1.2's, and the power split.
 
 Open:
-- Release 1.4 is not built or signed off. Its first clean build (run 025,
-  commit cac5a61, from a fresh clone) passed global route at the grade,
-  but detailed routing kept 5 violations (M3 spacing and short, M6
-  shorts) through six stubborn-tile iterations, where release 1.3 reached
-  0 by its tenth, and the build was stopped after 19 iterations. Sign-off
-  of both configurations, `--release`, the metal-only trial with DRC and
-  LVS, power at both clocks and the records of release 1.4 follow from
-  the next build. The checks extended to `func_1g2` (views, models, SDC,
-  hold) have not yet run on a build of it.
+- Release 1.4 is not signed off. Its first routed layout (run 027, a
+  scratch build with the flow of commit a83fa72) fails signoff in both
+  configurations on hold at FF (-7.0 ps, 2 of 7,499 endpoints, feature bus
+  inputs without a hold delay cell) and on the slew of one pin (321.9 ps
+  against 320 ps), in every mode; everything else passed, setup at 1.2
+  GHz with +11.8 ps. Both misses come from global route's estimate, which
+  read signal wires 15% to 18% low and the feature bus registers' capture
+  clock 11 ps early, so the repairs and the port hold step there left
+  them. Runs 027 to 029, clean builds of the commits on the way, were
+  stopped. The release run, `--release` on both configurations, the
+  metal-only trial with DRC and LVS, `make path-classes` and `make
+  check-hold` on 1.4, and the release records follow from the next build.
+- The route repair (markers left at detailed routing's end rerouted among
+  held wires) has not run inside a build, since no build since it landed
+  left a marker. Run by hand on run 027's layout with a report naming one
+  net, it rerouted the net without violations and left every other net
+  as it was (run 027's record).
+- The post-route ECO swapped 159 cells in run 027, against the aim of a
+  few dozen, because the gap between global route and extraction is
+  28.5 ps (aim about 15).
 - The setup gap between global route and extraction was 25.9 ps in
-  release 1.3 against an aim of about 15. Its cause is traced (run 024
-  and the specification's section "Release 1.4"): global route counts the
-  clock nets about a quarter longer than the router draws them, and the
-  root nets' double spacing lowers their coupling, so the clock read 21 ps
-  late. The global-route stage now uses wire values fitted to the
-  extracted clock nets, which re-read release 1.3's routed database within
-  2.7 ps of extraction; the gap of a routed 1.4 build is not measured
-  yet.
+  release 1.3 and is 28.5 ps in run 027, against an aim of about 15. In
+  release 1.3 the clock read 21 ps late at global route; the wire values
+  fitted to the extracted clock nets (commit of run 024) bring the clock
+  within 0.3 ps of extraction in run 027, but they serve every net, and
+  signal nets then read low, so register-to-register data reads 29.1 ps
+  slower on extraction (run 027's record). A fix keeps each net class at
+  its own values; it is not made yet.
 - Five input port paths hold less than 6 ps at FF (worst +4.33 ps,
   `feature_in_data[155]`); port paths keep the margin of release 1.0 by
   design, and signoff's hold passes.
