@@ -138,6 +138,44 @@ The misses:
   some 100 um to a repeater at (127.3, 40.0), 28 fF in all; global route's
   estimate read that wire low, so the repairs there left it.
 
+Hold by endpoint class (``make check-hold`` inside this build's ``make
+signoff``, bound 6 ps for register and scan paths); ``func_1g2`` and
+``shift`` read the same at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, ``func``
+     - SS
+     - TT
+     - FF
+     - Run 022, FF
+   * - register to register
+     - +29.75
+     - +17.38
+     - +8.08
+     - +10.33
+   * - scan
+     - +23.59
+     - +15.57
+     - +4.24 (1 of 3,438 under 6 ps)
+     - +8.58
+   * - SRAM pins
+     - +55.34
+     - +27.31
+     - +9.86
+     - +11.21
+   * - input port to register
+     - +10.17
+     - +0.26 (2 under 6 ps)
+     - -7.01 (13 of 1,153 under 6 ps)
+     - +4.33 (5 under 6 ps)
+
+So a third miss stands beside the two of signoff: one scan path holds
++4.24 ps at FF, under the 6 ps that the specification asks of register
+and scan paths. The worst input hold moved from +4.33 ps (run 022) to
+-7.01 ps.
+
 Power at 1.0 GHz by class (``make power-split`` on the block's signoff
 run), against run 022:
 
@@ -169,6 +207,13 @@ run), against run 022:
 The grade costs 0.18 mW at 1.0 GHz, in the combinational logic: 995 of
 26,511 cells (3.8%) are SLVT, against 7 in run 022. The layout has 26,991
 placed cells and 240,417 um of wire (run 022: 26,729 and 238,803).
+
+Pictures
+--------
+
+``runs/floorplan-1.4.png`` (cells by unit, from the final database) and
+``runs/routed-1.4.png`` (the GDS) are of this build, written by ``make
+picture`` inside its ``make signoff``. The unit layout is release 1.3's.
 
 Route repair, exercised
 -----------------------
@@ -204,5 +249,6 @@ Not done
 --------
 
 No release run, no ``--release``, no metal-only trial on this layout,
-and no ``make path-classes`` or ``make check-hold`` figures are recorded
-here.
+and no ``make path-classes`` figures are recorded here. The scan shift
+simulation and ``make check-pins`` of this build's ``make signoff`` had
+not ended when this record was written.

@@ -165,7 +165,8 @@ Open:
   configurations on hold at FF (-7.0 ps, 2 of 7,499 endpoints, feature bus
   inputs without a hold delay cell) and on the slew of one pin (321.9 ps
   against 320 ps), in every mode; everything else passed, setup at 1.2
-  GHz with +11.8 ps. Both misses come from global route's estimate, which
+  GHz with +11.8 ps. `make check-hold` also finds one scan path at +4.24
+  ps at FF, under the specification's 6 ps. Both misses come from global route's estimate, which
   read signal wires 15% to 18% low and the feature bus registers' capture
   clock 11 ps early, so the repairs and the port hold step there left
   them. Runs 027 to 029, clean builds of the commits on the way, were
