@@ -232,8 +232,8 @@ OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and gzip.
 | `make eco-trial-signoff` | the metal-only trial on the final database and its signoff run (`signoff/warp_engine_eco_trial.toml`) |
 | `python3 model/warp_model.py cases` | regenerates `tests/cases/` |
 
-CI (`.ci/run`, which runs `make ci`) took 9 minutes (561 s) on this machine
-for commit 99da156, with an empty HOME, within its aim of 20 minutes. It now
-checks both sign-off configurations.
+CI (`.ci/run`, which runs `make ci`) took 10.5 minutes (633 s) on this
+machine for commit d6abf13, from a fresh clone with an empty HOME, within
+its aim of 20 minutes. It checks both sign-off configurations.
 
 `build/` holds every generated file and can be a link to a cache folder.
