@@ -126,8 +126,12 @@ The misses:
 - hold at FF, -7.0 ps on ``feature_in_data[227]`` to
   ``u_feature_pipe.west_data[227]``, and one more endpoint (12.4 ps in
   all), in every mode. The path is the port, its input buffer and the
-  register, with no hold delay cell: the port hold step at global route
-  found the margin met there, and extraction took some 12 ps from it. The
+  register, with no hold delay cell. The port hold step after the clock
+  tree puts chains where the estimate reads less than the margin and its
+  drift (11 + 5 ps with the ports' 6 ps credit), and found none needed
+  here; the step at global route only resizes existing chains, and it
+  read +5.5 ps of hold at FF (with the credit) at its end. Extraction took
+  some 12 ps from that. The
   feature bus registers' capture clock reads 11.2 ps later on extraction
   than at global route (mean of the worst 50 at SS), against -0.7 ps for
   the other registers. The ECO cannot slow this path: its buffer is RVT

@@ -168,8 +168,7 @@ Open:
   GHz with +11.8 ps. `make check-hold` also finds one scan path at +4.24
   ps at FF, under the specification's 6 ps. Both misses come from global route's estimate, which
   read signal wires 15% to 18% low and the feature bus registers' capture
-  clock 11 ps early, so the repairs and the port hold step there left
-  them. Runs 027 to 029, clean builds of the commits on the way, were
+  clock 11 ps early, so the repairs and the port hold steps left them. Runs 027 to 029, clean builds of the commits on the way, were
   stopped. The release run, `--release` on both configurations, the
   metal-only trial with DRC and LVS, `make path-classes` and `make
   check-hold` on 1.4, and the release records follow from the next build.
