@@ -77,6 +77,18 @@ fF/um on M2 to M6 against 0.175 to 0.209 fitted to this build's signal
 nets). The same cause hid one slew miss from the repairs at global route
 (below).
 
+A global route of this build's clock tree database with the wire values
+of ``route_rc.tcl`` replaced by the ones fitted above to this build's
+signal nets (a scratch run of ``global_route.tcl``, 8 threads, not
+committed) closed at +7.0 ps of setup at SS and +7.9 ps of hold at FF
+with the credit, left no slew over the limit, and grew the design by
+8 um2. Its clock, though, read the registers' mean insertion at 291.7 ps
+at SS, against 257.8 ps on this build's extraction: the signal values
+make the clock some 34 ps late, which would give the input paths that
+much setup they do not have. One set of values cannot serve both net
+classes, so the next change needs the clock nets and the signal nets
+estimated apart.
+
 Sign-off
 --------
 
