@@ -395,7 +395,9 @@ arithmetic on the run records, not measurements.
        miss the grade's flow settings stay behind ``TIMING_MODE`` and
        release 1.4 is built against ``func`` alone.
      - the power estimate in each attempt's record, and the goal of
-       ``signoff/warp_engine.toml`` in release 1.4's sign-off
+       ``signoff/warp_engine.toml`` in release 1.4's sign-off; on the
+       first routed layout (run 027, not a release run) signoff read
+       15.592 mW at 1.0 GHz
    * - RV-17
      - The locked limits of the grade's configuration name only ``func``
        and ``shift``, so an SDC at 0.90 ns with the configuration's
@@ -437,4 +439,6 @@ arithmetic on the run records, not measurements.
        it and which does scale, already counts the SRAMs a second time,
        and the drop was 1.31% against 3% in run 022. The specification
        says how the drop at 1.2 GHz counts the SRAMs.
-     - IR drop at both clocks in release 1.4's record
+     - IR drop at both clocks in release 1.4's record; on the first
+       routed layout (run 027, not a release run) 1.281% at 1.0 GHz and
+       1.517% at 1.2 GHz
