@@ -166,12 +166,14 @@ Open:
   inputs without a hold delay cell) and on the slew of one pin (321.9 ps
   against 320 ps), in every mode; everything else passed, setup at 1.2
   GHz with +11.8 ps. `make check-hold` also finds one scan path at +4.24
-  ps at FF, under the specification's 6 ps. Both misses come from global route's estimate, which
-  read signal wires 15% to 18% low and the feature bus registers' capture
-  clock 11 ps early, so the repairs and the port hold steps left them. Runs 027 to 029, clean builds of the commits on the way, were
-  stopped. The release run, `--release` on both configurations, the
-  metal-only trial with DRC and LVS, `make path-classes` and `make
-  check-hold` on 1.4, and the release records follow from the next build.
+  ps at FF, under the specification's 6 ps. These misses come from global
+  route's estimate, which read signal wires 15% to 18% low and the feature
+  bus registers' capture clock 11 ps early, so the repairs and the port
+  hold steps left them. Runs 027 to 029, clean builds of the commits on
+  the way, were stopped. The release run, `--release` on both
+  configurations, the metal-only trial with DRC and LVS, `make
+  path-classes` on 1.4 and the release records follow from the next
+  build.
 - The route repair (markers left at detailed routing's end rerouted among
   held wires) has not run inside a build, since no build since it landed
   left a marker. Run by hand on run 027's layout with a report naming one
@@ -188,9 +190,10 @@ Open:
   signal nets then read low, so register-to-register data reads 29.1 ps
   slower on extraction (run 027's record). A fix keeps each net class at
   its own values; it is not made yet.
-- Five input port paths hold less than 6 ps at FF (worst +4.33 ps,
-  `feature_in_data[155]`); port paths keep the margin of release 1.0 by
-  design, and signoff's hold passes.
+- In release 1.3, five input port paths hold less than 6 ps at FF
+  (worst +4.33 ps, `feature_in_data[155]`); port paths keep the margin of
+  release 1.0 by design, and signoff's hold passes there. In run 027 the
+  worst input hold is -7.01 ps (above).
 - The commits of releases 1.1 and 1.2 fail signoff's lock check alone,
   since the lock now holds 1.2's patched bench; they still build with
   `make signoff` at their commits.
