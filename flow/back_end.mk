@@ -169,30 +169,14 @@ ROUTE_REPAIR_DIR := $(BUILD_DIR)/route_repair
 # rerouted on run 027's layout kept 16 violations; at its own it came to 0
 # by the second iteration.
 ROUTE_REPAIR_ENV = ECO_TRIAL_DIR='$(ROUTE_REPAIR_DIR)' ECO_TRIAL_THREADS=8 ECO_CLOCK_SPACING=0
-# $(1) script
-define route_repair_step
-	@echo "== $(1)"
-	@start=$$(date +%s); \
-	$(STAGE_ENV) $(BACK_END_ENV) $(ROUTE_REPAIR_ENV) $(OPENROAD) $(SCRIPT_DIR)/$(1).tcl \
-	  > $(ROUTE_REPAIR_DIR)/logs/$(1).log 2>&1 || { tail -40 $(ROUTE_REPAIR_DIR)/logs/$(1).log; exit 1; }; \
-	echo "   $$(( $$(date +%s) - start )) s, log in $(ROUTE_REPAIR_DIR)/logs/$(1).log"
-endef
 .PHONY: route-repair
 route-repair:
 	@test -f $(RESULTS_DIR)/5_2_detail_route_failed.odb || { echo "route-repair needs 5_2_detail_route_failed.odb"; exit 1; }
 	@rm -rf $(ROUTE_REPAIR_DIR)
 	@mkdir -p $(ROUTE_REPAIR_DIR)/logs $(ROUTE_REPAIR_DIR)/objects $(ROUTE_REPAIR_DIR)/results
-	$(call route_repair_step,route_repair)
+	$(call held_route_step,route_repair,$(ROUTE_REPAIR_DIR),$(ROUTE_REPAIR_ENV),$(OPENROAD))
 	@grep -E '^(Marker|Changed net|Route repair)' $(ROUTE_REPAIR_DIR)/logs/route_repair.log
-	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_wires.py hold $(ROUTE_REPAIR_DIR)/objects/patched.def \
-	  $(ROUTE_REPAIR_DIR)/objects/changed_nets.txt $(firstword $(LEF_FILES)) $(ROUTE_REPAIR_DIR)/objects/held.def
-	$(call route_repair_step,eco_trial_route)
-	@grep -E '^(Detailed route|Routed net)' $(ROUTE_REPAIR_DIR)/logs/eco_trial_route.log
-	$(call route_repair_step,eco_trial_splice)
-	@grep -E '^(Spliced net|\[INFO ANT-0002\])' $(ROUTE_REPAIR_DIR)/logs/eco_trial_splice.log
-	@echo "== held nets against the router's database"
-	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_wires.py compare $(ROUTE_REPAIR_DIR)/objects/patched.def \
-	  $(ROUTE_REPAIR_DIR)/results/final.def $(ROUTE_REPAIR_DIR)/objects/changed_nets.txt
+	$(call held_route,$(ROUTE_REPAIR_DIR),$(ROUTE_REPAIR_ENV),$(OPENROAD),$(ROUTE_REPAIR_DIR)/objects/patched.def)
 	@cp $(ROUTE_REPAIR_DIR)/results/final.odb $(RESULTS_DIR)/5_2_detail_route.odb
 
 # The last setup and hold misses are repaired on the routed database, on

@@ -255,11 +255,16 @@ compared equal::
 The route repair now runs so. A rerouted signal net keeps only the LEF's
 spacing from held clock wires, whose rule is lost while they are held;
 signoff's routing check holds nets with a rule to the LEF's spacing too.
-A router report whose marker names only VDD stopped the stage, as it
-should::
+A router report whose second marker names only VDD stopped the stage,
+as it should::
 
-   Marker 1 (Metal Spacing): net:VDD
-   Error: route_repair.tcl, 72 marker 1 has no signal net among its sources
+   Marker 1 (Short): net:_02867_ net:VDD
+   Marker 2 (Metal Spacing): net:VDD
+   Error: route_repair.tcl, 79 marker 2 has no signal net among its sources
+
+Both runs were made again after the route repair and the metal-only
+trial came to share one make macro for the held route (``held_route`` in
+``flow/eco_trial.mk``), with the same results (the reroute in 114 s).
 
 Not done
 --------

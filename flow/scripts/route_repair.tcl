@@ -32,21 +32,19 @@ proc find_net { block name } {
   }
   return $net
 }
-set markers 0
-set changed {}
+# Signal nets of each marker, in the report's order
 set marker_nets {}
 foreach line $lines {
   if { [regexp {^\s*violation type:\s*(.*)$} $line -> type] } {
-    if { $markers > 0 && [llength $marker_nets] == 0 } {
-      error "marker $markers has no signal net among its sources"
-    }
-    incr markers
-    set marker_nets {}
-    set marker_type $type
+    lappend marker_nets {}
     continue
   }
   if { ![regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
     continue
+  }
+  set index [expr { [llength $marker_nets] - 1 }]
+  if { $index < 0 } {
+    error "sources before the first marker in $report_file: $line"
   }
   foreach source [regexp -all -inline {\S+} $sources] {
     if { ![string match net:* $source] } {
@@ -55,23 +53,29 @@ foreach line $lines {
     set name [string range $source 4 end]
     set net [find_net $block $name]
     if { $net eq "NULL" } {
-      error "marker $markers names net $name, which is not in the database"
+      error "marker [expr { $index + 1 }] names net $name, which is not in the database"
     }
-    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    lappend marker_nets [$net getName]
-    if { [$net getName] ni $changed } {
-      lappend changed [$net getName]
+    if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+      lset marker_nets $index [concat [lindex $marker_nets $index] [list [$net getName]]]
     }
   }
-  puts "Marker $markers ($marker_type): $sources"
+  puts "Marker [expr { $index + 1 }] ($type): $sources"
 }
-if { $markers > 0 && [llength $marker_nets] == 0 } {
-  error "marker $markers has no signal net among its sources"
-}
+set markers [llength $marker_nets]
 if { $markers == 0 } {
   error "the router report lists no marker, so there is nothing to repair"
+}
+set changed {}
+for { set index 0 } { $index < $markers } { incr index } {
+  set nets [lindex $marker_nets $index]
+  if { [llength $nets] == 0 } {
+    error "marker [expr { $index + 1 }] has no signal net among its sources"
+  }
+  foreach name $nets {
+    if { $name ni $changed } {
+      lappend changed $name
+    }
+  }
 }
 
 foreach name $changed {
