@@ -265,6 +265,10 @@ as it should::
 Both runs were made again after the route repair and the metal-only
 trial came to share one make macro for the held route (``held_route`` in
 ``flow/eco_trial.mk``), with the same results (the reroute in 114 s).
+``make eco-trial`` on this build's final database ran through the same
+macro: one spare buffer cut into ``_03673_``, three nets rerouted with
+``Detailed route: 0 violations left``, and 28,028 held nets compared equal.
+Its signoff run and the trial's DRC and LVS were not run.
 
 Not done
 --------
