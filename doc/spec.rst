@@ -1055,7 +1055,8 @@ What stays
 ~~~~~~~~~~
 
 The function, the model, the bench and its cases, and the RTL of commit
-e8bce56 stay. Everything the cluster sees stays as in release 1.3: the
+e8bce56 stay: release 1.4 changes no RTL, and its RTL is frozen at that
+commit. Everything the cluster sees stays as in release 1.3: the
 ports, pin places and layers (the LEF's pins equal to 1.2's by ``make
 check-pins``), the outline, the SRAMs and their places, the two feature bus
 stages, latency (15 cycles against 17), rate, the 16 scan chains and the
@@ -1303,6 +1304,42 @@ power-estimate`` on release 1.3's activity at 1.0 GHz, before any routing.
        on a few, as run 025's did, at the cost of a few nets rerouted
        (some minutes); timing moves only on those nets, and the ECO after
        extraction sees them.
+
+   * - Port hold chains after the tree aim 22 ps above the margin
+       (``PORT_HOLD_DRIFT``, 5 ps before), and at global route each
+       chain is sized 12 ps above it (``PORT_HOLD_ROUTE_DRIFT``). In run
+       027 the feature bus registers at the west and east edges hang on
+       long clock branches that both estimates read 15% to 18% low, so
+       their capture clock came up to 14.3 ps later on extraction than
+       the registers' mean; the port paths without a chain lost up to
+       24.3 ps of hold at FF from the tree's estimate to extraction, and
+       the chained ones up to 13.2 ps from global route's.
+     - Every input holds at FF with a few ps to spare (run 027: -7.0 ps
+       on ``feature_in_data[227]``, the worst input path). About 40 more
+       chains, on ports with at least 137 ps of setup at SS in run 027,
+       so input setup at 1.2 GHz stays as it was and power rises by some
+       0.02 mW.
+   * - Slew repair before routing aims 30% under the limit
+       (``SLEW_MARGIN``, 20% before). Run 027's port hold rounds at the
+       end of global route moved one 100 um net of a feature bus
+       register from under 256 ps to 269 ps, and extraction read it at
+       321.9 ps against 320 ps.
+     - No slew over the limit at sign-off, the worst some 290 ps; some
+       100 more repair buffers (134 pins read over 224 ps on run 027's
+       global route), power up by a few hundredths of a mW.
+   * - The ECO's hold rounds are judged by the hold missing under the
+       margin, summed over the endpoints, and may not make the worst
+       hold worse below zero. Judged by the worst endpoint alone, run
+       027's ECO took back every hold round, since its worst endpoint was
+       a port path with no cell it may slow.
+     - Register and scan paths hold at least 6 ps at FF in every mode
+       (run 027: one scan path into ``u_feature_pipe.east_data[46]`` at
+       +4.24 ps, behind the same late clock branch).
+
+The global-route estimate itself keeps one set of wire values for both
+net classes in this release; estimating clock and signal nets apart, and
+long clock branches apart from leaves, is the fix at the cause that the
+measurements of run 027 point to, and is not made here.
 
 Measured on the first routed layout of release 1.4 (run 027, a scratch
 build with the flow of commit a83fa72, not a release run):

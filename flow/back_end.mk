@@ -37,12 +37,28 @@ SRAM_DELAY_BUFFER := BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 REGISTER_HOLD_MARGIN := 11
 PORT_HOLD_MARGIN := 5
 # The port hold delays after the tree aim this much higher, for the hold
-# that the clock and wires lose by global route, where a port path can no
-# longer get a delay cell of its own (ps).
-PORT_HOLD_DRIFT := 5
+# that the clock and wires lose by extraction, where a port path can no
+# longer get a delay cell of its own (ps). In run 027 the port paths
+# without a chain lost up to 24.3 ps of hold at FF from the tree's
+# estimate to extraction (feature_in_data[241]; 22 ps on [227], which
+# missed by 7 ps): the feature bus registers at the block's west and east
+# edges hang on long clock branches, which both estimates read 15% to 18%
+# low, so their capture clock comes up to 14.3 ps later on extraction,
+# against the registers' mean. 22 ps covers that loss from a first target
+# of 11 ps with the ports' 6 ps credit.
+PORT_HOLD_DRIFT := 22
+# The chains' sizes at global route aim this much higher, for the hold
+# that the same clock branches lose from the global-route estimate to
+# extraction: up to 13.2 ps on a chained port path in run 027 (ps).
+PORT_HOLD_ROUTE_DRIFT := 12
 HOLD_DELAY_CELLS := */HB*xp67_ASAP7_75t_R
 PORT_HOLD_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
-SLEW_MARGIN := 20
+# Slew repair before routing aims this far under the limit (%). At 20%,
+# run 027's last slew round left u_feature_pipe.west_data[29]'s 100 um net
+# under 256 ps; the port hold rounds after it moved the route to 269 ps at
+# the stage's end, and extraction read 321.9 ps against the 320 ps limit.
+# 30% leaves room for both steps (224 ps, some 290 ps extracted).
+SLEW_MARGIN := 30
 STRONG_SLEW_MARGIN := 30
 # Logic cells with more setup slack than this at the slow corner move to
 # RVT before the setup and hold passes (ps).
@@ -85,7 +101,8 @@ BACK_END_ENV = CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CTS_BUFFERS='$(CTS_BUFFERS)'
   SRAM_TRUNK_BUFFER='$(SRAM_TRUNK_BUFFER)' \
   SRAM_LEAF_BUFFER='$(SRAM_LEAF_BUFFER)' SRAM_DELAY_BUFFER='$(SRAM_DELAY_BUFFER)' \
   REGISTER_HOLD_MARGIN='$(REGISTER_HOLD_MARGIN)' PORT_HOLD_MARGIN='$(PORT_HOLD_MARGIN)' \
-  PORT_HOLD_DRIFT='$(PORT_HOLD_DRIFT)' HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
+  PORT_HOLD_DRIFT='$(PORT_HOLD_DRIFT)' PORT_HOLD_ROUTE_DRIFT='$(PORT_HOLD_ROUTE_DRIFT)' \
+  HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
   PORT_HOLD_CELLS='$(PORT_HOLD_CELLS)' SLEW_MARGIN='$(SLEW_MARGIN)' STRONG_SLEW_MARGIN='$(STRONG_SLEW_MARGIN)' \
   RECOVERY_SLACK_MARGIN='$(RECOVERY_SLACK_MARGIN)' RECOVERY_FLAVOUR='$(RECOVERY_FLAVOUR)' \
   GLOBAL_ROUTE_ADJUSTMENT='$(GLOBAL_ROUTE_ADJUSTMENT)' SRAM_PIN_EDGE_ADJUSTMENT='$(SRAM_PIN_EDGE_ADJUSTMENT)' \

@@ -177,6 +177,19 @@ report_check_types -max_slew -violators
 # The cell of the path with the most setup slack moves to a slower
 # flavour, the launching flop of a scan path too. Cells with no setup path
 # stay as they are.
+# A round is judged by the hold missing under the margin, summed over the
+# endpoints, and may not make the worst hold any worse below zero. Judged
+# by the worst endpoint alone, run 027 took back every round, since its
+# worst was a port path with no cell that may be slowed, and a scan path
+# at +4.24 ps stayed under the specification's 6 ps.
+proc hold_shortfall { margin } {
+  set sum 0.0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $margin -corner fast] {
+    set sum [expr { $sum + $margin - [get_property $path slack] }]
+  }
+  return $sum
+}
 set hold_margin $::env(REGISTER_HOLD_MARGIN)
 set setup_reserve 15
 for { set round 1 } { $round <= 8 } { incr round } {
@@ -185,6 +198,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
   if { $before_hold >= $hold_margin } {
     break
   }
+  set before_shortfall [hold_shortfall $hold_margin]
   set picks [dict create]
   foreach pins [path_cells min $hold_margin fast] {
     set best ""
@@ -211,9 +225,11 @@ for { set round 1 } { $round <= 8 } { incr round } {
     break
   }
   set undo [swap_all $picks $slower]
-  puts [format "Hold round %d: %d swaps, fast hold %.1f -> %.1f ps, slow setup %.1f -> %.1f ps" \
-    $round [dict size $picks] $before_hold [worst fast min] $before_setup [worst slow max]]
-  if { [worst fast min] <= $before_hold
+  set shortfall [hold_shortfall $hold_margin]
+  puts [format "Hold round %d: %d swaps, fast hold %.1f -> %.1f ps, under the margin %.1f -> %.1f ps, slow setup %.1f -> %.1f ps" \
+    $round [dict size $picks] $before_hold [worst fast min] $before_shortfall $shortfall \
+    $before_setup [worst slow max]]
+  if { $shortfall >= $before_shortfall || [worst fast min] < min($before_hold, 0)
        || [worst slow max] < min($before_setup, $::env(ECO_SETUP_MARGIN)) } {
     take_back $undo
     puts "  taken back"

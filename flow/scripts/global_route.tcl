@@ -243,7 +243,10 @@ proc port_hold_parasitics {} {
     port_hold_route
   }
 }
-repair_port_hold $::env(REGISTER_HOLD_MARGIN) $::env(SETUP_SLACK_MARGIN) port_hold_parasitics 1
+# The chains aim PORT_HOLD_ROUTE_DRIFT above the margin, for the hold that
+# the edge registers' clock branches lose by extraction.
+repair_port_hold [expr { $::env(REGISTER_HOLD_MARGIN) + $::env(PORT_HOLD_ROUTE_DRIFT) }] \
+  $::env(SETUP_SLACK_MARGIN) port_hold_parasitics 1
 port_hold_route
 check_placement -verbose
 
