@@ -1305,20 +1305,27 @@ power-estimate`` on release 1.3's activity at 1.0 GHz, before any routing.
        (some minutes); timing moves only on those nets, and the ECO after
        extraction sees them.
 
-   * - Port hold chains after the tree aim 22 ps above the margin
-       (``PORT_HOLD_DRIFT``, 5 ps before), and at global route each
-       chain is sized 12 ps above it (``PORT_HOLD_ROUTE_DRIFT``). In run
-       027 the feature bus registers at the west and east edges hang on
-       long clock branches that both estimates read 15% to 18% low, so
-       their capture clock came up to 14.3 ps later on extraction than
-       the registers' mean; the port paths without a chain lost up to
-       24.3 ps of hold at FF from the tree's estimate to extraction, and
-       the chained ones up to 13.2 ps from global route's.
+   * - Port hold margins for the edge registers' clock: the feature bus
+       inputs (``EDGE_HOLD_PORTS``) get the smallest delay cell after the
+       tree wherever they hold less than the margin and 22 ps
+       (``EDGE_HOLD_DRIFT``), and at global route their chains are sized
+       12 ps above the margin (``EDGE_HOLD_ROUTE_DRIFT``). In run 027 the
+       feature bus registers at the west and east edges hang on long
+       clock branches that both estimates read 15% to 18% low, so their
+       capture clock came up to 14.3 ps later on extraction than the
+       registers' mean; their port paths without a chain lost up to
+       24.3 ps of hold at FF from the tree's estimate to extraction, the
+       chained ones up to 13.2 ps from global route's. Every other port
+       path lost at most 10.5 ps from global route's estimate and held
+       +2.9 ps or more. The same 22 ps on every port (run 030, commit
+       aeb26e4) put in 1,503 delay cells after the tree in place of 997,
+       and the channel beside bank 1 could not place them; that build
+       stopped there.
      - Every input holds at FF with a few ps to spare (run 027: -7.0 ps
-       on ``feature_in_data[227]``, the worst input path). About 40 more
-       chains, on ports with at least 137 ps of setup at SS in run 027,
-       so input setup at 1.2 GHz stays as it was and power rises by some
-       0.02 mW.
+       on ``feature_in_data[227]``, the worst input path). A few more
+       delay cells after the tree (1,005 against 997 on run 027's tree),
+       on ports with at least 137 ps of setup at SS, so input setup at
+       1.2 GHz stays as it was; power up by about 0.01 mW.
    * - Slew repair before routing aims 30% under the limit
        (``SLEW_MARGIN``, 20% before). Run 027's port hold rounds at the
        end of global route moved one 100 um net of a feature bus
@@ -1336,10 +1343,26 @@ power-estimate`` on release 1.3's activity at 1.0 GHz, before any routing.
        (run 027: one scan path into ``u_feature_pipe.east_data[46]`` at
        +4.24 ps, behind the same late clock branch).
 
-The global-route estimate itself keeps one set of wire values for both
-net classes in this release; estimating clock and signal nets apart, and
-long clock branches apart from leaves, is the fix at the cause that the
-measurements of run 027 point to, and is not made here.
+   * - The global-route estimate keeps each net class at its own wire
+       values (``route_rc.tcl``): every net is estimated with the values
+       fitted to the clock nets, and then the signal nets of 2 fF and
+       more (about 14 um, ``ROUTE_LONG_NET_CAP``) are read in again from
+       an estimate with values fitted to run 027's extracted signal nets
+       over 10 um. The short signal nets keep the clock values, which
+       read them at 0.895 of extraction where the signal values read
+       them 41% high.
+     - On run 027's layout this estimate reads the registers' mean
+       insertion 0.3 ps from extraction, as before, and register-to-register
+       setup within 4.8 ps of it (mean of the worst 50 endpoints; worst
+       -17.6 against -22.2 ps), against 30.1 ps. The gap from global
+       route to extraction falls from 28.5 ps to under 10 ps, and the ECO
+       to a few dozen cells. Global route's repair then sees the setup and
+       slew that extraction finds, so it sizes and buffers more: power up
+       by some 0.1 mW at 1.0 GHz.
+
+The long clock branches to the edge registers stay about 14% low in the
+estimate (clock nets of 10 to 20 fF on run 027's layout); the port hold
+margins above allow for them.
 
 Measured on the first routed layout of release 1.4 (run 027, a scratch
 build with the flow of commit a83fa72, not a release run):

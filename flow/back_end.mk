@@ -37,22 +37,32 @@ SRAM_DELAY_BUFFER := BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 REGISTER_HOLD_MARGIN := 11
 PORT_HOLD_MARGIN := 5
 # The port hold delays after the tree aim this much higher, for the hold
-# that the clock and wires lose by extraction, where a port path can no
-# longer get a delay cell of its own (ps). In run 027 the port paths
-# without a chain lost up to 24.3 ps of hold at FF from the tree's
-# estimate to extraction (feature_in_data[241]; 22 ps on [227], which
-# missed by 7 ps): the feature bus registers at the block's west and east
-# edges hang on long clock branches, which both estimates read 15% to 18%
-# low, so their capture clock comes up to 14.3 ps later on extraction,
-# against the registers' mean. 22 ps covers that loss from a first target
-# of 11 ps with the ports' 6 ps credit.
-PORT_HOLD_DRIFT := 22
-# The chains' sizes at global route aim this much higher, for the hold
-# that the same clock branches lose from the global-route estimate to
-# extraction: up to 13.2 ps on a chained port path in run 027 (ps).
-PORT_HOLD_ROUTE_DRIFT := 12
+# that the clock and wires lose by global route, where a port path can no
+# longer get a delay cell of its own (ps).
+PORT_HOLD_DRIFT := 5
+# Inputs whose registers hang on long clock branches at the block's edges.
+# Both estimates read those branches 15% to 18% low, so in run 027 the
+# west feature bus registers' capture clock came up to 14.3 ps later on
+# extraction, against the registers' mean, than the estimates had it. Their
+# port paths without a chain lost up to 24.3 ps of hold at FF from the
+# tree's estimate to extraction (22 ps on feature_in_data[227], which
+# missed by 7 ps), and the chained ones up to 13.2 ps from global route's.
+# After the tree, an endpoint of theirs that holds less than the margin and
+# EDGE_HOLD_DRIFT gets the smallest delay cell; at global route their
+# chains are sized EDGE_HOLD_ROUTE_DRIFT above the margin (ps). The same
+# drift on every port put in 1,503 delay cells in place of 997 after the
+# tree, and the channel beside bank 1 could not place them (run 030).
+EDGE_HOLD_PORTS := feature_in_data*
+EDGE_HOLD_DRIFT := 22
+EDGE_HOLD_ROUTE_DRIFT := 12
 HOLD_DELAY_CELLS := */HB*xp67_ASAP7_75t_R
 PORT_HOLD_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
+# Signal nets whose global-route estimate with the clock nets' wire values
+# reaches this capacitance take the signal nets' values (fF, route_rc.tcl).
+# About 14 um of wire; on run 027's layout the clock values read the nets
+# under it at 0.895 of extraction, and the signal values those above it at
+# 0.96 to 1.0.
+ROUTE_LONG_NET_CAP := 2.0
 # Slew repair before routing aims this far under the limit (%). At 20%,
 # run 027's last slew round left u_feature_pipe.west_data[29]'s 100 um net
 # under 256 ps; the port hold rounds after it moved the route to 269 ps at
@@ -101,12 +111,13 @@ BACK_END_ENV = CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CTS_BUFFERS='$(CTS_BUFFERS)'
   SRAM_TRUNK_BUFFER='$(SRAM_TRUNK_BUFFER)' \
   SRAM_LEAF_BUFFER='$(SRAM_LEAF_BUFFER)' SRAM_DELAY_BUFFER='$(SRAM_DELAY_BUFFER)' \
   REGISTER_HOLD_MARGIN='$(REGISTER_HOLD_MARGIN)' PORT_HOLD_MARGIN='$(PORT_HOLD_MARGIN)' \
-  PORT_HOLD_DRIFT='$(PORT_HOLD_DRIFT)' PORT_HOLD_ROUTE_DRIFT='$(PORT_HOLD_ROUTE_DRIFT)' \
+  PORT_HOLD_DRIFT='$(PORT_HOLD_DRIFT)' EDGE_HOLD_PORTS='$(EDGE_HOLD_PORTS)' EDGE_HOLD_DRIFT='$(EDGE_HOLD_DRIFT)' \
+  EDGE_HOLD_ROUTE_DRIFT='$(EDGE_HOLD_ROUTE_DRIFT)' \
   HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
   PORT_HOLD_CELLS='$(PORT_HOLD_CELLS)' SLEW_MARGIN='$(SLEW_MARGIN)' STRONG_SLEW_MARGIN='$(STRONG_SLEW_MARGIN)' \
   RECOVERY_SLACK_MARGIN='$(RECOVERY_SLACK_MARGIN)' RECOVERY_FLAVOUR='$(RECOVERY_FLAVOUR)' \
   GLOBAL_ROUTE_ADJUSTMENT='$(GLOBAL_ROUTE_ADJUSTMENT)' SRAM_PIN_EDGE_ADJUSTMENT='$(SRAM_PIN_EDGE_ADJUSTMENT)' \
-  SRAM_PIN_EDGE_LAYERS='$(SRAM_PIN_EDGE_LAYERS)' \
+  SRAM_PIN_EDGE_LAYERS='$(SRAM_PIN_EDGE_LAYERS)' ROUTE_LONG_NET_CAP='$(ROUTE_LONG_NET_CAP)' \
   DETAILED_ROUTE_END_ITERATION='$(DETAILED_ROUTE_END_ITERATION)' \
   RCX_RULES='$(RCX_RULES)' \
   TYPICAL_LIBERTY='$(strip $(call liberty,TT))'

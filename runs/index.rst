@@ -267,3 +267,13 @@ SRAMs.
      - 0
      - 0 (router and signoff deck)
      - 26,991 cells, 67.6% (signoff)
+   * - :doc:`030-port-drift-everywhere`
+     - repair after the tree (clean build of commit aeb26e4): a 22 ps
+       port hold drift on every port put in 1,503 delay cells, and
+       detailed placement failed beside bank 1
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached

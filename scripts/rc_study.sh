@@ -11,6 +11,7 @@ out=$(realpath -m "$2")
 mkdir -p "$out"
 eval "$(make -s -n check | grep -o "PLATFORM_DIR=.*RESET_BUFFER='[^']*'" | head -1 | sed 's/^/export /')"
 export PROJECT_ROOT=$PWD STUDY_DIR=$out STUDY_RC=${3:-flow}
+export "$(make --no-print-directory --eval 'print-cap: ; @echo ROUTE_LONG_NET_CAP=$(ROUTE_LONG_NET_CAP)' print-cap)"
 run() { openroad -no_init -no_splash -threads 4 -exit "$@"; }
 
 STUDY_GLOBAL_ROUTE_DB=$results/5_1_global_route.odb run scripts/rc_study_estimate.tcl > "$out/estimate.log" 2>&1

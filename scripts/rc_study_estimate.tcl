@@ -23,10 +23,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement -spef_file $out/placement.spef
 
 # Global-route estimate
+# The flow's estimate writes its scratch files under RESULTS_DIR.
 if { ![info exists ::env(STUDY_RC)] || $::env(STUDY_RC) ne "platform" } {
   source $::env(PROJECT_ROOT)/flow/scripts/route_rc.tcl
+  set ::env(RESULTS_DIR) $out
+  estimate_route_parasitics $out/global_route
+} else {
+  estimate_parasitics -global_routing -spef_file $out/global_route.spef
 }
-estimate_parasitics -global_routing -spef_file $out/global_route.spef
 
 # Routed length of each net and layer in the global route
 report_wire_length -net * -global_route -verbose -file $out/global_route_length.txt

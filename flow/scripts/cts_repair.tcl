@@ -39,7 +39,8 @@ unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 # Port hold delays beside the registers
 set placed [movable_cells]
 repair_port_hold [expr { $::env(REGISTER_HOLD_MARGIN) + $::env(PORT_HOLD_DRIFT) }] \
-  $::env(SETUP_SLACK_MARGIN) {estimate_parasitics -placement}
+  $::env(SETUP_SLACK_MARGIN) {estimate_parasitics -placement} 0 \
+  $::env(EDGE_HOLD_PORTS) [expr { $::env(EDGE_HOLD_DRIFT) - $::env(PORT_HOLD_DRIFT) }]
 legalize_new_cells $placed
 estimate_parasitics -placement
 report_corner_timing "After the port hold delays"

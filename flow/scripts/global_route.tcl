@@ -87,7 +87,7 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/global_r
 # Constraints of the built tree, on global-route parasitics. Clock nets
 # get parasitics only once their clocks are propagated.
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+estimate_route_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 credit_port_hold
@@ -116,7 +116,7 @@ repair_timing -hold -hold_margin $::env(REGISTER_HOLD_MARGIN) \
 legalize_new_cells $placed
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
-estimate_parasitics -global_routing
+estimate_route_parasitics
 
 # Hold buffers can drive long wires too. The resizer sees their new nets
 # only once they are routed, so slew is repaired again on the finished
@@ -134,7 +134,7 @@ for { set round 1 } { $round <= 4 } { incr round } {
   legalize_new_cells $placed
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
-  estimate_parasitics -global_routing
+  estimate_route_parasitics
   set added [expr { [llength [[ord::get_db_block] getInsts]] - $before }]
   puts "Slew and hold round $round: $added buffers"
   report_corner_timing "After round $round"
@@ -216,7 +216,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
-estimate_parasitics -global_routing
+estimate_route_parasitics
 
 # Port hold delays sized again on the routed wires and the clock as it now
 # stands. A cell's size changed after the global-route estimate leaves the
@@ -235,7 +235,7 @@ proc port_hold_route {} {
   legalize_new_cells $::port_hold_placed
   global_route -congestion_iterations 30 \
     -congestion_report_file $::reports/global_route_port_hold_congestion.rpt
-  estimate_parasitics -global_routing
+  estimate_route_parasitics
 }
 set port_hold_round 0
 proc port_hold_parasitics {} {
@@ -243,10 +243,10 @@ proc port_hold_parasitics {} {
     port_hold_route
   }
 }
-# The chains aim PORT_HOLD_ROUTE_DRIFT above the margin, for the hold that
-# the edge registers' clock branches lose by extraction.
-repair_port_hold [expr { $::env(REGISTER_HOLD_MARGIN) + $::env(PORT_HOLD_ROUTE_DRIFT) }] \
-  $::env(SETUP_SLACK_MARGIN) port_hold_parasitics 1
+# The edge ports' chains aim EDGE_HOLD_ROUTE_DRIFT above the margin, for
+# the hold that their registers' clock branches lose by extraction.
+repair_port_hold $::env(REGISTER_HOLD_MARGIN) $::env(SETUP_SLACK_MARGIN) port_hold_parasitics 1 \
+  $::env(EDGE_HOLD_PORTS) $::env(EDGE_HOLD_ROUTE_DRIFT)
 port_hold_route
 check_placement -verbose
 

@@ -93,7 +93,12 @@ proc existing_chain { pin } {
 # left the estimate inconsistent (EST-0104). So after the tree chains only
 # grow, and at global route they only change size, shrinking in the first
 # round while later rounds give back what it took too far.
-proc repair_port_hold { margin setup_margin parasitics { resize_only 0 } } {
+# edge_ports: input ports whose registers hang on the long clock branches
+# at the block's edges; edge_drift: what their endpoints aim above the
+# margin. After the tree a bare endpoint of theirs within the drift gets
+# the smallest cell, so that global route has a chain to size; at global
+# route their chains are sized to the margin and the drift.
+proc repair_port_hold { margin setup_margin parasitics { resize_only 0 } { edge_ports {} } { edge_drift 0 } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells $::env(PORT_HOLD_CELLS)
@@ -110,6 +115,19 @@ proc repair_port_hold { margin setup_margin parasitics { resize_only 0 } } {
   }
 
   set ends [port_hold_endpoints]
+  set edge_ends [dict create]
+  if { [llength $edge_ports] > 0 } {
+    set ports [get_ports -quiet $edge_ports]
+    if { [llength $ports] == 0 } {
+      error "no input port matches $edge_ports"
+    }
+    foreach pin [get_fanout -flat -endpoints_only -from $ports] {
+      if { ![$pin is_top_level_port] } {
+        dict set edge_ends [get_full_name $pin] 1
+      }
+    }
+    puts "Port hold: [dict size $edge_ends] endpoints of [llength $ports] edge ports aim $edge_drift ps higher"
+  }
   set chains [dict create]
   foreach pin $ends {
     set chain [existing_chain $pin]
@@ -176,7 +194,9 @@ proc repair_port_hold { margin setup_margin parasitics { resize_only 0 } } {
         set chain [lindex [dict get $chains $name] 1]
         dict set chains $name [lreplace [dict get $chains $name] 4 4 0]
       }
-      if { [llength $chain] == 0 && $hold >= $margin } {
+      set drift [expr { [dict exists $edge_ends $name] ? $edge_drift : 0 }]
+      set target [expr { $resize_only ? $margin + $drift : $margin }]
+      if { [llength $chain] == 0 && $hold >= $margin + $drift } {
         continue
       }
 
@@ -191,11 +211,13 @@ proc repair_port_hold { margin setup_margin parasitics { resize_only 0 } } {
         set present [expr { $present + [dict get $gains $cell] }]
         set present_cost [expr { $present_cost + [dict get $costs $cell] }]
       }
-      set need [expr { $margin - $hold + $present }]
+      set need [expr { $target - $hold + $present }]
       if { $resize_only } {
         set wanted [sized_chain $need [llength $chain] $cells $gains]
       } elseif { $hold < $margin } {
         set wanted [concat $masters [hold_chain [expr { $margin - $hold }] $cells $gains]]
+      } elseif { [llength $chain] == 0 } {
+        set wanted [list [lindex $cells 0]]
       } else {
         continue
       }
@@ -217,7 +239,7 @@ proc repair_port_hold { margin setup_margin parasitics { resize_only 0 } } {
       }
       # A chain that holds the margin stays unless a shorter one saves at
       # least a smallest cell's cost.
-      if { $cost <= $present_cost && $hold >= $margin \
+      if { $cost <= $present_cost && $hold >= $target \
              && $present_cost - $cost < [dict get $costs [lindex $cells 0]] } {
         continue
       }

@@ -82,8 +82,7 @@ the release notes.
 | SRAM power, beside the goal | not counted | 38.82 mW (22.82 from the abstract, 16.00 added by the configuration); total 54.23 mW | signoff power |
 | Leakage of the standard cells | reported beside the SLVT share | 0.013 mW at TT, 0.131 mW at SS (run 018: 0.088 and 0.597) | signoff power, `make power-estimate` |
 | Clock | 1.0 GHz at SS 0.63 V 100 C | setup +12.3 ps, hold +4.3 ps, worst of both modes and all three corners | signoff slack |
-| Hold inside the block | register-to-register and scan paths at least 6 ps at SS, TT and FF | +8.6 ps (scan, FF); input ports +4.3 ps, 5 of 1,153 under 6 ps | `make route-repair` | reroutes the nets of the markers in `build/flow/reports/detail_route_drc.rpt` on `5_2_detail_route_failed.odb` with every other wire held, as the detailed route stage does by itself when the router leaves markers |
-| `make check-hold` |
+| Hold inside the block | register-to-register and scan paths at least 6 ps at SS, TT and FF | +8.6 ps (scan, FF); input ports +4.3 ps, 5 of 1,153 under 6 ps | `make check-hold` |
 | Function | release 1.2's, bit-exact | the locked bench's twelve runs pass on the RTL and both netlists | signoff bench, gatesim |
 | Pins | equal to release 1.2's | 1,238 pins and 1,270 shapes equal | `make check-pins` |
 | Sustained rate, one refill every 32 cycles | at least 0.95 footprints per cycle | 0.9672 | signoff bench, `test=workload` |
@@ -227,6 +226,7 @@ OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and gzip.
 | `make views RUN=label` | the hand-off views and `MANIFEST.json` in `build/flow/views`, read back against the routed block; `make check-model`, `make check-sdc` and `make check-pins` hold them to the routed netlist, signoff's report and release 1.2's pins |
 | `make picture` | the routed layout from the GDS and the floorplan by unit from the final database, in `build/flow/reports` |
 | `make signoff` | the block from a clean checkout to GDS and its views, closed in `func_1g2` (`TIMING_MODE=func` closes it at 1.0 GHz alone), then `signoff run` on `signoff/warp_engine.toml` (1.0 GHz part) and on `signoff/warp_engine_1g2.toml` (1.2 GHz part), and the project's checks (add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`); run 022 (release 1.3, one configuration) took 84 minutes on 8 threads, 49 of them in detailed routing |
+| `make route-repair` | reroutes the nets of the markers in `build/flow/reports/detail_route_drc.rpt` on `5_2_detail_route_failed.odb` with every other wire held, as the detailed route stage does by itself when the router leaves markers |
 | `make check-hold` | hold by endpoint class on signoff's layout, in `func`, `func_1g2` and `shift` at SS, TT and FF |
 | `make path-classes` | failing endpoints by class in one mode on a routed database, the worst path of each class and the parts of each input class's delay (`CLASS_MODE`, `CLASS_DB`, `CLASS_SPEF`) |
 | `make power-split` | the standard cells' power of a signoff run by class, unit, clock gate, clock tree level and bus (`POWER_SIGNOFF_DIR`, by default `build/signoff/warp_engine`) |
