@@ -1326,13 +1326,14 @@ power-estimate`` on release 1.3's activity at 1.0 GHz, before any routing.
        delay cells after the tree (1,005 against 997 on run 027's tree),
        on ports with at least 137 ps of setup at SS, so input setup at
        1.2 GHz stays as it was; power up by about 0.01 mW.
-   * - Slew repair before routing aims 30% under the limit
-       (``SLEW_MARGIN``, 20% before). Run 027's port hold rounds at the
-       end of global route moved one 100 um net of a feature bus
-       register from under 256 ps to 269 ps, and extraction read it at
-       321.9 ps against 320 ps.
-     - No slew over the limit at sign-off, the worst some 290 ps; some
-       100 more repair buffers (134 pins read over 224 ps on run 027's
+   * - Slew repair before routing aims 25% under the limit
+       (``SLEW_MARGIN``, 20% before; 30% in runs 030 and 031). Run 027's
+       port hold rounds at the end of global route moved one 100 um net
+       of a feature bus register from under 256 ps to 269 ps (5% more),
+       and extraction read it at 321.9 ps against 320 ps (20% more than
+       the estimate); the limit over both factors is 21% under 320 ps.
+     - No slew over the limit at sign-off, the worst about 300 ps; some
+       50 more repair buffers (53 pins read over 240 ps on run 027's
        global route), power up by a few hundredths of a mW.
    * - The ECO's hold rounds are judged by the hold missing under the
        margin, summed over the endpoints, and may not make the worst
@@ -1359,6 +1360,17 @@ power-estimate`` on release 1.3's activity at 1.0 GHz, before any routing.
        to a few dozen cells. Global route's repair then sees the setup and
        slew that extraction finds, so it sizes and buffers more: power up
        by some 0.1 mW at 1.0 GHz.
+   * - Measured before the next build (run 031, commit 5aa66b5): the
+       estimate by net class made global route's first repair put in 84
+       setup buffers and 25 hold buffers at the SRAM write pins (run
+       027: 51 and 9); legalization moved the new cells 22 um on average
+       (+6% of wire length), and the incremental route after that repair
+       began dropping clock nets' rules for congestion and had not ended
+       after 20 minutes. Release 1.4 therefore keeps one set of values
+       (``ROUTE_LONG_NET_CAP`` empty), and the margins above allow for
+       the estimate's known shift.
+     - The gap from global route to extraction stays near run 027's
+       28.5 ps, and the ECO near its 159 cells.
 
 The long clock branches to the edge registers stay about 14% low in the
 estimate (clock nets of 10 to 20 fF on run 027's layout); the port hold

@@ -58,17 +58,24 @@ EDGE_HOLD_ROUTE_DRIFT := 12
 HOLD_DELAY_CELLS := */HB*xp67_ASAP7_75t_R
 PORT_HOLD_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 # Signal nets whose global-route estimate with the clock nets' wire values
-# reaches this capacitance take the signal nets' values (fF, route_rc.tcl).
-# About 14 um of wire; on run 027's layout the clock values read the nets
-# under it at 0.895 of extraction, and the signal values those above it at
-# 0.96 to 1.0.
-ROUTE_LONG_NET_CAP := 2.0
+# reaches this capacitance take the signal nets' values (fF, route_rc.tcl);
+# empty, every net takes the clock values. 2.0 fF is about 14 um of wire;
+# on run 027's layout the clock values read the nets under it at 0.895 of
+# extraction, and the signal values those above it at 0.96 to 1.0. With
+# 2.0, run 031's global route repaired more (84 setup buffers, 25 hold
+# buffers at the SRAM pins, against 51 and 9 in run 027), legalization
+# moved the new cells 22 um on average, and the incremental route after
+# the first repair began dropping clock nets' rules for congestion and
+# had not ended after 20 minutes. Release 1.4 keeps one set of values.
+ROUTE_LONG_NET_CAP :=
 # Slew repair before routing aims this far under the limit (%). At 20%,
 # run 027's last slew round left u_feature_pipe.west_data[29]'s 100 um net
 # under 256 ps; the port hold rounds after it moved the route to 269 ps at
-# the stage's end, and extraction read 321.9 ps against the 320 ps limit.
-# 30% leaves room for both steps (224 ps, some 290 ps extracted).
-SLEW_MARGIN := 30
+# the stage's end (5% more), and extraction read 321.9 ps against the
+# 320 ps limit (20% more than the estimate). The limit over both factors
+# is 254 ps, 21% under it; 25% leaves 5% to spare (about 300 ps
+# extracted).
+SLEW_MARGIN := 25
 STRONG_SLEW_MARGIN := 30
 # Logic cells with more setup slack than this at the slow corner move to
 # RVT before the setup and hold passes (ps).

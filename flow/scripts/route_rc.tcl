@@ -85,7 +85,18 @@ proc long_signal_spef { values_spef reference_spef clock_nets bound out } {
 # from extraction, and register-to-register setup 4.8 ps from it on the
 # mean of the worst 50 endpoints (worst -17.6 against -22.2 ps), against
 # 30.1 ps with the clock values alone (worst +15.1).
+# With ROUTE_LONG_NET_CAP empty every net takes the clock values.
 proc estimate_route_parasitics { { spef_prefix "" } } {
+  if { $::env(ROUTE_LONG_NET_CAP) eq "" } {
+    clock_wire_values
+    if { $spef_prefix eq "" } {
+      estimate_parasitics -global_routing
+    } else {
+      estimate_parasitics -global_routing -spef_file $spef_prefix.spef
+    }
+    puts "Global-route estimate: every net at the clock values"
+    return
+  }
   set dir $::env(RESULTS_DIR)/route_estimate
   file mkdir $dir
   set clock_nets [dict create]
