@@ -277,3 +277,13 @@ SRAMs.
      - not reached
      - not reached
      - not reached
+   * - :doc:`031-estimate-by-class`
+     - global route (clean build of commit 5aa66b5): the estimate by net
+       class read clock nets without wires, hold repair crowded the SRAM
+       pins, and the incremental route did not end; stopped
+     - -12.4 (global route, before repair)
+     - -12.4
+     - -23.6 fast (before repair)
+     - 0 (first route); not reached after repair
+     - not reached
+     - not reached

@@ -114,16 +114,19 @@ proc estimate_route_parasitics { { spef_prefix "" } } {
     estimate_parasitics -global_routing -spef_file $spef_prefix.spef
     file copy -force ${spef_prefix}_slow.spef $dir/clock_slow.spef
   }
-  # Both corners get the same wire values
+  # Both corners get the same wire values. read_spef leaves the nets that
+  # its file does not name without wires, so the file names every net:
+  # the clock values' estimate with the long signal nets put in.
   set count [long_signal_spef $dir/signal_slow.spef $dir/clock_slow.spef $clock_nets \
     $::env(ROUTE_LONG_NET_CAP) $dir/long.spef]
+  merge_spef $dir/clock_slow.spef $dir/long.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $dir/long.spef
+    read_spef -corner $corner $dir/clock_slow.spef
   }
   puts "Global-route estimate: $count signal nets of $::env(ROUTE_LONG_NET_CAP) fF and more at the signal values"
   if { $spef_prefix ne "" } {
     foreach corner {slow fast} {
-      merge_spef ${spef_prefix}_$corner.spef $dir/long.spef
+      file copy -force $dir/clock_slow.spef ${spef_prefix}_$corner.spef
     }
   }
 }
