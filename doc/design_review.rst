@@ -381,7 +381,11 @@ arithmetic on the run records, not measurements.
        ``[[timing.offset]]`` within 41.7 ps, and hold delay that scales
        less between corners. The shares stay.
      - run 023 (1.3's database at 0.833 ns, input classes split), and
-       the input classes' setup and hold in release 1.4's record
+       the input classes' setup and hold in release 1.4's record; on run
+       032 (a clean build, not a release) ``make path-classes`` in
+       ``func_1g2`` read the feature bus inputs at +16.5 ps of setup at SS
+       and +7.3 ps of hold at FF, and the refill inputs at +18.9 ps and
+       -1.9 ps (one endpoint)
    * - RV-16
      - Release 1.3 reads 15.408 mW against its bound of 16.33 mW, and
        giving back its flavour recovery alone would read about 16.38 mW,
@@ -397,7 +401,8 @@ arithmetic on the run records, not measurements.
      - the power estimate in each attempt's record, and the goal of
        ``signoff/warp_engine.toml`` in release 1.4's sign-off; on the
        first routed layout (run 027, not a release run) signoff read
-       15.592 mW at 1.0 GHz
+       15.592 mW at 1.0 GHz, and on run 032 (a clean build, not a
+       release) 15.627 mW
    * - RV-17
      - The locked limits of the grade's configuration name only ``func``
        and ``shift``, so an SDC at 0.90 ns with the configuration's
@@ -423,7 +428,9 @@ arithmetic on the run records, not measurements.
        ``refill_ready`` and 228 ps to ``flow_ready``. 1.0 GHz keeps 300
        ps.
      - run 023 (+41.7 ps on 1.3's database at 0.833 ns), the reset paths
-       in release 1.4's record, and the integration notes
+       in release 1.4's record, and the integration notes; on run 032
+       ``make path-classes`` read ``core_rst_n`` to ``refill_ready`` at
+       +34.1 ps of setup at SS in ``func_1g2``
    * - RV-19
      - The metal-only trial's configuration times only ``func`` and
        ``shift``, so a trial on 1.4's database would not show that the

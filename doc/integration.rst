@@ -219,7 +219,7 @@ reset.
 The 1.2 GHz grade
 ~~~~~~~~~~~~~~~~~
 
-Release 1.4, which is not yet built or signed off, is to serve the
+Release 1.4, which is built (run 032) but not yet signed off, is to serve the
 premium parts with the same layout and views. Their cluster clocks
 ``core_clk`` at 1.2 GHz (0.833 ns) at the same slow corner, uncertainty
 and derates. The mode is ``func_1g2``

@@ -1409,3 +1409,40 @@ build with the flow of commit a83fa72, not a release run):
        the clock rule's spacing kept 16 violations, and at its own rules
        came to none by the second iteration, so the repair now routes
        the nets at their own rules
+
+Measured on release 1.4's latest build (run 032, a clean build of commit
+56a8b9b, not a release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Expected
+     - Measured
+   * - port hold margins for the edge registers' clock
+     - every input holds at FF with a few ps to spare; about 40 more
+       delay cells
+     - the feature bus inputs hold +7.4 ps or more at FF
+       (``feature_in_data[227]`` +17.4 ps, -7.0 in run 027); 1,005 delay
+       cells after the tree (run 027: 997). One refill-side port path
+       without a chain misses by 1.85 ps, on cells made SLVT after the
+       port hold step
+   * - slew repair 25% under the limit
+     - no slew over the limit at sign-off, the worst about 300 ps
+     - run 027's miss is gone, but 22 pins read over the limit on
+       extraction, the worst 331.7 ps, most of them loads of one 33-load
+       net whose driver is the largest buffer; 67 slew buffers at global
+       route (run 027: 38). Missed
+   * - the ECO's hold rounds judged by the hold missing under the margin
+     - register and scan paths hold at least 6 ps at FF
+     - a hold round of 20 swaps stands (26.8 to 12.6 ps under the
+       margin); ``make check-hold`` reads register and scan paths at +11.14
+       and +11.24 ps at FF in every mode (run 027: +8.08 and +4.24)
+   * - one set of wire values (the estimate by net class off)
+     - the gap stays near 28.5 ps, the ECO near 159 cells
+     - gap 30.8 ps (+6.5 to -24.3 ps), ECO 172 swaps
+   * - power before routing
+     - within 16.33 mW at 1.0 GHz
+     - ``make power-estimate`` on run 027's activity: 15.013 mW after the
+       tree, 15.113 mW after global route (run 027: 14.997 and 15.070);
+       signoff 15.627 mW at 1.0 GHz and 18.588 mW at 1.2 GHz

@@ -4,6 +4,10 @@
 # which the check only reads.
 HOLD_CHECK_DIR := build/hold_check
 HOLD_SIGNOFF_DIR := $(SIGNOFF_OUT)
+# The grade's mode is compared with the grade's own signoff run, since the
+# block's run times func and shift alone; both read the same layout.
+HOLD_SIGNOFF_DIR_GRADE := $(SIGNOFF_OUT_GRADE)
+hold_signoff_dir = $(if $(findstring func_1g2,$(1)),$(HOLD_SIGNOFF_DIR_GRADE),$(HOLD_SIGNOFF_DIR))
 HOLD_CLASS_MARGIN := 6
 HOLD_MODES := func func_1g2 shift
 HOLD_CORNERS := SS TT FF
@@ -31,14 +35,14 @@ $(HOLD_RUNS): hold-%: $(foreach corner,$(HOLD_CORNERS),$(call hold_liberty,$(cor
 	@mkdir -p $(HOLD_CHECK_DIR)
 	@HOLD_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) HOLD_CORNER=$(lastword $(subst _, ,$*)) \
 	  HOLD_LIBERTY='$(strip $(call hold_liberty,$(lastword $(subst _, ,$*))))' \
-	  HOLD_SIGNOFF_DIR='$(HOLD_SIGNOFF_DIR)' HOLD_CLASS_MARGIN='$(HOLD_CLASS_MARGIN)' \
+	  HOLD_SIGNOFF_DIR='$(call hold_signoff_dir,$*)' HOLD_CLASS_MARGIN='$(HOLD_CLASS_MARGIN)' \
 	  $(HOLD_OPENROAD) scripts/check_hold.tcl > $(HOLD_CHECK_DIR)/$*.log 2>&1; \
 	  echo "$$?" > $(HOLD_CHECK_DIR)/$*.status
 
 # Every session runs, three at a time. A session that stopped early, or
 # left no verdict, fails the check.
 check-hold:
-	@echo "== check_hold on $(HOLD_SIGNOFF_DIR), bound $(HOLD_CLASS_MARGIN) ps"
+	@echo "== check_hold on $(HOLD_SIGNOFF_DIR) and $(HOLD_SIGNOFF_DIR_GRADE), bound $(HOLD_CLASS_MARGIN) ps"
 	@mkdir -p $(HOLD_CHECK_DIR)
 	@rm -f $(foreach case,$(HOLD_CASES),$(HOLD_CHECK_DIR)/$(case).log $(HOLD_CHECK_DIR)/$(case).status)
 	@$(MAKE) --no-print-directory -k -j 3 $(HOLD_RUNS) || true

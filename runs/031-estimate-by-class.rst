@@ -86,6 +86,9 @@ rounds resized 442 chain cells. Setup at SS stays 3.4 ps short at the end
 of global route, where run 027, with the clock values alone, read +6.3 ps
 and then -22.2 ps on extraction. ``make power-estimate`` on run 027's
 activity read 15.092 mW for this database against 15.070 mW for run
-027's global route database. A build with this estimate is the next
-step for the gap from global route to extraction; release 1.4 is built
-without it.
+027's global route database. Its detailed route (a scratch run, 8
+threads, beside run 032's) went 11761, 2763, 2113, 347, 92, 41, 41
+violations over its first seven iterations and was stopped there, to
+leave the machine to run 032; so the gap from global route to
+extraction with this estimate is not measured. A build with it is the
+next step for that gap; release 1.4 is built without it.

@@ -287,3 +287,12 @@ SRAMs.
      - 0 (first route); not reached after repair
      - not reached
      - not reached
+   * - :doc:`032-clean-build-1.4`
+     - signoff of a clean build of commit 56a8b9b: both configurations
+       fail on slew (22 pins, worst 331.7 ps) and on one port path's hold
+     - +4.0 at 1.2 GHz, +17.6 at 1.0 GHz
+     - 0
+     - -2.1 fast (1 endpoint)
+     - 0
+     - 0 (router and signoff deck)
+     - 27,032 cells, 67.6% (signoff)

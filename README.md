@@ -32,16 +32,15 @@ One layout is to serve both parts, closed at 0.833 ns in the grade's mode
 every limit of 1.0 GHz and release 1.3's power bound. Its constraints,
 the grade's sign-off configuration (`signoff/warp_engine_1g2.toml`), the
 measurement of release 1.3 at 0.833 ns (run 023: 325 failing endpoints,
-worst -134.7 ps) and the flow's changes (runs 024 to 027) have landed. The
-first clean build (run 025, commit cac5a61) stalled in detailed routing
-at five markers. With M5 held back over the SRAMs' pin edges in global
-route, the first routed layout of release 1.4 (run 027, a scratch build
-with the flow of commit a83fa72, not a release run) routed clean and meets
-setup at 1.2 GHz (+11.8 ps at SS) at 15.59 mW of standard-cell power at
-1.0 GHz (bound 16.33 mW), but signoff fails both configurations on two
-small misses: hold at FF of -7.0 ps on two feature bus inputs
-(`feature_in_data[227]` the worst) and a slew of 321.9 ps against 320 ps on
-one pin (`wire3689/A`). No release run of 1.4 exists.
+worst -134.7 ps) and the flow's changes (runs 024 to 032) have landed.
+The latest build, run 032 (one clean `make signoff SIGNOFF_FLAGS=--record
+RUN=032` of commit 56a8b9b), routed clean and meets setup at 1.2 GHz, but
+signoff fails both configurations: 22 pins over the 320 ps slew limit
+(worst 331.7 ps, loads of one 33-load net that global route's estimate
+read low) and one port path at -1.85 ps of hold at FF (`refill_valid` to
+`gen_bank[5].u_bank_port.write_enable`). Run 027's misses (hold on
+`feature_in_data[227]`, slew at `wire3689/A`) are mended. No release run
+of 1.4 exists.
 
 Release 1.2 is commit 9db1134 (run 018), release 1.1 commit f8dc7b1 (run
 014) and release 1.0 commit 0517444 (run 009). Each is rebuilt by `make
@@ -150,6 +149,18 @@ Closed:
   markers left at the router's end, which stops on a marker without a
   signal net (seen to fail on such a report, run 027's record); and the
   ECO's setup pass, which stopped on a path ending at an output port.
+- Run 027's misses, mended in run 032: hold on the feature bus inputs
+  (`feature_in_data[227]` from -7.0 to +17.4 ps at FF) by a hold drift
+  for the inputs of the edge registers, whose clock branches the
+  estimates read early; the slew at `wire3689/A` by slew repair at 25%
+  under the limit; and the ECO's hold rounds, now judged by the hold
+  missing under the margin, so a round stands that mends some endpoints
+  while the worst cannot move (on run 027's database the scan path at
+  +4.24 ps came to +14.6 ps; run 030's record).
+- `make check-hold` compares the grade's mode with the grade's signoff
+  run. It had compared `func_1g2` with the block's run, which has no
+  `func_1g2` figures, and so failed in the builds of runs 027 and 032;
+  run again on run 032's signoff output, every comparison passed.
 - The project's own checks, each seen to fail once on a bad input: model
   self-test and cases, four-state reset simulation, scan shift through all
   16 chains of the final netlist, floorplan, scan and spare targets on the
@@ -159,40 +170,44 @@ Closed:
   pins against release 1.2's, and the power split.
 
 Open:
-- Release 1.4 is not signed off. Its first routed layout (run 027, a
-  scratch build with the flow of commit a83fa72) fails signoff in both
-  configurations on hold at FF (-7.0 ps, 2 of 7,499 endpoints, feature bus
-  inputs without a hold delay cell) and on the slew of one pin (321.9 ps
-  against 320 ps), in every mode; everything else passed, setup at 1.2
-  GHz with +11.8 ps. `make check-hold` also finds one scan path at +4.24
-  ps at FF, under the specification's 6 ps. These misses come from global
-  route's estimate, which read signal wires 15% to 18% low and the feature
-  bus registers' capture clock 11 ps early, so the repairs and the port
-  hold steps left them. Runs 027 to 029, clean builds of the commits on
-  the way, were stopped. The release run, `--release` on both
-  configurations, the metal-only trial with DRC and LVS, `make
-  path-classes` on 1.4 and the release records follow from the next
-  build.
+- Release 1.4 is not signed off. Its latest build, run 032 (a clean
+  build of commit 56a8b9b), fails signoff in both configurations on slew
+  (22 pins over 320 ps, worst 331.7 ps at `_28654_/C`, most of them loads
+  of `net1601`, a 33-load net driven by the largest buffer) and on hold
+  at FF (-1.85 ps, `refill_valid` to
+  `gen_bank[5].u_bank_port.write_enable`, a port path without a delay
+  cell whose four cells are SLVT). Setup passes at 1.2 GHz (+4.0 ps at
+  SS) and 1.0 GHz (+17.6 ps), the standard cells take 15.627 mW at
+  1.0 GHz (bound 16.33 mW) and 18.588 mW at 1.2 GHz, and register and
+  scan paths hold +11.1 ps or more at FF in every mode (run 032's
+  record). The release
+  run, `--release` on both configurations, the metal-only trial with DRC
+  and LVS on 1.4's layout and the release records wait for a build that
+  passes.
+- Both slew misses and the gap below come from global route's estimate,
+  whose wire values, fitted to the clock nets, read signal nets over
+  10 um 15% to 18% low. An estimate by net class (`route_rc.tcl`,
+  `ROUTE_LONG_NET_CAP`) is written and mended: on run 027's routed
+  database it reads register-to-register setup within 4.8 ps of
+  extraction, and a scratch global route with it ended at -3.4 ps of
+  setup and +7.0 ps of hold (run 031's record). It is off in release
+  1.4's flow; its first clean build (run 031) stopped in global route on
+  a fault since mended, and its one detailed route, a scratch run, was
+  stopped at 41 violations after seven iterations. No routed layout with
+  it exists.
 - The route repair (markers left at detailed routing's end rerouted among
   held wires) has not run inside a build, since no build since it landed
   left a marker. Run by hand on run 027's layout with a report naming one
   net, it rerouted the net without violations and left every other net
   as it was (run 027's record).
-- The post-route ECO swapped 159 cells in run 027, against the aim of a
-  few dozen, because the gap between global route and extraction is
-  28.5 ps (aim about 15).
-- The setup gap between global route and extraction was 25.9 ps in
-  release 1.3 and is 28.5 ps in run 027, against an aim of about 15. In
-  release 1.3 the clock read 21 ps late at global route; the wire values
-  fitted to the extracted clock nets (commit of run 024) bring the clock
-  within 0.3 ps of extraction in run 027, but they serve every net, and
-  signal nets then read low, so register-to-register data reads 29.1 ps
-  slower on extraction (run 027's record). A fix keeps each net class at
-  its own values; it is not made yet.
-- In release 1.3, five input port paths hold less than 6 ps at FF
-  (worst +4.33 ps, `feature_in_data[155]`); port paths keep the margin of
-  release 1.0 by design, and signoff's hold passes there. In run 027 the
-  worst input hold is -7.01 ps (above).
+- The post-route ECO swapped 172 cells in run 032 (159 in run 027),
+  against the aim of a few dozen, because the setup gap between global
+  route and extraction is 30.8 ps (run 027: 28.5; aim about 15; release
+  1.3: 25.9).
+- Input port hold: in release 1.3 five input port paths hold less than
+  6 ps at FF (worst +4.33 ps, `feature_in_data[155]`); port paths keep the
+  margin of release 1.0 by design. In run 032 the worst is -1.85 ps
+  (above); the feature bus inputs hold +7.4 ps or more.
 - The commits of releases 1.1 and 1.2 fail signoff's lock check alone,
   since the lock now holds 1.2's patched bench; they still build with
   `make signoff` at their commits.
@@ -234,8 +249,8 @@ OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and gzip.
 | `make eco-trial-signoff` | the metal-only trial on the final database and its signoff run (`signoff/warp_engine_eco_trial.toml`) |
 | `python3 model/warp_model.py cases` | regenerates `tests/cases/` |
 
-CI (`.ci/run`, which runs `make ci`) took 10.5 minutes (633 s) on this
-machine for commit d6abf13, from a fresh clone with an empty HOME, within
+CI (`.ci/run`, which runs `make ci`) took 10.1 minutes (607 s) on this
+machine for commit 56a8b9b, from a fresh clone with an empty HOME, within
 its aim of 20 minutes. It checks both sign-off configurations.
 
 `build/` holds every generated file and can be a link to a cache folder.
