@@ -228,5 +228,6 @@ What the changes did
   before the setup passes that swap shared cells to faster flavours, and
   at global route the port paths are hidden from hold repair and only the
   existing chains are resized, so a port path that loses hold after the
-  port hold step gets no delay cell; the ECO found no cell on it with the
-  setup to give.
+  port hold step gets no delay cell. The ECO's hold rounds slow a cell
+  only where it keeps 15 ps of setup at SS, and all four cells carry
+  14.8 ps through another endpoint that they share (at 1.2 GHz).
