@@ -437,7 +437,11 @@ arithmetic on the run records, not measurements.
        spares serve at 0.833 ns.
      - minor
      - The trial's configuration times ``func_1g2`` too.
-     - the trial on release 1.4's final database
+     - the trial on release 1.4's final database; on run 032's (a clean
+       build, not a release) the trial passed setup in ``func``,
+       ``func_1g2`` and ``shift``, frozen, routing, DRC and LVS, and
+       failed slack and electrical on that layout's own hold and slew
+       misses
    * - RV-20
      - The drop at 1.2 GHz counts the SRAMs at the locked 2 mW each,
        which does not scale with the clock.
@@ -448,4 +452,5 @@ arithmetic on the run records, not measurements.
        says how the drop at 1.2 GHz counts the SRAMs.
      - IR drop at both clocks in release 1.4's record; on the first
        routed layout (run 027, not a release run) 1.281% at 1.0 GHz and
-       1.517% at 1.2 GHz
+       1.517% at 1.2 GHz; on run 032 (a clean build, not a release)
+       1.290% and 1.529%

@@ -188,7 +188,7 @@ corners and LVS checks passed, the LVS by metal trace of the trial's GDS.
 Its slack and electrical checks fail on the layout's own misses above
 (the same hold endpoint, and the same slew pins in every mode), which
 the trial does not touch; setup passed in all three modes. The trial's
-DRC had not ended when this record was written.
+DRC passed (3 of 3 items, the deck on its sample of windows, 1,078 s).
 
 Not run on this build: the release bars (``--release``), since signoff
 fails. The rows that ``--record`` wrote into the build's copy of
