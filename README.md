@@ -252,7 +252,6 @@ OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and gzip.
 CI (`.ci/run`, which runs `make ci`) took 14.6 minutes (878 s) on this
 machine for commit 20353f7, from a fresh clone with an empty HOME, while
 a signoff run shared the machine (10.1 minutes for commit 56a8b9b alone),
-within
-its aim of 20 minutes. It checks both sign-off configurations.
+within its aim of 20 minutes. It checks both sign-off configurations.
 
 `build/` holds every generated file and can be a link to a cache folder.
