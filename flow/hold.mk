@@ -1,7 +1,7 @@
 # Hold slack by endpoint class on signoff's layout and parasitics, in every
 # mode at every corner. The register and scan classes are held to
-# HOLD_CLASS_MARGIN ps. HOLD_SIGNOFF_DIR may name another run's output,
-# which the check only reads.
+# HOLD_CLASS_MARGIN ps. HOLD_SIGNOFF_DIR and HOLD_SIGNOFF_DIR_GRADE may name
+# another run's output, which the check only reads.
 HOLD_CHECK_DIR := build/hold_check
 HOLD_SIGNOFF_DIR := $(SIGNOFF_OUT)
 # The grade's mode is compared with the grade's own signoff run, since the

@@ -35,12 +35,14 @@ proc signal_wire_values {} {
   set_layer_rc -layer M7 -resistance 0.01068 -capacitance 0.2194
 }
 
-# The nets of a SPEF that are no clock net and whose capacitance in another
-# SPEF of the same nets is at least a bound, written as a SPEF of their
-# own. Names are compared as the files write them.
-proc long_signal_spef { values_spef reference_spef clock_nets bound out } {
+# The clock values' SPEF of every net, with each signal net whose
+# capacitance there is at least a bound taken from the signal values' SPEF
+# instead, written to out. read_spef leaves the nets that its file does not
+# name without wires, so the file names every net. Names are compared as
+# the files write them. Returns the number of nets taken.
+proc class_spef { clock_spef signal_spef clock_nets bound out } {
   set reference [dict create]
-  set file [open $reference_spef]
+  set file [open $clock_spef]
   while { [gets $file line] >= 0 } {
     if { [string match {\*D_NET *} $line] } {
       set fields [split $line " "]
@@ -49,31 +51,58 @@ proc long_signal_spef { values_spef reference_spef clock_nets bound out } {
   }
   close $file
   if { [dict size $reference] == 0 } {
-    error "$reference_spef holds no net"
+    error "$clock_spef holds no net"
   }
-  set input [open $values_spef]
-  set output [open $out w]
-  set keep 1
-  set header 1
-  set count 0
-  while { [gets $input line] >= 0 } {
+
+  # The long signal nets' records in the signal values' SPEF
+  set long [dict create]
+  set file [open $signal_spef]
+  set name ""
+  while { [gets $file line] >= 0 } {
     if { [string match {\*D_NET *} $line] } {
-      set header 0
       set name [lindex [split $line " "] 1]
       if { ![dict exists $reference $name] } {
-        error "net $name of $values_spef is not in $reference_spef"
+        error "net $name of $signal_spef is not in $clock_spef"
       }
-      set keep [expr { ![dict exists $clock_nets $name] \
-                         && [dict get $reference $name] >= $bound }]
-      incr count $keep
+      if { [dict exists $clock_nets $name] || [dict get $reference $name] < $bound } {
+        set name ""
+        continue
+      }
+      set lines {}
     }
-    if { $header || $keep } {
-      puts $output $line
+    if { $name ne "" } {
+      lappend lines $line
+      if { [string match {\*END*} $line] } {
+        dict set long $name [join $lines "\n"]
+        set name ""
+      }
     }
+  }
+  close $file
+
+  set input [open $clock_spef]
+  set output [open $out w]
+  set skip 0
+  while { [gets $input line] >= 0 } {
+    if { [string match {\*D_NET *} $line] } {
+      set name [lindex [split $line " "] 1]
+      if { [dict exists $long $name] } {
+        puts $output [dict get $long $name]
+        set skip 1
+        continue
+      }
+    }
+    if { $skip } {
+      if { [string match {\*END*} $line] } {
+        set skip 0
+      }
+      continue
+    }
+    puts $output $line
   }
   close $input
   close $output
-  return $count
+  return [dict size $long]
 }
 
 # Global-route estimate
@@ -108,71 +137,19 @@ proc estimate_route_parasitics { { spef_prefix "" } } {
   signal_wire_values
   estimate_parasitics -global_routing -spef_file $dir/signal.spef
   clock_wire_values
-  if { $spef_prefix eq "" } {
-    estimate_parasitics -global_routing -spef_file $dir/clock.spef
-  } else {
-    estimate_parasitics -global_routing -spef_file $spef_prefix.spef
-    file copy -force ${spef_prefix}_slow.spef $dir/clock_slow.spef
-  }
-  # Both corners get the same wire values. read_spef leaves the nets that
-  # its file does not name without wires, so the file names every net:
-  # the clock values' estimate with the long signal nets put in.
-  set count [long_signal_spef $dir/signal_slow.spef $dir/clock_slow.spef $clock_nets \
-    $::env(ROUTE_LONG_NET_CAP) $dir/long.spef]
-  merge_spef $dir/clock_slow.spef $dir/long.spef
+  estimate_parasitics -global_routing -spef_file $dir/clock.spef
+  # Both corners get the same wire values
+  set count [class_spef $dir/clock_slow.spef $dir/signal_slow.spef $clock_nets \
+    $::env(ROUTE_LONG_NET_CAP) $dir/route.spef]
   foreach corner {slow fast} {
-    read_spef -corner $corner $dir/clock_slow.spef
+    read_spef -corner $corner $dir/route.spef
   }
   puts "Global-route estimate: $count signal nets of $::env(ROUTE_LONG_NET_CAP) fF and more at the signal values"
   if { $spef_prefix ne "" } {
     foreach corner {slow fast} {
-      file copy -force $dir/clock_slow.spef ${spef_prefix}_$corner.spef
+      file copy -force $dir/route.spef ${spef_prefix}_$corner.spef
     }
   }
-}
-
-# A SPEF with the nets of a second SPEF in place of its own
-proc merge_spef { base replacement } {
-  set nets [dict create]
-  set file [open $replacement]
-  set name ""
-  while { [gets $file line] >= 0 } {
-    if { [string match {\*D_NET *} $line] } {
-      set name [lindex [split $line " "] 1]
-      set lines {}
-    }
-    if { $name ne "" } {
-      lappend lines $line
-      if { [string match {\*END*} $line] } {
-        dict set nets $name [join $lines "\n"]
-        set name ""
-      }
-    }
-  }
-  close $file
-  set input [open $base]
-  set output [open $base.merged w]
-  set skip 0
-  while { [gets $input line] >= 0 } {
-    if { [string match {\*D_NET *} $line] } {
-      set name [lindex [split $line " "] 1]
-      if { [dict exists $nets $name] } {
-        puts $output [dict get $nets $name]
-        set skip 1
-        continue
-      }
-    }
-    if { $skip } {
-      if { [string match {\*END*} $line] } {
-        set skip 0
-      }
-      continue
-    }
-    puts $output $line
-  }
-  close $input
-  close $output
-  file rename -force $base.merged $base
 }
 
 clock_wire_values
