@@ -119,6 +119,10 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # no hold check between unrelated clocks
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# cfg_rst_n also enters the core's two-flop copy of it. Its input delay
+# counts against the bound, so the bound is the port's 3 ns plus a core
+# period.
+set_max_delay [expr {3000 + $core_period}] -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks core_clk]
 # acknowledge level and read data, bounded alike
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # no hold check between unrelated clocks

@@ -102,6 +102,8 @@ set_output_delay {*}$cfg_outside -min 0 $csr_out
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # no hold check between unrelated clocks
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# cfg_rst_n into the core's copy of it, after the port's 3 ns
+set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks core_clk]
 # acknowledge level and read data, bounded alike
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # no hold check between unrelated clocks

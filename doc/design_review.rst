@@ -41,7 +41,10 @@ run that covers it. Bench runs are named by their plusargs (see
      - Every ready is gated by its domain's reset input, and the reset
        inputs carry a short input delay.
      - ``test=core_reset`` and ``test=cfg_reset``: each reset alone at every
-       phase of a transfer, and a transfer in the first cycle after it ends
+       phase of a transfer, and a transfer in the first cycle after it ends.
+       ``test=cfg_reset`` also applies a configuration reset during a core
+       reset at 36 offsets, with a read held through both and with a write
+       raised in the first cycle after the configuration reset
    * - DR-4
      - Clearing the feature bus stages on a core reset drops beats that the
        neighbours expect two cycles later.
@@ -55,10 +58,16 @@ run that covers it. Bench runs are named by their plusargs (see
      - serious
      - The core side's request synchronizer and acknowledge level are not
        cleared by ``core_rst_n``; a request is served once after the reset.
+       The core takes a request only once its synchronized copy of
+       ``cfg_rst_n``, which ``core_rst_n`` clears, shows the configuration
+       side out of reset, so power-up values are never taken for a request
+       when the core reset ends first.
      - ``test=core_reset``: core resets of 1 to 20 cycles at every phase of
        an access, exactly one acknowledge with its own data. A core that
        cleared its acknowledge level would repeat only the core-side access,
-       which no port shows, so this run covers the visible outcome only
+       which no port shows, so this run covers the visible outcome only.
+       The four-state reset check's second run releases the core reset
+       before the first ``cfg_clk`` edge and reads every register as 0
    * - DR-6
      - A new tile re-bases beats that wait behind back-pressure.
      - serious

@@ -1,9 +1,14 @@
 // Configuration-clock side of the register port.
 // A request from the four-phase port is turned into a request level with the
 // address, write flag and data held in registers until the core's acknowledge
-// level returns. A new request starts only when both levels are low, so an
-// acknowledge left over from before a configuration reset is never taken for
-// a new access.
+// level returns. A new request starts only when both levels are low. The
+// acknowledge synchronizer is cleared by no reset, so after a configuration
+// reset it may still carry the acknowledge of an access from before it. The
+// port therefore starts no request after its reset until the synchronized
+// acknowledge has been seen low at two cfg_clk edges in a row, as many as the
+// synchronizer has stages, so that every acknowledge sampled up to the reset
+// has passed out of it. A request held through the reset, or raised in the
+// first cycle after it, then starts and is answered by its own access.
 module csr_config_side (
   input  wire        cfg_clk,
   input  wire        cfg_rst_n,
@@ -31,7 +36,25 @@ module csr_config_side (
     .sync_out(acknowledge_sync)
   );
 
-  wire start = csr_req & ~csr_ack & ~request_level & ~acknowledge_sync;
+  // Acknowledge settling after a configuration reset: a one shifts in at
+  // each edge with the synchronized acknowledge low, and both bits clear at
+  // an edge with it high, until the upper bit is set. Only a configuration
+  // reset clears it again, so the four-phase handshake keeps its timing
+  // between resets. It is written without a hold, so that an unknown
+  // acknowledge at power-up settles in four-state simulation as well.
+  reg  [1:0] acknowledge_quiet;
+  wire       settled = acknowledge_quiet[1];
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      acknowledge_quiet <= 2'b00;
+    end else begin
+      acknowledge_quiet[1] <= settled | (acknowledge_quiet[0] & ~acknowledge_sync);
+      acknowledge_quiet[0] <= settled | ~acknowledge_sync;
+    end
+  end
+
+  wire start = csr_req & ~csr_ack & ~request_level & ~acknowledge_sync & settled;
   wire complete = request_level & acknowledge_sync;
 
   // Request level and port acknowledge

@@ -2,11 +2,16 @@
 // The held request words are captured once the synchronized request level is
 // seen high, the access is made in the next cycle, and the acknowledge level
 // stays high until the request falls. The core reset clears neither the
-// synchronizer nor the acknowledge level, which keeps a core reset from
-// repeating an access or raising a second acknowledge.
+// request synchronizer nor the acknowledge level, which keeps a core reset
+// from repeating an access or raising a second acknowledge. A request is
+// captured only while a synchronized copy of the configuration reset, which
+// the core reset clears, shows the configuration side out of reset: until
+// that side has been reset, its request level and held words are power-up
+// values and not a request, whichever reset is released first.
 module csr_core_side (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        cfg_rst_n,
   input  wire        scan_en,
   input  wire        request_level,
   input  wire        held_write,
@@ -48,13 +53,28 @@ module csr_core_side (
     .sync_out(request_sync)
   );
 
+  // Configuration reset crossing, cleared by the core reset: high once the
+  // configuration reset has been released, two core edges late.
+  reg        config_stage1;
+  reg        config_running;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      config_stage1 <= 1'b0;
+      config_running <= 1'b0;
+    end else begin
+      config_stage1 <= cfg_rst_n;
+      config_running <= config_stage1;
+    end
+  end
+
   reg        command_valid;
   reg        command_write;
   reg [3:0]  command_address;
   reg [11:0] command_low;
   reg [11:0] command_high;
 
-  wire capture = request_sync & ~acknowledge_level & ~command_valid & rst_n;
+  wire capture = request_sync & ~acknowledge_level & ~command_valid & config_running & rst_n;
   wire access = command_valid & rst_n;
 
   always @(posedge clk) begin

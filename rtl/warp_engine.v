@@ -102,6 +102,7 @@ module warp_engine (
   csr_core_side u_csr_core_side (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
     .scan_en(scan_en),
     .request_level(request_level),
     .held_write(held_write),

@@ -26,6 +26,18 @@ if [ $status -ne 0 ]; then
   exit 1
 fi
 
-vvp -n "$out/sim" > "$out/sim.log" 2>&1
-cat "$out/sim.log"
-grep -qx "XCHECK PASS" "$out/sim.log" && ! grep -q "XCHECK FAIL" "$out/sim.log"
+# Both resets released together, then the core reset released before cfg_clk starts
+failed=0
+for run in together core_first; do
+  vvp -n "$out/sim" +run=$run > "$out/$run.log" 2>&1
+  cat "$out/$run.log"
+  if ! grep -qx "XCHECK PASS" "$out/$run.log" || grep -q "XCHECK FAIL" "$out/$run.log"; then
+    failed=1
+  fi
+done
+
+if [ $failed -ne 0 ]; then
+  echo "XCHECK FAIL"
+  exit 1
+fi
+echo "XCHECK PASS"
