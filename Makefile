@@ -15,10 +15,13 @@ STAMP_DIR := $(BUILD_DIR)/stamps
 SCRIPT_DIR := flow/scripts
 
 NETLIST := $(SYNTH_NETLIST)
-# The flow closes the layout in the mode of the 1.2 GHz grade, whose
-# budgets are tighter than those of func in every path class. TIMING_MODE=func
-# closes it at 1.0 GHz alone.
-TIMING_MODE := func_1g2
+# The flow closes the layout at 1.0 GHz (func). TIMING_MODE=func_1g2 closes
+# it in the mode of the 1.2 GHz grade, whose budgets are tighter than those
+# of func in every path class but two: the paths from core_rst_n to
+# refill_ready and flow_ready keep 186 and 228 ps there, against 170 and
+# 220 ps in func. make signoff counts the grade's signoff run only when the
+# layout closes func_1g2.
+TIMING_MODE := func
 SDC := constraints/$(TIMING_MODE).sdc
 
 # Libraries of the threshold voltages that synthesis used

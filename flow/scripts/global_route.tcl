@@ -175,7 +175,25 @@ set_max_transition $slew_limit [current_design]
 sta::with_output_to_variable report {
   report_check_types -max_slew -violators
 }
+# Pins still over slew repair's own aim, by net (see the split below)
+set split_limit [expr { 320.0 * (100 - $::env(SLEW_MARGIN)) / 100.0 }]
+set_max_transition $split_limit [current_design]
+sta::with_output_to_variable split_report {
+  report_check_types -max_slew -violators
+}
 set_max_transition 1000 [current_design]
+set split_loads [dict create]
+foreach { line name } [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $split_report] {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" || [get_property $pin direction] ne "input" } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" } {
+    continue
+  }
+  dict lappend split_loads [get_full_name $net] $name
+}
 set drivers [dict create]
 foreach { line name } [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
   set pin [get_pins -quiet $name]
@@ -203,6 +221,52 @@ dict for { name inst } $drivers {
   lappend resized $name
 }
 puts "SLVT drivers within $::env(STRONG_SLEW_MARGIN)% of the slew limit: [dict size $drivers], resized [llength $resized]"
+
+# Nets that slew repair left over its own aim, and whose driver was not
+# resized above, get a buffer at the centre of their loads over the aim,
+# which then drive only a short wire. In run 032 the largest buffer, an
+# SLVT BUFx16f that repair had put on a branch of the core reset's
+# clears, drove 32 gates some 85 um away: the slew there read under the
+# aim at the slow corner but over it at the fast one, which repair does
+# not reach, and extraction read 331.7 ps at FF against the 320 ps limit.
+# A flavour swap or a larger drive cannot shorten the wire.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set split {}
+dict for { net_name loads } $split_loads {
+  set net [get_nets $net_name]
+  set db_net [sta::sta_to_db_net $net]
+  if { [$db_net getSigType] in {CLOCK POWER GROUND} || [$db_net isSpecial] } {
+    continue
+  }
+  set drivers_of_net [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $drivers_of_net] != 1 } {
+    continue
+  }
+  if { [get_full_name [[lindex $drivers_of_net 0] instance]] in $resized } {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins {}
+  foreach load [lsort -unique $loads] {
+    set pin [get_pins $load]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+    lappend pins $pin
+  }
+  set x [expr { $sum_x / [llength $pins] / $units }]
+  set y [expr { $sum_y / [llength $pins] / $units }]
+  set buffer [insert_buffer -buffer_cell $::env(SPLIT_BUFFER) -net $net -load_pins $pins \
+    -location [list $x $y] -buffer_name slew_split -net_name slew_split]
+  lappend split [get_full_name $buffer]
+  lappend resized [get_full_name $buffer]
+  puts [format "  %s: %d loads over %.0f ps moved to %s at (%.1f, %.1f)" \
+    $net_name [llength $pins] $split_limit [get_full_name $buffer] $x $y]
+}
+puts "Nets split for slew over $split_limit ps: [llength $split]"
 set locked {}
 foreach inst [movable_cells] {
   if { [$inst getName] ni $resized } {
