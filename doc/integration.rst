@@ -409,8 +409,8 @@ Software sequence
 3. Write CONTROL with enable, queue and the sequence bit toggled from the
    last armed set (1 after a core reset).
 4. While the tile runs, write the next tile's registers and arm them again
-   with the sequence bit toggled. STATUS.next tile taken shows when the
-   engine took the set.
+   with the sequence bit toggled. Software writes the next set only after
+   CONTROL bit 1 reads 0.
 5. To stop, clear enable and wait for STATUS.busy to fall before arming a
    new tile.
 
@@ -802,11 +802,12 @@ the block's signals, and M8 and M9 its power mesh. The cluster's power grid
 connects to the ``VDD`` and ``VSS`` straps on M9 and to nothing else.
 
 The resets must not arrive late. ``core_rst_n`` must settle within 300 ps
-of the mean ``core_clk`` arrival at the block's registers and ``cfg_rst_n``
-within 3 ns of ``cfg_clk``, so each must come from a register of the
-cluster's reset synchronizer. ``core_rst_n`` reaches ``flow_ready`` and
-``refill_ready`` through logic, and a late reset would let a beat be taken
-at the edge that applies the reset and then be lost.
+(200 ps at the 1.2 GHz grade) of the mean ``core_clk`` arrival at the
+block's registers and ``cfg_rst_n`` within 3 ns of ``cfg_clk``, so each
+must come from a register of the cluster's reset synchronizer.
+``core_rst_n`` reaches ``flow_ready`` and ``refill_ready`` through logic,
+and a late reset would let a beat be taken at the edge that applies the
+reset and then be lost.
 
 The block's arcs must not be derated twice. The cluster's OCV derate goes
 on the model's arcs once, and not again on top of a derate that the cluster

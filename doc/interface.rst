@@ -4,7 +4,8 @@ Warp engine interface
 Every port is on ``core_clk`` unless the table says otherwise. Each
 interface is valid/ready: a transfer happens at a rising edge of its clock
 where both valid and ready are high. Every output is defined in every cycle
-after reset.
+after reset. The engine reads an input's valid and data only at the edge of
+a transfer, so a source may lower valid or change its data while it waits.
 
 Ports
 -----
@@ -268,6 +269,12 @@ Refill port
 register will be free at the next edge, whether or not the engine is
 enabled, including the first cycle after a core reset ends.
 
+After an accepted beat, ``refill_ready`` is low for up to 4 cycles while
+flow beats issue, and stays high when none issue, so an idle engine takes a
+refill beat every cycle. When both ports offer a beat every cycle, each
+refill takes one issue slot and flow beats take the slots between, about
+two beats (four footprints) for each refill.
+
 Collisions and ordering
 -----------------------
 
@@ -291,9 +298,9 @@ Collisions and ordering
      - The staged values at the time the engine takes the set are used; the
        armed flag stays set until then.
    * - Arm write at the edge where the engine takes the armed set
-     - The write wins: the set stays armed, and the staged values run again
-       as a further tile. Software arms again only after STATUS shows the
-       set taken.
+     - The write wins. The set stays armed, and the staged values run again
+       as a further tile. Software writes the next set only after CONTROL
+       bit 1 reads 0.
    * - CONTROL write of full forward while beats are in flight (release 1.2)
      - A beat accepted after the core edge that performs the write uses
        the new value. The order is free for a beat already accepted at
@@ -306,7 +313,9 @@ Collisions and ordering
      - Flow acceptance stops from the core edge that performs the write,
        accepted beats drain and deliver their samples,
        the rest of the tile and any armed set are discarded; busy falls after
-       the drain.
+       the drain. The next beat accepted after enable rises again, or after
+       a core reset, is pixel 0 of the next taken set, so the flow source
+       must drop the rest of the cut tile.
    * - Sink holds ``sample_ready`` low
      - Samples queue in the output FIFO; when the credits run out the input
        register keeps its beat and ``flow_ready`` stays low. No sample is
@@ -327,13 +336,20 @@ Collisions and ordering
      - The core performs no access and raises no acknowledge while in reset.
        A request that arrives during the reset is served once after it ends.
        An acknowledge already raised stays until the request falls, so an
-       access is never repeated and no second acknowledge is raised.
+       access is never repeated and no second acknowledge is raised. The
+       core takes no request in its first two cycles after the reset, nor
+       while the configuration reset is asserted.
    * - Configuration reset alone
      - Clears the request level, ``csr_ack`` and ``csr_rdata``. The core
        domain and its registers are unaffected. A request held through the
        reset starts again once the returned acknowledge is low; a repeated
-       CONTROL write arms nothing because its sequence bit matches.
+       CONTROL write arms nothing because its sequence bit matches. This
+       includes a configuration reset during a core reset, where the request
+       is performed once after the core reset ends and answered with its
+       own data.
    * - Access in the first cycle after a reset ends
      - A refill beat offered in the first cycle after a core reset is taken
        at the next edge. A register request raised in the first cycle after a
-       configuration reset starts normally.
+       configuration reset starts and is served, but its request level rises
+       two ``cfg_clk`` cycles later than between resets, at the third
+       ``cfg_clk`` edge after the reset's release at the earliest.

@@ -350,6 +350,16 @@ feature bus stages have no reset at all, so ``feature_out_valid`` follows
 core side of the register crossing (its request synchronizer and acknowledge
 level) is not cleared by ``core_rst_n`` either.
 
+Either reset may be released first. The core side keeps a copy of
+``cfg_rst_n`` synchronized by two flops, which ``core_rst_n`` clears, and
+captures no register request until that copy shows the configuration side
+out of reset. Until then the configuration side's request level and held
+words are power-up values and not a request. After a configuration reset
+the configuration side starts no request until the synchronized
+acknowledge has read low at two ``cfg_clk`` edges in a row, as many as the
+synchronizer has stages, so an acknowledge from before the reset is not
+taken for that of a new request.
+
 The modes are ``func`` and ``shift`` (scan shift, both clocks at 100 MHz).
 Every flop is a scan flop. There are 16 chains, 15 on ``core_clk`` and one on
 ``cfg_clk``. ``scan_en`` drives the test enable of every clock gate and
@@ -497,7 +507,7 @@ of BUFx2 ahead of the trunk that makes the SRAMs lead the registers' mean by
 resistance. On extracted parasitics the registers' insertion delay is about
 20 ps shorter than the estimate, and the lead is about 50 ps (run 009).
 
-``cfg_clk`` has a small tree of its own for its 65 registers.
+``cfg_clk`` has a small tree of its own for its 67 registers.
 
 Sizes and margins
 -----------------
@@ -514,6 +524,9 @@ Sizes and margins
        edge 17: 16 cycles
    * - Output FIFO
      - ``ceil(16 / 2) = 8`` samples, the head register and seven entries
+   * - Credits
+     - 8, one per output FIFO entry. With the input register, at most 9
+       beats are accepted and not yet delivered.
    * - Rate with one refill per 32 cycles
      - ``31/32 = 0.969`` footprints per cycle, against 0.95
    * - Row-lane sum
@@ -522,7 +535,7 @@ Sizes and margins
      - 34 bits signed
    * - Scan chains
      - 15 ``core_clk`` chains of 222 or 223 flops and one ``cfg_clk`` chain
-       of 65 flops
+       of 67 flops
    * - Cells
      - about 25,000 planned, set by the first synthesis with four row lanes
        (24,375 cells) in place of the first estimate of 50,000; the limit is
@@ -1140,10 +1153,12 @@ Each sets the core period and the reset's delay, and reads
 the period by its share. Synthesis reads ``constraints/synth.sdc`` and
 still maps for 1.0 GHz, so the netlist is release 1.3's.
 
-Every budget of ``func_1g2`` is at least as tight as that of ``func``, and
-hold does not depend on the period. The flow therefore closes the layout
-in ``func_1g2`` (make variable ``TIMING_MODE``), and ``TIMING_MODE=func``
-closes it at 1.0 GHz alone.
+Every budget of ``func_1g2`` is at least as tight as that of ``func``
+except those from ``core_rst_n`` to ``refill_ready`` and ``flow_ready``,
+which have 170 and 220 ps at 1.0 GHz, less than at the grade. Sign-off
+times those two paths in ``func``. Hold does not depend on the period. The
+flow therefore closes the layout in ``func_1g2`` (make variable
+``TIMING_MODE``), and ``TIMING_MODE=func`` closes it at 1.0 GHz alone.
 
 Sign-off configurations
 ~~~~~~~~~~~~~~~~~~~~~~~
