@@ -1054,6 +1054,39 @@ the smaller cells take more internal power in these libraries. A placement
 density of 0.70 in place of 0.60, for shorter wires, stopped the detailed
 placer (DPL-0036) at the clock tree.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 repairs the register port crossing at resets (see Clocks,
+resets and modes) and is laid out again at 1.0 GHz. Its function between
+resets, its ports, pins, outline, budgets, latency, rate and spares are
+those of release 1.3. The crossing adds four flops, two on each clock, so
+the ``cfg_clk`` chain holds 67 flops. The constraints bound ``cfg_rst_n``
+into the core's copy of it by its 3 ns budget plus one core period.
+
+The layout is closed in ``func`` with release 1.4's flow, which adds the
+feature bus inputs' hold drift, slew repair at 25% under the limit and
+the ECO's hold rounds judged by the hold missing under the margin
+(release 1.4, Changes). One change is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Expected gain
+   * - At global route, a net with a load still over slew repair's aim
+       (25% under the 320 ps limit) whose driver is not made stronger
+       gets a BUFx12f SLVT at the centre of those loads. In run 032 one
+       SLVT BUFx16f drove 32 gates of a core reset branch some 85 um away,
+       under the aim at SS and over the limit at FF, and the ECO cannot
+       split a net.
+     - no pin over the slew limit at any corner (run 032: 22, worst
+       331.7 ps at FF), for a few buffers
+   * - Layout closed in ``func`` (``TIMING_MODE``), so the ECO's hold
+       swaps keep 15 ps of setup at 1.0 GHz in place of 1.2 GHz.
+     - no port path under 0 ps of hold at FF (run 032: -2.06 ps on
+       ``refill_valid``, blocked by 0.2 ps of setup at the grade)
+
 Release 1.4
 -----------
 
@@ -1067,9 +1100,9 @@ every limit of 1.0 GHz and release 1.3's power bound there.
 What stays
 ~~~~~~~~~~
 
-The function, the model, the bench and its cases, and the RTL of commit
-e8bce56 stay: release 1.4 changes no RTL, and its RTL is frozen at that
-commit. Everything the cluster sees stays as in release 1.3: the
+The function, the model, the bench and its cases, and the RTL stay as in
+release 1.3.1, whose register port repair release 1.4 builds on; release
+1.4 changes no RTL of its own. Everything the cluster sees stays as in release 1.3: the
 ports, pin places and layers (the LEF's pins equal to 1.2's by ``make
 check-pins``), the outline, the SRAMs and their places, the two feature bus
 stages, latency (15 cycles against 17), rate, the 16 scan chains and the
@@ -1157,8 +1190,8 @@ Every budget of ``func_1g2`` is at least as tight as that of ``func``
 except those from ``core_rst_n`` to ``refill_ready`` and ``flow_ready``,
 which have 170 and 220 ps at 1.0 GHz, less than at the grade. Sign-off
 times those two paths in ``func``. Hold does not depend on the period. The
-flow therefore closes the layout in ``func_1g2`` (make variable
-``TIMING_MODE``), and ``TIMING_MODE=func`` closes it at 1.0 GHz alone.
+grade's layout is therefore closed in ``func_1g2`` (``TIMING_MODE=func_1g2``),
+while the flow's default, ``func``, closes it at 1.0 GHz alone.
 
 Sign-off configurations
 ~~~~~~~~~~~~~~~~~~~~~~~

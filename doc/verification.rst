@@ -79,9 +79,13 @@ Own checks
      - ``make model-check``
      - one sample of ``tests/cases/workload_expect.hex`` changed
    * - Four-state reset simulation (Icarus): no control output unknown
-       after reset
+       after reset, with both resets released together and with the core
+       reset released before ``cfg_clk`` starts, after which every
+       register reads 0 over the port
      - ``make reset-xcheck``
-     - a copy of the RTL without the reset of ``csr_ack``
+     - a copy of the RTL without the reset of ``csr_ack``; release 1.3's
+       RTL, whose core side takes the configuration side's power-up state
+       for a request (the second run reads CONTROL as 0000000X)
    * - Scan shift through every chain of the netlist
      - ``make scan-shift``
      - a netlist with the scan inputs of two flops on different chains

@@ -97,8 +97,14 @@ output_ns = [0.0, 4.0]
 # Register port crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr_config_side.request_level*", "u_csr_core_side.acknowledge_level*", "cfg_rst_n"]
-reason = "The request and acknowledge levels of the four-phase handshake each pass a two-flop synchronizer, and so does the core's copy of the configuration reset, which the core reset clears."
+from = ["u_csr_config_side.request_level*", "u_csr_core_side.acknowledge_level*"]
+reason = "The request and acknowledge levels of the four-phase handshake each pass a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_rst_n"]
+to = ["u_csr_core_side.config_stage1*"]
+reason = "The core takes a register request only once its two-flop copy of the configuration reset, which the core reset clears, shows the configuration side out of reset. The configuration side's own flops take cfg_rst_n synchronously."
 
 [[crossing]]
 scheme = "qualified"
