@@ -1,6 +1,31 @@
 Release notes
 =============
 
+Register port faults in released layouts
+----------------------------------------
+
+Every released layout, 1.0 (commit 0517444), 1.1 (f8dc7b1), 1.2 (9db1134)
+and 1.3 (b32f21c), carries two faults of the register port crossing at
+resets. The RTL of release 1.3.1 mends both (see the specification,
+Clocks, resets and modes), and its layout is not yet signed off.
+
+- A configuration reset of one ``cfg_clk`` edge during a core reset can
+  let the acknowledge of an access from before the reset, still in the
+  acknowledge synchronizer, complete a new request. A held read is then
+  answered during the core reset with the value from before it, and a new
+  or held write is acknowledged and never performed. With the core
+  running, the fault does not show.
+- A core reset released before the first ``cfg_clk`` edge lets the core
+  take the configuration side's power-up state for a request. In
+  two-state simulation about 4% of power-up states wrote a register that
+  no software wrote, and one armed a tile. A system that releases the
+  configuration reset first, or holds the core reset until ``cfg_clk``
+  has run with ``cfg_rst_n`` low, does not see it.
+
+With these layouts the cluster avoids both if it holds ``cfg_rst_n`` low
+for at least two ``cfg_clk`` edges whenever it asserts it, and releases
+``core_rst_n`` at power-up only after those two edges.
+
 Release 1.3
 -----------
 
@@ -146,12 +171,11 @@ notes give the changes.
    * - ``warp_engine_ss.sdc``
      - 37531db1 ... 95b7
 
-The releases before 1.3 stay buildable from their commits with ``make
-signoff``, but signoff's lock check now fails at the commits of releases
-1.1 (f8dc7b1) and 1.2 (9db1134) alone. The lock holds release 1.2's patched
-bench at ``tb/warp_engine_tb.sv``, while those commits keep release 1.1's
-bench there (1.2 patches a copy), so neither can be signed off again as it
-stands.
+The releases stay buildable from their commits with ``make signoff``,
+but signoff's lock check now fails at the commit of every release, 1.3's
+included. The lock holds the bench with the configuration reset during a
+core reset (``test=cfg_reset``), which no released commit has, so none can
+be signed off again as it stands.
 
 Known limits of release 1.3:
 

@@ -296,3 +296,14 @@ SRAMs.
      - 0
      - 0 (router and signoff deck)
      - 27,032 cells, 67.6% (signoff)
+   * - :doc:`033-register-port-repair`
+     - detailed route (make signoff of commit 3c0b530, register port
+       repair, closed in func): global route stopped on 4 gcells over
+       capacity, then ran again at commit 1483e28 and left four pins over
+       the slew limit after the port hold rounds
+     - -3.2 (global route)
+     - -6.1
+     - +7.5 fast
+     - 0
+     - not reached
+     - 9,545 um2 of cells, 68% (global route)

@@ -26,27 +26,38 @@ check; see the release notes). Release 1.2's
 change (CONTROL bit 3, full forward) is now part of the RTL, model and
 bench.
 
-**Release 1.4, a 1.2 GHz speed grade, is under way and not signed off.**
-One layout is to serve both parts, closed at 0.833 ns in the grade's mode
-`func_1g2` (each interface keeps its share of the period) while it meets
-every limit of 1.0 GHz and release 1.3's power bound. Its constraints,
-the grade's sign-off configuration (`signoff/warp_engine_1g2.toml`), the
-measurement of release 1.3 at 0.833 ns (run 023: 325 failing endpoints,
-worst -134.7 ps) and the flow's changes (runs 024 to 032) have landed.
-The latest build, run 032 (one clean `make signoff SIGNOFF_FLAGS=--record
-RUN=032` of commit 56a8b9b), routed clean and meets setup at 1.2 GHz, but
-signoff fails both configurations: 22 pins over the 320 ps slew limit
-(worst 331.7 ps, loads of one 33-load net that global route's estimate
-read low) and one port path at -1.85 ps of hold at FF (`refill_valid` to
-`gen_bank[5].u_bank_port.write_enable`). Run 027's misses (hold on
-`feature_in_data[227]`, slew at `wire3689/A`) are mended. No release run
-of 1.4 exists.
+**Release 1.3.1, a repair of the register port at resets, is under way
+and not signed off.** Every released layout carries two faults of the
+register port crossing: a configuration reset of one `cfg_clk` edge
+during a core reset can lose an access or answer it with stale data, and
+a core reset released before the first `cfg_clk` edge lets the core take
+the configuration side's power-up state for a request. The release notes
+give the faults, the layouts that carry them and how the cluster avoids
+them. The mended RTL (commit cc16e22), its tests, constraints, crossing
+entry and documents have landed. On that RTL the locked bench passes all
+twelve runs (including the configuration reset during a core reset), the
+four-state reset check passes both its runs, coverage is 100% of 434
+lines and 169 branches, and mutants are caught 30 of 30 and 20 of 20.
+Signoff's crossing check passes on this RTL's placed database (5 of 5).
+The layout, run 033 (`make signoff SIGNOFF_FLAGS=--record RUN=033`),
+reached detailed routing but not sign-off. Its global route read -3.2 ps
+of setup and four pins over the slew limit after the port hold rounds
+(run 033's record).
+
+**Release 1.4, a 1.2 GHz speed grade, is deferred and not signed off.**
+Its plan, constraints, sign-off configuration and flow changes have
+landed, and its latest build, run 032 (commit 56a8b9b), routed clean and
+met setup at 1.2 GHz but failed signoff on slew (22 pins, worst 331.7 ps)
+and on one port path's hold at FF (-2.06 ps). The flow now closes the
+layout in `func` by default, and `TIMING_MODE=func_1g2` closes it in the
+grade's mode.
 
 Release 1.2 is commit 9db1134 (run 018), release 1.1 commit f8dc7b1 (run
 014) and release 1.0 commit 0517444 (run 009). Each is rebuilt by `make
 signoff` in a checkout of its commit, but signoff's lock check now fails
-at the commits of 1.1 and 1.2, because the lock holds release 1.2's patched
-bench, which those commits keep as a patch. The repository keeps no tags,
+at the commits of every release, 1.3's included, because the lock holds
+the bench with the configuration reset during a core reset, which no
+released commit has. The repository keeps no tags,
 so releases are named by commit. The release notes
 (`doc/release_notes.rst`) list the hand-off views and the known limits.
 The SRAM figures rest on the kit's typical-only abstract (see Open).
@@ -161,6 +172,19 @@ Closed:
   run. It had compared `func_1g2` with the block's run, which has no
   `func_1g2` figures, and so failed in the builds of runs 027 and 032;
   run again on run 032's signoff output, every comparison passed.
+- The register port repair of release 1.3.1 in the RTL (commit
+  cc16e22): after a configuration reset no request starts until the
+  synchronized acknowledge has read low at two `cfg_clk` edges, and the
+  core takes a request only once its copy of `cfg_rst_n`, which the core
+  reset clears, shows the configuration side out of reset. The locked
+  bench's `test=cfg_reset` and the reset check's second run (core reset
+  released before `cfg_clk` starts) fail on release 1.3's RTL and pass
+  on it. `cfg_rst_n` into the core's copy is bounded in every mode and
+  listed as a synchroniser crossing.
+- Documents: either reset may be released first, refill sharing between
+  the ports, the number of credits, inputs of a waiting source, the
+  arming poll on CONTROL bit 1, flushing the flow source after a cut
+  tile, and the grade's reset budgets.
 - The project's own checks, each seen to fail once on a bad input: model
   self-test and cases, four-state reset simulation, scan shift through all
   16 chains of the final netlist, floorplan, scan and spare targets on the
@@ -170,6 +194,19 @@ Closed:
   pins against release 1.2's, and the power split.
 
 Open:
+- Release 1.3.1 is not signed off, and no layout has the register port
+  repair yet. Run 033 (commit 3c0b530, then 1483e28 from global route
+  on) reached detailed routing only. Its global route ended at -3.2 ps
+  of setup at SS and +7.5 ps of hold at FF, with four pins over the
+  320 ps slew limit (worst 325.8 ps): delay cells of the port hold
+  rounds and of hold repair, legalized about 31 um south of their
+  registers in the full channel between banks 0 and 1, drive those wires,
+  and no slew repair runs after the port hold rounds. The stage took
+  126 minutes, since each of its 8 port hold rounds routes the block
+  again. The slew split at global route found no net over its aim and is
+  untried on a real miss.
+- Released layouts 1.0 to 1.3 carry the two register port faults (release
+  notes).
 - Release 1.4 is not signed off. Its latest build, run 032 (a clean
   build of commit 56a8b9b), fails signoff in both configurations on slew
   (22 pins over 320 ps, worst 331.7 ps at `_28654_/C`, most of them loads
@@ -208,9 +245,9 @@ Open:
   6 ps at FF (worst +4.33 ps, `feature_in_data[155]`); port paths keep the
   margin of release 1.0 by design. In run 032 the worst is -1.85 ps
   (above); the feature bus inputs hold +7.4 ps or more.
-- The commits of releases 1.1 and 1.2 fail signoff's lock check alone,
-  since the lock now holds 1.2's patched bench; they still build with
-  `make signoff` at their commits.
+- The commits of releases 1.0 to 1.3 fail signoff's lock check, since the
+  lock now holds the bench with the configuration reset during a core
+  reset; they still build with `make signoff` at their commits.
 - The SRAM is the kit's abstract with a typical-only Liberty view and no
   layout; its timing carries a 10% derate and the DRC and LVS around it
   are black boxes. Its view has internal power, and signoff adds the
@@ -240,7 +277,7 @@ OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and gzip.
 | `make gds` | clock tree, repair, global and detailed route, ECO, fill and GDS |
 | `make views RUN=label` | the hand-off views and `MANIFEST.json` in `build/flow/views`, read back against the routed block; `make check-model`, `make check-sdc` and `make check-pins` hold them to the routed netlist, signoff's report and release 1.2's pins |
 | `make picture` | the routed layout from the GDS and the floorplan by unit from the final database, in `build/flow/reports` |
-| `make signoff` | the block from a clean checkout to GDS and its views, closed in `func_1g2` (`TIMING_MODE=func` closes it at 1.0 GHz alone), then `signoff run` on `signoff/warp_engine.toml` (1.0 GHz part) and on `signoff/warp_engine_1g2.toml` (1.2 GHz part), and the project's checks (add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`); run 022 (release 1.3, one configuration) took 84 minutes on 8 threads, 49 of them in detailed routing |
+| `make signoff` | the block from a clean checkout to GDS and its views, closed in `func` (`TIMING_MODE=func_1g2` closes it in the 1.2 GHz grade's mode), then `signoff run` on `signoff/warp_engine.toml` (1.0 GHz part) and on `signoff/warp_engine_1g2.toml` (1.2 GHz part, counted only when the layout closes `func_1g2`), and the project's checks (add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`); run 022 (release 1.3, one configuration) took 84 minutes on 8 threads, 49 of them in detailed routing, and run 033's global route alone took 126 minutes |
 | `make route-repair` | reroutes the nets of the markers in `build/flow/reports/detail_route_drc.rpt` on `5_2_detail_route_failed.odb` with every other wire held, as the detailed route stage does by itself when the router leaves markers |
 | `make check-hold` | hold by endpoint class on signoff's layout, in `func`, `func_1g2` and `shift` at SS, TT and FF |
 | `make path-classes` | failing endpoints by class in one mode on a routed database, the worst path of each class and the parts of each input class's delay (`CLASS_MODE`, `CLASS_DB`, `CLASS_SPEF`) |
