@@ -71,6 +71,7 @@ and the ECO can only move such a driver to a faster flavour.
 Not done in this run
 --------------------
 
-Detailed routing had started when the session's time for landing came.
-Every stage after it, signoff, ``--release`` and the release records were
-not run on this layout.
+Detailed routing was stopped unfinished after its first three iterations
+(12,410, 3,406 and 2,529 violations, some 55 minutes, part of it beside a
+CI run). Every stage after it, signoff, ``--release`` and the release
+records were not run on this layout.

@@ -40,7 +40,7 @@ four-state reset check passes both its runs, coverage is 100% of 434
 lines and 169 branches, and mutants are caught 30 of 30 and 20 of 20.
 Signoff's crossing check passes on this RTL's placed database (5 of 5).
 The layout, run 033 (`make signoff SIGNOFF_FLAGS=--record RUN=033`),
-reached detailed routing but not sign-off. Its global route read -3.2 ps
+reached detailed routing and was stopped there, before sign-off. Its global route read -3.2 ps
 of setup and four pins over the slew limit after the port hold rounds
 (run 033's record).
 
