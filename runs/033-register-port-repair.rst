@@ -32,8 +32,10 @@ Global route
 
 The stage took 7,578 s, against 1,830 s in run 032. The port hold rounds
 ran to their limit of 8 (307, 28, 20, 11, 7, 6, 9 and 10 changes), and
-each round routes the whole block again. No route after them was over
-capacity, so the fallback was not used.
+each round routes the whole block again, about 7 minutes a round here.
+Run 032's record does not give its number of rounds, and the cost of the
+limit of 100 iterations against 30 was not measured. No route after the
+rounds was over capacity, so the fallback was not used.
 
 ::
 
@@ -67,6 +69,12 @@ is full, so legalization put the cells at its south end. A session of
 route, read the same kind of nets up to 356.3 ps (``hold5166/Y``, a hold
 buffer of the resizer). No slew repair runs after the port hold rounds,
 and the ECO can only move such a driver to a faster flavour.
+
+``runs/placed-033.png`` shows the cells of this stage's database
+(``5_1_global_route.odb``) by unit, written with the flow's
+``cell_dump.tcl`` and ``placement_picture.py`` as ``make picture`` does
+for a final database. The delay cells above stand in the green and red
+column between the first two SRAMs from the west.
 
 Not done in this run
 --------------------

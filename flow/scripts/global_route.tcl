@@ -175,17 +175,14 @@ set_max_transition $slew_limit [current_design]
 sta::with_output_to_variable report {
   report_check_types -max_slew -violators
 }
-# Pins still over slew repair's own aim, by net (see the split below)
-set split_limit [expr { 320.0 * (100 - $::env(SLEW_MARGIN)) / 100.0 }]
-set_max_transition $split_limit [current_design]
-sta::with_output_to_variable split_report {
-  report_check_types -max_slew -violators
-}
 set_max_transition 1000 [current_design]
+# Load pins still over slew repair's own aim, by net (see the split below).
+# The aim lies above the report's limit, so the report holds them.
+set split_limit [expr { 320.0 * (100 - $::env(SLEW_MARGIN)) / 100.0 }]
 set split_loads [dict create]
-foreach { line name } [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $split_report] {
+foreach { line name slew } [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $report] {
   set pin [get_pins -quiet $name]
-  if { $pin eq "" || [get_property $pin direction] ne "input" } {
+  if { $slew <= $split_limit || $pin eq "" || [get_property $pin direction] ne "input" } {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
@@ -295,19 +292,18 @@ foreach inst [movable_cells] {
     lappend port_hold_placed $inst
   }
 }
-# In release 1.3.1's first build the route after the first port hold round
-# left 4 gcells over by one track after 30 extra iterations, at bank 0's
-# pin edge where the feature bus and refill chains enter the channel
-# (GRT-0116). It now takes up to 100, and if at most 10 gcells are still
-# over, they are listed and left to detailed routing, which clears overflow
-# of that size, in place of stopping the build.
+# The route after a port hold round may end a few gcells over by one track
+# at bank 0's pin edge, where the feature bus and refill chains enter the
+# channel (GRT-0116, run 033). Up to 10 such gcells are listed and left to
+# detailed routing, which clears overflow of that size.
 proc port_hold_route {} {
   legalize_new_cells $::port_hold_placed
   set report $::reports/global_route_port_hold_congestion.rpt
   if { [catch { global_route -congestion_iterations 100 -congestion_report_file $report } message] } {
     puts "Port hold route: $message"
     global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report
-    set count [regexp -all -line {^violation type:} [read [set channel [open $report]]]]
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
     close $channel
     puts "Port hold route: $count gcells over capacity left to detailed routing"
     if { $count > 10 } {

@@ -202,8 +202,9 @@ Open:
   rounds and of hold repair, legalized about 31 um south of their
   registers in the full channel between banks 0 and 1, drive those wires,
   and no slew repair runs after the port hold rounds. The stage took
-  126 minutes, since each of its 8 port hold rounds routes the block
-  again. The slew split at global route found no net over its aim and is
+  126 minutes (run 032: 31). Its 8 port hold rounds, each of which routes
+  the block again, took about 7 minutes a round; how much of that the
+  larger iteration limit added was not measured. The slew split at global route found no net over its aim and is
   untried on a real miss.
 - Released layouts 1.0 to 1.3 carry the two register port faults (release
   notes).
