@@ -287,8 +287,8 @@ OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and gzip.
 | `make eco-trial-signoff` | the metal-only trial on the final database and its signoff run (`signoff/warp_engine_eco_trial.toml`) |
 | `python3 model/warp_model.py cases` | regenerates `tests/cases/` |
 
-CI (`.ci/run`, which runs `make ci`) took 12.2 minutes (732 s) on this
-machine for commit 6456f41, from a fresh clone with an empty HOME, beside
+CI (`.ci/run`, which runs `make ci`) took 10.8 minutes (647 s) on this
+machine for commit be97361, from a fresh clone with an empty HOME, beside
 a detailed route of run 033, within its aim of 20 minutes. It checks both sign-off configurations.
 
 `build/` holds every generated file and can be a link to a cache folder.
