@@ -79,7 +79,16 @@ column between the first two SRAMs from the west.
 Not done in this run
 --------------------
 
-Detailed routing was stopped unfinished after its first three iterations
-(12,410, 3,406 and 2,529 violations, some 55 minutes, part of it beside a
-CI run). Every stage after it, signoff, ``--release`` and the release
-records were not run on this layout.
+Detailed routing was stopped unfinished in its tenth iteration, after
+about 90 minutes (part of it beside two CI runs). Its violations by
+iteration::
+
+   12410 3406 2529 374 100 57 44 43 43
+
+From the seventh iteration on it held at 43 or 44, as run 031's scratch
+route held at 41. The stage allows 24 iterations and then reroutes the
+nets of the markers left among held wires, so it might still have ended
+clean, but not before the time to land. The markers were not read, since
+the router writes them only at its end. Every stage after detailed
+routing, signoff, ``--release`` and the release records were not run on
+this layout.

@@ -305,5 +305,5 @@ SRAMs.
      - -6.1
      - +7.5 fast
      - 0
-     - not reached
+     - 43 at the router's ninth iteration, stopped
      - 9,545 um2 of cells, 68% (global route)

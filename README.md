@@ -40,7 +40,8 @@ four-state reset check passes both its runs, coverage is 100% of 434
 lines and 169 branches, and mutants are caught 30 of 30 and 20 of 20.
 Signoff's crossing check passes on this RTL's placed database (5 of 5).
 The layout, run 033 (`make signoff SIGNOFF_FLAGS=--record RUN=033`),
-reached detailed routing and was stopped there, before sign-off. Its global route read -3.2 ps
+was stopped in detailed routing, which had held at 43 or 44
+violations from its seventh iteration, before sign-off. Its global route read -3.2 ps
 of setup and four pins over the slew limit after the port hold rounds
 (run 033's record).
 
@@ -196,7 +197,8 @@ Closed:
 Open:
 - Release 1.3.1 is not signed off, and no layout has the register port
   repair yet. Run 033 (commit 3c0b530, then 1483e28 from global route
-  on) reached detailed routing only. Its global route ended at -3.2 ps
+  on) was stopped in detailed routing at 43 violations, where it had held
+  since its seventh iteration. Its global route ended at -3.2 ps
   of setup at SS and +7.5 ps of hold at FF, with four pins over the
   320 ps slew limit (worst 325.8 ps): delay cells of the port hold
   rounds and of hold repair, legalized about 31 um south of their
