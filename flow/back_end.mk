@@ -57,6 +57,9 @@ EDGE_HOLD_DRIFT := 22
 EDGE_HOLD_ROUTE_DRIFT := 12
 HOLD_DELAY_CELLS := */HB*xp67_ASAP7_75t_R
 PORT_HOLD_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
+# A chain cell resized at global route may move at most this far (um,
+# global_route.tcl).
+PORT_HOLD_RESIZE_REACH := 10
 # Signal nets whose global-route estimate with the clock nets' wire values
 # reaches this capacitance take the signal nets' values (fF, route_rc.tcl);
 # empty, every net takes the clock values. 2.0 fF is about 14 um of wire;
@@ -93,10 +96,12 @@ GLOBAL_ROUTE_ADJUSTMENT := 0.09
 # only horizontal layer that crosses the SRAMs.
 SRAM_PIN_EDGE_ADJUSTMENT := 0.5
 SRAM_PIN_EDGE_LAYERS := M5
-# Release 1.3 routed clean by the tenth iteration. Release 1.4's first
-# build kept five markers from the fourteenth to the nineteenth, when it was
-# stopped; a route that stalls so ends by the 24th with its markers listed.
-DETAILED_ROUTE_END_ITERATION := 24
+# Release 1.3 and run 032 routed clean by the tenth iteration, run 027 by
+# the twelfth. Release 1.4's first build kept five markers from the
+# fourteenth to the nineteenth, and run 033 held 43 or 44 from the seventh
+# to the tenth, about 5 minutes an iteration: a route that stalls so ends
+# by the 14th with its markers listed.
+DETAILED_ROUTE_END_ITERATION := 14
 # Markers left at the end are rerouted among held wires (ROUTE_REPAIR := 0
 # leaves them as the stage's failure)
 ROUTE_REPAIR := 1
@@ -125,7 +130,7 @@ BACK_END_ENV = CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CTS_BUFFERS='$(CTS_BUFFERS)'
   PORT_HOLD_DRIFT='$(PORT_HOLD_DRIFT)' EDGE_HOLD_PORTS='$(EDGE_HOLD_PORTS)' EDGE_HOLD_DRIFT='$(EDGE_HOLD_DRIFT)' \
   EDGE_HOLD_ROUTE_DRIFT='$(EDGE_HOLD_ROUTE_DRIFT)' \
   HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
-  PORT_HOLD_CELLS='$(PORT_HOLD_CELLS)' SLEW_MARGIN='$(SLEW_MARGIN)' STRONG_SLEW_MARGIN='$(STRONG_SLEW_MARGIN)' \
+  PORT_HOLD_CELLS='$(PORT_HOLD_CELLS)' PORT_HOLD_RESIZE_REACH='$(PORT_HOLD_RESIZE_REACH)' SLEW_MARGIN='$(SLEW_MARGIN)' STRONG_SLEW_MARGIN='$(STRONG_SLEW_MARGIN)' \
   SPLIT_BUFFER='$(SPLIT_BUFFER)' \
   RECOVERY_SLACK_MARGIN='$(RECOVERY_SLACK_MARGIN)' RECOVERY_FLAVOUR='$(RECOVERY_FLAVOUR)' \
   GLOBAL_ROUTE_ADJUSTMENT='$(GLOBAL_ROUTE_ADJUSTMENT)' SRAM_PIN_EDGE_ADJUSTMENT='$(SRAM_PIN_EDGE_ADJUSTMENT)' \

@@ -283,40 +283,91 @@ estimate_route_parasitics
 # stands. A cell's size changed after the global-route estimate leaves the
 # estimate unusable for the resizer's repairs (EST-0104), even after a new
 # route, so this comes last. Each round times every endpoint first, then
-# resizes, legalizes and routes again.
+# resizes, legalizes the resized cells and routes their nets again
+# incrementally. Every other cell stays where it stands, the chain cells
+# that a round leaves alone too: a chain cell moved again in each round
+# changes the wires and the hold of the chains that the round did not
+# touch, and can be pushed by the full rows beside its register onto a
+# long wire.
 credit_port_hold
 unset_dont_touch [get_cells -quiet port_hold_*]
-set port_hold_placed {}
-foreach inst [movable_cells] {
-  if { ![string match port_hold_* [$inst getName]] } {
-    lappend port_hold_placed $inst
-  }
-}
-# The route after a port hold round may end a few gcells over by one track
-# at bank 0's pin edge, where the feature bus and refill chains enter the
-# channel (GRT-0116, run 033). Up to 10 such gcells are listed and left to
-# detailed routing, which clears overflow of that size.
+set port_hold_placed [movable_cells]
+# A route that ends over capacity (GRT-0116) is made again in full, with
+# up to 100 extra iterations. If that too ends over, up to 10 gcells over
+# capacity by a track are listed and left to detailed routing, which
+# clears overflow of that size.
+#
+# A resized chain cell that legalization would move further than
+# PORT_HOLD_RESIZE_REACH from its place keeps its former size and place:
+# in a trial on run 033's routed database, one such cell was moved 33 um,
+# and a delay cell drives a wire that long over the slew limit. Its
+# endpoint keeps the hold of the former size, and the next round may try
+# again.
 proc port_hold_route {} {
+  set block [ord::get_db_block]
+  set resized {}
+  foreach inst $::port_hold_placed {
+    set before [dict get $::listed_masters [$inst getName]]
+    if { [[$inst getMaster] getName] ne $before } {
+      lappend resized [list $inst $before {*}[$inst getLocation]]
+    }
+  }
   legalize_new_cells $::port_hold_placed
+  set reach [expr { $::env(PORT_HOLD_RESIZE_REACH) * [$block getDbUnitsPerMicron] }]
+  set kept {}
+  foreach entry $resized {
+    lassign $entry inst before x y
+    lassign [$inst getLocation] new_x new_y
+    if { abs($new_x - $x) + abs($new_y - $y) > $reach } {
+      set wanted [[$inst getMaster] getName]
+      replace_cell [get_cells [$inst getName]] $before
+      $inst setLocation $x $y
+      lappend kept $inst
+      puts [format "  %s: resize to %s would move it %.1f um, kept as %s" [$inst getName] \
+        $wanted \
+        [expr { (abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron]) }] $before]
+    }
+  }
+  puts "Port hold route: [llength $resized] cells resized, [llength $kept] kept at their former size and place"
+  if { [llength $kept] > 0 } {
+    # Their former places were theirs before the round; any overlap left
+    # is legalized with only these cells free.
+    set locked {}
+    foreach inst [movable_cells] {
+      if { $inst ni $kept } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement -max_displacement {60 60}
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
   set report $::reports/global_route_port_hold_congestion.rpt
-  if { [catch { global_route -congestion_iterations 100 -congestion_report_file $report } message] } {
+  if { [catch { global_route -end_incremental -congestion_report_file $report } message] } {
     puts "Port hold route: $message"
-    global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report
-    set channel [open $report]
-    set count [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-    puts "Port hold route: $count gcells over capacity left to detailed routing"
-    if { $count > 10 } {
-      error "port hold route: $count gcells over capacity, more than 10"
+    if { [catch { global_route -congestion_iterations 100 -congestion_report_file $report } message] } {
+      puts "Port hold route: $message"
+      global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report
+      set channel [open $report]
+      set count [regexp -all -line {^violation type:} [read $channel]]
+      close $channel
+      puts "Port hold route: $count gcells over capacity left to detailed routing"
+      if { $count > 10 } {
+        error "port hold route: $count gcells over capacity, more than 10"
+      }
     }
   }
   estimate_route_parasitics
+  set ::port_hold_placed [movable_cells]
 }
 set port_hold_round 0
 proc port_hold_parasitics {} {
   if { [incr ::port_hold_round] > 1 } {
     port_hold_route
   }
+  global_route -start_incremental
 }
 # The edge ports' chains aim EDGE_HOLD_ROUTE_DRIFT above the margin, for
 # the hold that their registers' clock branches lose by extraction.
