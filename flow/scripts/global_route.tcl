@@ -283,39 +283,52 @@ estimate_route_parasitics
 # stands. A cell's size changed after the global-route estimate leaves the
 # estimate unusable for the resizer's repairs (EST-0104), even after a new
 # route, so this comes last. Each round times every endpoint first, then
-# resizes, legalizes the resized cells and routes their nets again
-# incrementally. Every other cell stays where it stands, the chain cells
-# that a round leaves alone too: a chain cell moved again in each round
-# changes the wires and the hold of the chains that the round did not
-# touch, and can be pushed by the full rows beside its register onto a
-# long wire.
+# resizes, legalizes and routes again. Every cell keeps its place except a
+# chain cell that a round made wider: a chain cell moved in each round
+# changes the wires and the hold of the chains that the round left alone,
+# and can be pushed by the full rows beside its register onto a long wire.
 credit_port_hold
 unset_dont_touch [get_cells -quiet port_hold_*]
 set port_hold_placed [movable_cells]
-# A route that ends over capacity (GRT-0116) is made again in full, with
-# up to 100 extra iterations. If that too ends over, up to 10 gcells over
-# capacity by a track are listed and left to detailed routing, which
-# clears overflow of that size.
+# The first round, which sizes every chain afresh (307 cells in run 034),
+# is followed by a full route: an incremental route of its nets was still
+# in maze routing, on one thread, after 25 minutes in run 034. A full
+# route that ends over capacity (GRT-0116) is made again with up to 100
+# extra iterations; if that too ends over, up to 10 gcells over capacity
+# by a track are listed and left to detailed routing, which clears
+# overflow of that size. The later rounds change a few cells, whose nets
+# are routed incrementally (13 s a round on run 033's database).
 #
-# A resized chain cell that legalization would move further than
-# PORT_HOLD_RESIZE_REACH from its place keeps its former size and place:
-# in a trial on run 033's routed database, one such cell was moved 33 um,
-# and a delay cell drives a wire that long over the slew limit. Its
-# endpoint keeps the hold of the former size, and the next round may try
-# again.
+# A chain cell made narrower keeps its place. One made wider that
+# legalization would move further than PORT_HOLD_RESIZE_REACH keeps its
+# former size and place: in a trial on run 033's routed database, one such
+# cell was moved 33 um, and a delay cell drives a wire that long over the
+# slew limit. Its endpoint keeps the hold of the former size, and the next
+# round may try again.
+set port_hold_incremental 0
 proc port_hold_route {} {
   set block [ord::get_db_block]
-  set resized {}
+  set grown {}
+  set narrower 0
   foreach inst $::port_hold_placed {
-    set before [dict get $::listed_masters [$inst getName]]
-    if { [[$inst getMaster] getName] ne $before } {
-      lappend resized [list $inst $before {*}[$inst getLocation]]
+    set name [$inst getName]
+    set before [dict get $::listed_masters $name]
+    set master [$inst getMaster]
+    if { [$master getName] eq $before } {
+      continue
+    }
+    if { [$master getWidth] <= [[[ord::get_db] findMaster $before] getWidth] } {
+      # Legal where it stands: legalization leaves it locked.
+      dict set ::listed_masters $name [$master getName]
+      incr narrower
+    } else {
+      lappend grown [list $inst $before {*}[$inst getLocation]]
     }
   }
   legalize_new_cells $::port_hold_placed
   set reach [expr { $::env(PORT_HOLD_RESIZE_REACH) * [$block getDbUnitsPerMicron] }]
   set kept {}
-  foreach entry $resized {
+  foreach entry $grown {
     lassign $entry inst before x y
     lassign [$inst getLocation] new_x new_y
     if { abs($new_x - $x) + abs($new_y - $y) > $reach } {
@@ -328,7 +341,8 @@ proc port_hold_route {} {
         [expr { (abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron]) }] $before]
     }
   }
-  puts "Port hold route: [llength $resized] cells resized, [llength $kept] kept at their former size and place"
+  puts "Port hold route: $narrower cells made narrower in place, [llength $grown] wider,\
+    [llength $kept] of them kept at their former size and place"
   if { [llength $kept] > 0 } {
     # Their former places were theirs before the round; any overlap left
     # is legalized with only these cells free.
@@ -345,18 +359,24 @@ proc port_hold_route {} {
     }
   }
   set report $::reports/global_route_port_hold_congestion.rpt
-  if { [catch { global_route -end_incremental -congestion_report_file $report } message] } {
-    puts "Port hold route: $message"
-    if { [catch { global_route -congestion_iterations 100 -congestion_report_file $report } message] } {
+  set full 1
+  if { $::port_hold_incremental } {
+    set ::port_hold_incremental 0
+    if { [catch { global_route -end_incremental -congestion_report_file $report } message] } {
       puts "Port hold route: $message"
-      global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report
-      set channel [open $report]
-      set count [regexp -all -line {^violation type:} [read $channel]]
-      close $channel
-      puts "Port hold route: $count gcells over capacity left to detailed routing"
-      if { $count > 10 } {
-        error "port hold route: $count gcells over capacity, more than 10"
-      }
+    } else {
+      set full 0
+    }
+  }
+  if { $full && [catch { global_route -congestion_iterations 100 -congestion_report_file $report } message] } {
+    puts "Port hold route: $message"
+    global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    puts "Port hold route: $count gcells over capacity left to detailed routing"
+    if { $count > 10 } {
+      error "port hold route: $count gcells over capacity, more than 10"
     }
   }
   estimate_route_parasitics
@@ -366,8 +386,9 @@ set port_hold_round 0
 proc port_hold_parasitics {} {
   if { [incr ::port_hold_round] > 1 } {
     port_hold_route
+    global_route -start_incremental
+    set ::port_hold_incremental 1
   }
-  global_route -start_incremental
 }
 # The edge ports' chains aim EDGE_HOLD_ROUTE_DRIFT above the margin, for
 # the hold that their registers' clock branches lose by extraction.
