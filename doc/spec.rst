@@ -1086,21 +1086,23 @@ the ECO's hold rounds judged by the hold missing under the margin
        swaps keep 15 ps of setup at 1.0 GHz in place of 1.2 GHz.
      - no port path under 0 ps of hold at FF (run 032: -2.06 ps on
        ``refill_valid``, blocked by 0.2 ps of setup at the grade)
-   * - The port hold rounds at global route route only the nets of the
-       chain cells that a round resized, incrementally, and every other
-       cell keeps its place. In run 033 each round moved all 972 chain
-       cells back to their registers and legalized them again (up to
-       39 um) and routed the whole block, about 7 minutes a round for
-       eight rounds.
-     - rounds of seconds in place of minutes (13 s on run 033's
-       database), and no wire that changes under a chain the round left
-       alone
-   * - A chain cell that legalization would move more than 10 um after
-       its resize keeps its former size and place. Four pins of run 033
-       read over the slew limit at the end of global route, on wires of
-       delay cells placed about 31 um from their registers.
-     - no delay cell driving a long wire; the endpoint keeps the hold of
-       the former size
+   * - The port hold rounds at global route keep every cell in its place
+       except the chain cells that a round makes wider. The first round,
+       which sizes every chain afresh, is followed by a full route, and
+       each later round by an incremental route of the nets it changed.
+       In run 033 each round moved all 972 chain cells back to their
+       registers and legalized them again (up to 39 um) and routed the
+       whole block, for eight rounds.
+     - later rounds of seconds in place of minutes (13 s on run 033's
+       database), and no wire that changes under a chain that a round
+       left alone
+   * - A chain cell made wider that legalization would move more than
+       10 um keeps its former size and place; one made narrower stays
+       where it stands. Four pins of run 033 read over the slew limit at
+       the end of global route, on wires of delay cells placed about
+       31 um from their registers.
+     - no delay cell moved onto a long wire by a resize; the endpoint
+       keeps the hold of the former size
    * - Detailed routing ends by its 14th iteration (24 before) and hands
        its markers to the route repair. Clean routes came by the 10th to
        12th; run 033 held 43 or 44 markers from the 7th to the 10th, at

@@ -307,3 +307,13 @@ SRAMs.
      - 0
      - 43 at the router's ninth iteration, stopped
      - 9,545 um2 of cells, 68% (global route)
+   * - :doc:`034-port-hold-incremental`
+     - global route (make signoff of commit 4ac5257): the incremental
+       route after the first port hold round (307 resized cells) was
+       still in maze routing after 25 minutes; stopped
+     - not reached
+     - not reached
+     - not reached
+     - 0 (first route)
+     - not reached
+     - not reached
