@@ -283,33 +283,43 @@ estimate_route_parasitics
 # stands. A cell's size changed after the global-route estimate leaves the
 # estimate unusable for the resizer's repairs (EST-0104), even after a new
 # route, so this comes last. Each round times every endpoint first, then
-# resizes, legalizes and routes again. Every cell keeps its place except a
-# chain cell that a round made wider: a chain cell moved in each round
-# changes the wires and the hold of the chains that the round left alone,
-# and can be pushed by the full rows beside its register onto a long wire.
+# resizes. No cell moves and no net is routed again: a chain cell made
+# narrower keeps its place, and one made wider takes the free sites beside
+# it in its row, shifting by at most the added width, or else keeps its
+# former size. A delay cell's pins then lie at most 0.162 um (three sites)
+# from where the routed size had them, well inside a gcell's reach, so the
+# route and its estimate stay valid. Earlier forms of these rounds each
+# cost more than they gave: legalizing every chain cell and routing the
+# block again took about 7 minutes a round and moved cells up to 39 um
+# (run 033); an incremental route of the first round's 307 resized cells
+# was still in maze routing after 25 minutes (run 034), and one of only
+# the 66 cells that legalization moved after that round stopped on
+# congestion (GRT-0232, in a trial on run 036's database); a full route
+# moves every other net's wires too. A resize refused for want of room leaves its endpoint the
+# hold of the former size, and the next round may try again.
 credit_port_hold
 unset_dont_touch [get_cells -quiet port_hold_*]
 set port_hold_placed [movable_cells]
-# The first round, which sizes every chain afresh (307 cells in run 034),
-# is followed by a full route: an incremental route of its nets was still
-# in maze routing, on one thread, after 25 minutes in run 034. A full
-# route that ends over capacity (GRT-0116) is made again with up to 100
-# extra iterations; if that too ends over, up to 10 gcells over capacity
-# by a track are listed and left to detailed routing, which clears
-# overflow of that size. The later rounds change a few cells, whose nets
-# are routed incrementally (13 s a round on run 033's database).
-#
-# A chain cell made narrower keeps its place. One made wider that
-# legalization would move further than PORT_HOLD_RESIZE_REACH keeps its
-# former size and place: in a trial on run 033's routed database, one such
-# cell was moved 33 um, and a delay cell drives a wire that long over the
-# slew limit. Its endpoint keeps the hold of the former size, and the next
-# round may try again.
-set port_hold_incremental 0
 proc port_hold_route {} {
   set block [ord::get_db_block]
-  set grown {}
+  set dbu [$block getDbUnitsPerMicron]
+  # Row segments and instances by their lower edge
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set by_row [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    dict lappend by_row [[$inst getBBox] yMin] $inst
+  }
+  # Cells made wider go back to their former size first, so that each
+  # one's room is judged among cells of their present extents.
   set narrower 0
+  set wider {}
   foreach inst $::port_hold_placed {
     set name [$inst getName]
     set before [dict get $::listed_masters $name]
@@ -318,76 +328,88 @@ proc port_hold_route {} {
       continue
     }
     if { [$master getWidth] <= [[[ord::get_db] findMaster $before] getWidth] } {
-      # Legal where it stands: legalization leaves it locked.
       dict set ::listed_masters $name [$master getName]
       incr narrower
-    } else {
-      lappend grown [list $inst $before {*}[$inst getLocation]]
+      continue
     }
+    # A resize keeps the edge at the cell's origin, so this restores the
+    # former place in every orientation.
+    replace_cell [get_cells $name] $before
+    lappend wider [list $inst [$master getName]]
   }
-  legalize_new_cells $::port_hold_placed
-  set reach [expr { $::env(PORT_HOLD_RESIZE_REACH) * [$block getDbUnitsPerMicron] }]
-  set kept {}
-  foreach entry $grown {
-    lassign $entry inst before x y
-    lassign [$inst getLocation] new_x new_y
-    if { abs($new_x - $x) + abs($new_y - $y) > $reach } {
-      set wanted [[$inst getMaster] getName]
-      replace_cell [get_cells [$inst getName]] $before
-      $inst setLocation $x $y
-      lappend kept $inst
-      puts [format "  %s: resize to %s would move it %.1f um, kept as %s" [$inst getName] \
-        $wanted \
-        [expr { (abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron]) }] $before]
-    }
-  }
-  puts "Port hold route: $narrower cells made narrower in place, [llength $grown] wider,\
-    [llength $kept] of them kept at their former size and place"
-  if { [llength $kept] > 0 } {
-    # Their former places were theirs before the round; any overlap left
-    # is legalized with only these cells free.
-    set locked {}
-    foreach inst [movable_cells] {
-      if { $inst ni $kept } {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+  set grown 0
+  set smaller 0
+  set refused 0
+  foreach entry $wider {
+    lassign $entry inst wanted
+    set name [$inst getName]
+    set before [[$inst getMaster] getName]
+    set old_width [[$inst getMaster] getWidth]
+    # The free stretch of the row around the cell
+    lassign [$inst getLocation] x y
+    set y0 [[$inst getBBox] yMin]
+    set left ""
+    if { [dict exists $rows $y0] } {
+      foreach segment [dict get $rows $y0] {
+        if { [lindex $segment 0] <= $x && $x + $old_width <= [lindex $segment 1] } {
+          lassign $segment left right
+        }
       }
     }
-    detailed_placement -max_displacement {60 60}
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
+    if { $left eq "" } {
+      error "$name at ([expr { $x / double($dbu) }], [expr { $y0 / double($dbu) }]) stands on no row"
     }
-  }
-  set report $::reports/global_route_port_hold_congestion.rpt
-  set full 1
-  if { $::port_hold_incremental } {
-    set ::port_hold_incremental 0
-    if { [catch { global_route -end_incremental -congestion_report_file $report } message] } {
-      puts "Port hold route: $message"
+    foreach other [dict get $by_row $y0] {
+      if { $other eq $inst } {
+        continue
+      }
+      set box [$other getBBox]
+      if { [$box xMax] <= $x } {
+        set left [expr { max($left, [$box xMax]) }]
+      } elseif { [$box xMin] >= $x + $old_width } {
+        set right [expr { min($right, [$box xMin]) }]
+      } else {
+        error "$name overlaps [$other getName] before its resize"
+      }
+    }
+    # The size wanted, or else the largest between it and the former one
+    # that fits
+    set sizes $::env(PORT_HOLD_CELLS)
+    set from [lsearch -exact $sizes $before]
+    set to [lsearch -exact $sizes $wanted]
+    if { $from < 0 || $to < 0 } {
+      error "$name: $before or $wanted is not a port hold cell"
+    }
+    set fitted ""
+    foreach cell [lreverse [lrange $sizes [expr { $from + 1 }] $to]] {
+      set new_width [[[ord::get_db] findMaster $cell] getWidth]
+      if { $right - $left >= $new_width } {
+        set fitted $cell
+        break
+      }
+    }
+    if { $fitted eq "" } {
+      incr refused
+      continue
+    }
+    replace_cell [get_cells $name] $fitted
+    $inst setLocation [expr { min($x, $right - $new_width) }] $y
+    dict set ::listed_masters $name $fitted
+    if { $fitted eq $wanted } {
+      incr grown
     } else {
-      set full 0
+      incr smaller
     }
   }
-  if { $full && [catch { global_route -congestion_iterations 100 -congestion_report_file $report } message] } {
-    puts "Port hold route: $message"
-    global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report
-    set channel [open $report]
-    set count [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-    puts "Port hold route: $count gcells over capacity left to detailed routing"
-    if { $count > 10 } {
-      error "port hold route: $count gcells over capacity, more than 10"
-    }
-  }
+  puts "Port hold resize: $narrower cells made narrower, $grown wider in the free sites\
+    beside them, $smaller to a smaller size than wanted and $refused kept at their former\
+    size for want of room"
   estimate_route_parasitics
-  set ::port_hold_placed [movable_cells]
 }
 set port_hold_round 0
 proc port_hold_parasitics {} {
   if { [incr ::port_hold_round] > 1 } {
     port_hold_route
-    global_route -start_incremental
-    set ::port_hold_incremental 1
   }
 }
 # The edge ports' chains aim EDGE_HOLD_ROUTE_DRIFT above the margin, for
