@@ -1086,23 +1086,22 @@ the ECO's hold rounds judged by the hold missing under the margin
        swaps keep 15 ps of setup at 1.0 GHz in place of 1.2 GHz.
      - no port path under 0 ps of hold at FF (run 032: -2.06 ps on
        ``refill_valid``, blocked by 0.2 ps of setup at the grade)
-   * - The port hold rounds at global route keep every cell in its place
-       except the chain cells that a round makes wider. The first round,
-       which sizes every chain afresh, is followed by a full route, and
-       each later round by an incremental route of the nets it changed.
-       In run 033 each round moved all 972 chain cells back to their
+   * - The port hold rounds at global route resize chain cells where they
+       stand and route nothing again. A cell made narrower keeps its
+       place; one made wider takes the free sites beside it in its row,
+       shifting by at most three sites, or else the largest size between
+       its former and the wanted one that fits, or else keeps its former
+       size. In run 033 each round moved all 972 chain cells back to their
        registers and legalized them again (up to 39 um) and routed the
-       whole block, for eight rounds.
-     - later rounds of seconds in place of minutes (13 s on run 033's
-       database), and no wire that changes under a chain that a round
-       left alone
-   * - A chain cell made wider that legalization would move more than
-       10 um keeps its former size and place; one made narrower stays
-       where it stands. Four pins of run 033 read over the slew limit at
-       the end of global route, on wires of delay cells placed about
+       whole block, for eight rounds; an incremental route of the resized
+       cells' nets ran over 25 minutes (run 034), and one of only the
+       cells that legalization moved stopped on congestion (a trial on
+       run 036's database). Four pins of run 033 read over the slew limit
+       at the end of global route, on wires of delay cells placed about
        31 um from their registers.
-     - no delay cell moved onto a long wire by a resize; the endpoint
-       keeps the hold of the former size
+     - rounds without routing, no wire changed under the chains, and no
+       delay cell moved onto a long wire; an endpoint whose cell has no
+       room keeps the hold of the smaller size
    * - Detailed routing ends by its 14th iteration (24 before) and hands
        its markers to the route repair. Clean routes came by the 10th to
        12th; run 033 held 43 or 44 markers from the 7th to the 10th, at

@@ -317,3 +317,23 @@ SRAMs.
      - 0 (first route)
      - not reached
      - not reached
+   * - :doc:`035-full-route-after-round-one`
+     - global route (make signoff of commit bfe2b2e): ended by a machine
+       shutdown during the full route after the first port hold round
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - :doc:`036-full-route-after-round-one`
+     - global route (make signoff of commit 5301cd9, the flow of
+       bfe2b2e): the full route after the first port hold round ended
+       over capacity and again with 1 gcell over; stopped in the second
+       round
+     - not reached
+     - not reached
+     - not reached
+     - 1 gcell (port hold route)
+     - not reached
+     - not reached
