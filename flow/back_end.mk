@@ -146,7 +146,7 @@ define clock_report
 endef
 
 # Content stamps, as for the stages before
-BACK_END_STAGES := cts cts_repair global_route detail_route eco finish
+BACK_END_STAGES := cts cts_repair global_route detail_route route_eco eco finish
 HELPER_SCRIPTS := $(SCRIPT_DIR)/clock_report.tcl $(SCRIPT_DIR)/timing_summary.tcl \
   $(SCRIPT_DIR)/legalize.tcl $(SCRIPT_DIR)/port_hold.tcl $(SCRIPT_DIR)/hold_margin.tcl \
   $(SCRIPT_DIR)/flavour_recovery.tcl
@@ -157,10 +157,27 @@ STAMP_INPUTS_global_route = $(STAMP_DIR)/cts_repair.sum $(SCRIPT_DIR)/global_rou
 STAMP_INPUTS_detail_route = $(STAMP_DIR)/global_route.sum $(SCRIPT_DIR)/detail_route.tcl \
   $(SCRIPT_DIR)/sram_route_guard.tcl $(SCRIPT_DIR)/route_repair.tcl $(SCRIPT_DIR)/eco_trial_route.tcl \
   $(SCRIPT_DIR)/eco_trial_splice.tcl $(SCRIPT_DIR)/eco_wires.py
-STAMP_INPUTS_eco = $(STAMP_DIR)/detail_route.sum $(SCRIPT_DIR)/extract.tcl $(SCRIPT_DIR)/eco.tcl \
+STAMP_INPUTS_route_eco = $(STAMP_DIR)/detail_route.sum $(SCRIPT_DIR)/extract.tcl \
+  $(SCRIPT_DIR)/route_eco.tcl $(SCRIPT_DIR)/route_repair.tcl $(SCRIPT_DIR)/eco_trial_route.tcl \
+  $(SCRIPT_DIR)/eco_trial_splice.tcl $(SCRIPT_DIR)/eco_wires.py $(SCRIPT_DIR)/eco_tech_lef.py \
+  $(HELPER_SCRIPTS)
+STAMP_INPUTS_eco = $(STAMP_DIR)/route_eco.sum $(SCRIPT_DIR)/extract.tcl $(SCRIPT_DIR)/eco.tcl \
   $(HELPER_SCRIPTS)
 STAMP_INPUTS_finish = $(STAMP_DIR)/eco.sum $(SCRIPT_DIR)/finish.tcl $(HELPER_SCRIPTS)
 # Settings of one stage only
+# The route ECO (route_eco.tcl) moves a register's clock pin over 60 ps of
+# slew at SS to the nearest leaf of its tree whose buffer's output arrives
+# within 15 ps of its own leaf's, and splits a net with at least 4 loads
+# over 288 ps (10% under the 320 ps limit) at SS or FF. Signoff holds clock
+# pins to 60 ps at TT, which SS reads about 8% above.
+ROUTE_ECO_CLOCK_SLEW := 60
+ROUTE_ECO_LATENCY_TOLERANCE := 15
+ROUTE_ECO_SLEW_MARGIN := 10
+ROUTE_ECO_SPLIT_LOADS := 4
+ROUTE_ECO_ENV = ROUTE_ECO_CLOCK_SLEW='$(ROUTE_ECO_CLOCK_SLEW)' \
+  ROUTE_ECO_LATENCY_TOLERANCE='$(ROUTE_ECO_LATENCY_TOLERANCE)' \
+  ROUTE_ECO_SLEW_MARGIN='$(ROUTE_ECO_SLEW_MARGIN)' ROUTE_ECO_SPLIT_LOADS='$(ROUTE_ECO_SPLIT_LOADS)'
+STAMP_ENV_route_eco = $(ROUTE_ECO_ENV) $(ROUTE_REPAIR_ENV) HELD_ROUTE_PIN_LAYER_ADJUSTMENT=$(HELD_ROUTE_PIN_LAYER_ADJUSTMENT)
 # The ECO aims 10 ps past zero setup slack, which signoff's timing read
 # 3 ps worse than the flow's on the same extraction.
 ECO_SETUP_MARGIN := 10
@@ -174,7 +191,8 @@ $(STAMP_DIR)/cts.sum: $(STAMP_DIR)/place.sum
 $(STAMP_DIR)/cts_repair.sum: $(STAMP_DIR)/cts.sum
 $(STAMP_DIR)/global_route.sum: $(STAMP_DIR)/cts_repair.sum
 $(STAMP_DIR)/detail_route.sum: $(STAMP_DIR)/global_route.sum
-$(STAMP_DIR)/eco.sum: $(STAMP_DIR)/detail_route.sum
+$(STAMP_DIR)/route_eco.sum: $(STAMP_DIR)/detail_route.sum
+$(STAMP_DIR)/eco.sum: $(STAMP_DIR)/route_eco.sum
 $(STAMP_DIR)/finish.sum: $(STAMP_DIR)/eco.sum
 
 $(foreach stage,$(BACK_END_STAGES),$(STAMP_DIR)/$(stage).sum): $(STAMP_DIR)/%.sum: FORCE
@@ -193,24 +211,42 @@ $(RESULTS_DIR)/4_2_cts_repair.odb: $(STAMP_DIR)/cts_repair.sum $(RESULTS_DIR)/4_
 $(RESULTS_DIR)/5_1_global_route.odb: $(STAMP_DIR)/global_route.sum $(RESULTS_DIR)/4_2_cts_repair.odb
 	$(call run_stage,global_route,$(BACK_END_ENV))
 
-# Markers that detailed routing leaves at its end are repaired on its
-# database: their nets are routed again with every other wire held
-# (route_repair.tcl and the metal-only trial's route and splice steps), and
-# the held nets are compared with the start. Any marker left after that
-# fails the stage.
+# Markers that detailed routing leaves at its end are repaired in the
+# route ECO stage, on the router's own database (5_2_detail_route_failed.odb,
+# which the stage also keeps as 5_2_detail_route.odb): their nets are
+# routed again with every other wire held (route_repair.tcl and the
+# metal-only trial's route and splice steps), and the held nets are
+# compared with the start. Any marker left after that fails the stage.
 $(RESULTS_DIR)/5_2_detail_route.odb: $(STAMP_DIR)/detail_route.sum $(RESULTS_DIR)/5_1_global_route.odb
 	@rm -rf $(RESULTS_DIR)/5_2_detail_route_failed.odb $(ROUTE_REPAIR_DIR)
 	$(call run_stage,detail_route,$(BACK_END_ENV) ROUTE_REPAIR='$(ROUTE_REPAIR)')
 	@if [ -f $(RESULTS_DIR)/5_2_detail_route_failed.odb ]; then \
-	  $(MAKE) --no-print-directory route-repair; else test -f $@; fi
+	  cp $(RESULTS_DIR)/5_2_detail_route_failed.odb $@; else test -f $@; fi
 
-ROUTE_REPAIR_DIR := $(BUILD_DIR)/route_repair
+# Routes among held wires
 # The rerouted nets keep their own rules (ECO_CLOCK_SPACING=0): a clock
 # net its rule from the DEF, a signal net the LEF's spacing. At the widest
 # clock rule's spacing, the metal-only trial's default, one signal net
 # rerouted on run 027's layout kept 16 violations; at its own it came to 0
-# by the second iteration.
-ROUTE_REPAIR_ENV = ECO_TRIAL_DIR='$(ROUTE_REPAIR_DIR)' ECO_TRIAL_THREADS=8 ECO_CLOCK_SPACING=0
+# by the second iteration. Against held wires the router keeps no corner
+# spacing on M2 and M3: in run 037 a net of the route repair came within
+# 20 nm of a held wire's corner on M3, which signoff's rule check read. As
+# in release 1.2's change (run 017), global route keeps the long runs off
+# those layers (ECO_PIN_LAYER_ADJUSTMENT), and the scratch session reads a
+# copy of the technology LEF whose spacing table asks 20 nm where two
+# shapes do not run in parallel (eco_tech_lef.py).
+HELD_ROUTE_PIN_LAYER_ADJUSTMENT := 0.8
+# $(1) folder
+held_route_env = ECO_TRIAL_DIR='$(1)' ECO_TRIAL_THREADS=8 ECO_CLOCK_SPACING=0 \
+  ECO_PIN_LAYER_ADJUSTMENT='$(HELD_ROUTE_PIN_LAYER_ADJUSTMENT)' \
+  ECO_ROUTE_TECH_LEF='$(1)/objects/route_tech.lef'
+# $(1) folder
+define held_route_lef
+	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_tech_lef.py $(firstword $(LEF_FILES)) $(1)/objects/route_tech.lef
+endef
+
+ROUTE_REPAIR_DIR := $(BUILD_DIR)/route_repair
+ROUTE_REPAIR_ENV = $(call held_route_env,$(ROUTE_REPAIR_DIR))
 .PHONY: route-repair
 route-repair:
 	@test -f $(RESULTS_DIR)/5_2_detail_route_failed.odb || { echo "route-repair needs 5_2_detail_route_failed.odb"; exit 1; }
@@ -218,14 +254,36 @@ route-repair:
 	@mkdir -p $(ROUTE_REPAIR_DIR)/logs $(ROUTE_REPAIR_DIR)/objects $(ROUTE_REPAIR_DIR)/results
 	$(call held_route_step,route_repair,$(ROUTE_REPAIR_DIR),$(ROUTE_REPAIR_ENV),$(OPENROAD))
 	@grep -E '^(Marker|Changed net|Route repair)' $(ROUTE_REPAIR_DIR)/logs/route_repair.log
+	$(call held_route_lef,$(ROUTE_REPAIR_DIR))
 	$(call held_route,$(ROUTE_REPAIR_DIR),$(ROUTE_REPAIR_ENV),$(OPENROAD),$(ROUTE_REPAIR_DIR)/objects/patched.def)
-	@cp $(ROUTE_REPAIR_DIR)/results/final.odb $(RESULTS_DIR)/5_2_detail_route.odb
+	@cp $(ROUTE_REPAIR_DIR)/results/final.odb $(RESULTS_DIR)/5_2_route_repair.odb
+
+# Far clock pins and loads over the slew aim get new wires on the routed
+# database, judged on its extraction (route_eco.tcl), after the route
+# repair if the router left markers.
+ROUTE_ECO_DIR := $(BUILD_DIR)/route_eco
+$(RESULTS_DIR)/5_2_route_eco.odb: $(STAMP_DIR)/route_eco.sum $(RESULTS_DIR)/5_2_detail_route.odb
+	@rm -rf $(ROUTE_ECO_DIR) $(RESULTS_DIR)/5_2_route_repair.odb $(RESULTS_DIR)/5_2_route_eco.odb
+	@if [ -f $(RESULTS_DIR)/5_2_detail_route_failed.odb ]; then \
+	  $(MAKE) --no-print-directory route-repair; else \
+	  cp $(RESULTS_DIR)/5_2_detail_route.odb $(RESULTS_DIR)/5_2_route_repair.odb; fi
+	$(call run_stage,extract,$(BACK_END_ENV) EXTRACT_DB='$(RESULTS_DIR)/5_2_route_repair.odb' \
+	  EXTRACT_SPEF='$(RESULTS_DIR)/5_2_route_repair.spef')
+	@mkdir -p $(ROUTE_ECO_DIR)/logs $(ROUTE_ECO_DIR)/objects $(ROUTE_ECO_DIR)/results
+	$(call run_stage,route_eco,$(BACK_END_ENV) $(ROUTE_ECO_ENV) ROUTE_ECO_DIR='$(ROUTE_ECO_DIR)')
+	@if [ ! -f $@ ]; then $(MAKE) --no-print-directory route-eco-held; fi
+
+.PHONY: route-eco-held
+route-eco-held:
+	$(call held_route_lef,$(ROUTE_ECO_DIR))
+	$(call held_route,$(ROUTE_ECO_DIR),$(call held_route_env,$(ROUTE_ECO_DIR)),$(OPENROAD),$(ROUTE_ECO_DIR)/objects/patched.def)
+	@cp $(ROUTE_ECO_DIR)/results/final.odb $(RESULTS_DIR)/5_2_route_eco.odb
 
 # The last setup and hold misses are repaired on the routed database, on
 # parasitics extracted in a session of their own.
-$(RESULTS_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sum $(RESULTS_DIR)/5_2_detail_route.odb
-	$(call run_stage,extract,$(BACK_END_ENV) EXTRACT_DB='$(RESULTS_DIR)/5_2_detail_route.odb' \
-	  EXTRACT_SPEF='$(RESULTS_DIR)/5_2_detail_route.spef')
+$(RESULTS_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sum $(RESULTS_DIR)/5_2_route_eco.odb
+	$(call run_stage,extract,$(BACK_END_ENV) EXTRACT_DB='$(RESULTS_DIR)/5_2_route_eco.odb' \
+	  EXTRACT_SPEF='$(RESULTS_DIR)/5_2_route_eco.spef')
 	$(call run_stage,eco,$(BACK_END_ENV) $(ECO_ENV))
 
 $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def &: $(STAMP_DIR)/finish.sum \
@@ -273,11 +331,12 @@ picture: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.odb
 check-final: $(RESULTS_DIR)/final.odb
 	$(call check_floorplan,$<)
 
-.PHONY: cts cts_repair global_route detail_route eco finish gds
+.PHONY: cts cts_repair global_route detail_route route_eco eco finish gds
 cts: $(RESULTS_DIR)/4_1_cts.odb
 cts_repair: $(RESULTS_DIR)/4_2_cts_repair.odb
 global_route: $(RESULTS_DIR)/5_1_global_route.odb
 detail_route: $(RESULTS_DIR)/5_2_detail_route.odb
+route_eco: $(RESULTS_DIR)/5_2_route_eco.odb
 eco: $(RESULTS_DIR)/5_3_eco.odb
 finish: $(RESULTS_DIR)/final.odb
 gds: $(RESULTS_DIR)/final.gds

@@ -3,13 +3,13 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/timing_summary.tcl
 source [file dirname [info script]]/hold_margin.tcl
-load_design $::env(RESULTS_DIR)/5_2_detail_route.odb
+load_design $::env(RESULTS_DIR)/5_2_route_eco.odb
 set block [ord::get_db_block]
 
 # Extracted parasitics
 # Extraction drops the router's patches from the database, so the SPEF
 # comes from a session of its own.
-set spef $::env(RESULTS_DIR)/5_2_detail_route.spef
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
