@@ -168,11 +168,17 @@ STAMP_INPUTS_finish = $(STAMP_DIR)/eco.sum $(SCRIPT_DIR)/finish.tcl $(HELPER_SCR
 # The route ECO (route_eco.tcl) moves a register's clock pin over 60 ps of
 # slew at SS to the nearest leaf of its tree whose buffer's output arrives
 # within 15 ps of its own leaf's, and splits a net with at least 4 loads
-# over 288 ps (10% under the 320 ps limit) at SS or FF. Signoff holds clock
-# pins to 60 ps at TT, which SS reads about 8% above.
+# over the 320 ps limit at SS or FF. Signoff holds clock pins to 60 ps at
+# TT, which SS reads about 8% above. On run 037's extraction the ECO's
+# flavour swaps cleared every net whose loads read under the limit (a
+# reset branch's 16 loads at up to 305 ps, and 14 nets of one or two loads)
+# but not the one over it (26 loads at up to 346 ps, 343 after the swap).
+# At 10% under the limit the reset branch was split as well, and its new
+# net, among the full rows at the west edge, kept one spacing marker
+# against a held wire.
 ROUTE_ECO_CLOCK_SLEW := 60
 ROUTE_ECO_LATENCY_TOLERANCE := 15
-ROUTE_ECO_SLEW_MARGIN := 10
+ROUTE_ECO_SLEW_MARGIN := 0
 ROUTE_ECO_SPLIT_LOADS := 4
 ROUTE_ECO_ENV = ROUTE_ECO_CLOCK_SLEW='$(ROUTE_ECO_CLOCK_SLEW)' \
   ROUTE_ECO_LATENCY_TOLERANCE='$(ROUTE_ECO_LATENCY_TOLERANCE)' \

@@ -23,7 +23,9 @@
 #   SPLIT_BUFFER at their centre, as at global route. A net with fewer such
 #   loads is a weak driver's, which the ECO's flavour swaps serve: in run
 #   037 they cleared 14 such nets, and a buffer beside one or two loads
-#   would leave the long wire to it as slow as before.
+#   would leave the long wire to it as slow as before. The swaps also
+#   cleared a net whose loads read under the limit (the margin's reason is
+#   in the make file).
 #
 # The changed nets lose their wires and are routed again with every other
 # wire held (the make rule). On run 037's layout the detailed router,
