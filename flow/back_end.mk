@@ -160,7 +160,7 @@ STAMP_INPUTS_detail_route = $(STAMP_DIR)/global_route.sum $(SCRIPT_DIR)/detail_r
 STAMP_INPUTS_route_eco = $(STAMP_DIR)/detail_route.sum $(SCRIPT_DIR)/extract.tcl \
   $(SCRIPT_DIR)/route_eco.tcl $(SCRIPT_DIR)/route_repair.tcl $(SCRIPT_DIR)/eco_trial_route.tcl \
   $(SCRIPT_DIR)/eco_trial_splice.tcl $(SCRIPT_DIR)/eco_wires.py $(SCRIPT_DIR)/eco_tech_lef.py \
-  $(HELPER_SCRIPTS)
+  $(SCRIPT_DIR)/held_route_check.tcl $(HELPER_SCRIPTS)
 STAMP_INPUTS_eco = $(STAMP_DIR)/route_eco.sum $(SCRIPT_DIR)/extract.tcl $(SCRIPT_DIR)/eco.tcl \
   $(HELPER_SCRIPTS)
 STAMP_INPUTS_finish = $(STAMP_DIR)/eco.sum $(SCRIPT_DIR)/finish.tcl $(HELPER_SCRIPTS)
@@ -183,7 +183,7 @@ ROUTE_ECO_SPLIT_LOADS := 4
 ROUTE_ECO_ENV = ROUTE_ECO_CLOCK_SLEW='$(ROUTE_ECO_CLOCK_SLEW)' \
   ROUTE_ECO_LATENCY_TOLERANCE='$(ROUTE_ECO_LATENCY_TOLERANCE)' \
   ROUTE_ECO_SLEW_MARGIN='$(ROUTE_ECO_SLEW_MARGIN)' ROUTE_ECO_SPLIT_LOADS='$(ROUTE_ECO_SPLIT_LOADS)'
-STAMP_ENV_route_eco = $(ROUTE_ECO_ENV) $(ROUTE_REPAIR_ENV) HELD_ROUTE_PIN_LAYER_ADJUSTMENT=$(HELD_ROUTE_PIN_LAYER_ADJUSTMENT)
+STAMP_ENV_route_eco = $(ROUTE_ECO_ENV) $(ROUTE_REPAIR_ENV) HELD_ROUTE_PIN_LAYER_ADJUSTMENT=$(HELD_ROUTE_PIN_LAYER_ADJUSTMENT) HELD_ROUTE_ROUNDS=$(HELD_ROUTE_ROUNDS)
 # The ECO aims 10 ps past zero setup slack, which signoff's timing read
 # 3 ps worse than the flow's on the same extraction.
 ECO_SETUP_MARGIN := 10
@@ -246,10 +246,30 @@ HELD_ROUTE_PIN_LAYER_ADJUSTMENT := 0.8
 held_route_env = ECO_TRIAL_DIR='$(1)' ECO_TRIAL_THREADS=8 ECO_CLOCK_SPACING=0 \
   ECO_PIN_LAYER_ADJUSTMENT='$(HELD_ROUTE_PIN_LAYER_ADJUSTMENT)' \
   ECO_ROUTE_TECH_LEF='$(1)/objects/route_tech.lef'
+# Even so, the route ECO of run 038 left two corner spacings on M3 against
+# held wires, so each route among held wires is checked on the spliced
+# database (held_route_check.tcl), and the nets of a marker that names a
+# rerouted net are routed again, at most HELD_ROUTE_ROUNDS times.
+HELD_ROUTE_ROUNDS := 4
 # $(1) folder
-define held_route_lef
+define held_rounds
 	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_tech_lef.py $(firstword $(LEF_FILES)) $(1)/objects/route_tech.lef
+	@cp $(1)/objects/changed_nets.txt $(1)/objects/rerouted_nets.txt
+	@round=1; while :; do \
+	  echo "== held route round $$round"; \
+	  $(MAKE) --no-print-directory held-round HELD_DIR=$(1) || exit 1; \
+	  test -f $(1)/objects/again || break; \
+	  round=$$((round + 1)); \
+	  if [ $$round -gt $(HELD_ROUTE_ROUNDS) ]; then \
+	    echo "FAIL  markers on rerouted nets after $(HELD_ROUTE_ROUNDS) rounds"; exit 1; fi; \
+	done
 endef
+.PHONY: held-round
+held-round:
+	@test -n "$(HELD_DIR)" || { echo "held-round needs HELD_DIR"; exit 1; }
+	$(call held_route,$(HELD_DIR),$(call held_route_env,$(HELD_DIR)),$(OPENROAD),$(HELD_DIR)/objects/patched.def)
+	$(call held_route_step,held_route_check,$(HELD_DIR),$(call held_route_env,$(HELD_DIR)),$(OPENROAD))
+	@grep -E '^(Held route check|Marker|Changed net)' $(HELD_DIR)/logs/held_route_check.log
 
 ROUTE_REPAIR_DIR := $(BUILD_DIR)/route_repair
 ROUTE_REPAIR_ENV = $(call held_route_env,$(ROUTE_REPAIR_DIR))
@@ -260,8 +280,7 @@ route-repair:
 	@mkdir -p $(ROUTE_REPAIR_DIR)/logs $(ROUTE_REPAIR_DIR)/objects $(ROUTE_REPAIR_DIR)/results
 	$(call held_route_step,route_repair,$(ROUTE_REPAIR_DIR),$(ROUTE_REPAIR_ENV),$(OPENROAD))
 	@grep -E '^(Marker|Changed net|Route repair)' $(ROUTE_REPAIR_DIR)/logs/route_repair.log
-	$(call held_route_lef,$(ROUTE_REPAIR_DIR))
-	$(call held_route,$(ROUTE_REPAIR_DIR),$(ROUTE_REPAIR_ENV),$(OPENROAD),$(ROUTE_REPAIR_DIR)/objects/patched.def)
+	$(call held_rounds,$(ROUTE_REPAIR_DIR))
 	@cp $(ROUTE_REPAIR_DIR)/results/final.odb $(RESULTS_DIR)/5_2_route_repair.odb
 
 # Far clock pins and loads over the slew aim get new wires on the routed
@@ -281,8 +300,7 @@ $(RESULTS_DIR)/5_2_route_eco.odb: $(STAMP_DIR)/route_eco.sum $(RESULTS_DIR)/5_2_
 
 .PHONY: route-eco-held
 route-eco-held:
-	$(call held_route_lef,$(ROUTE_ECO_DIR))
-	$(call held_route,$(ROUTE_ECO_DIR),$(call held_route_env,$(ROUTE_ECO_DIR)),$(OPENROAD),$(ROUTE_ECO_DIR)/objects/patched.def)
+	$(call held_rounds,$(ROUTE_ECO_DIR))
 	@cp $(ROUTE_ECO_DIR)/results/final.odb $(RESULTS_DIR)/5_2_route_eco.odb
 
 # The last setup and hold misses are repaired on the routed database, on

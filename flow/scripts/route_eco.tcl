@@ -15,7 +15,7 @@
 #   whose buffer is nearest, among those whose output arrives within
 #   ROUTE_ECO_LATENCY_TOLERANCE of its own leaf's at SS.
 # - A load still over the slew limit's aim. In run 037 a BUFx16f SLVT that
-#   slew repair had put on a 33-load net drove its loads some 60 um away,
+#   slew repair had put on a 32-load net drove 26 of them some 75 um away,
 #   and 22 of them read up to 343 ps of slew at FF against the 320 ps limit,
 #   where global route's estimate had read them under slew repair's aim.
 #   Where at least ROUTE_ECO_SPLIT_LOADS loads of a net read over 320 ps
