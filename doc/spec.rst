@@ -1067,7 +1067,7 @@ into the core's copy of it by its 3 ns budget plus one core period.
 The layout is closed in ``func`` with release 1.4's flow, which adds the
 feature bus inputs' hold drift, slew repair at 25% under the limit and
 the ECO's hold rounds judged by the hold missing under the margin
-(release 1.4, Changes). Four changes are new.
+(release 1.4, Changes). Six changes are new.
 
 .. list-table::
    :header-rows: 1
@@ -1108,6 +1108,24 @@ the ECO's hold rounds judged by the hold missing under the margin
        about 5 minutes an iteration.
      - at most about 35 minutes more on a stalled route before the
        repair
+   * - A route ECO stage between detailed routing and the ECO, on the
+       routed database's extraction: a register clock pin over 60 ps of
+       slew at SS moves to the nearest leaf net of its tree whose buffer
+       arrives within 15 ps, and a net with at least 4 loads over the
+       320 ps slew limit gets a BUFx12f SLVT at their centre. The changed
+       nets are routed with every other wire held. In run 037 two feature
+       bus registers hung 41 um from their leaf buffer (75.9 ps of clock
+       slew at TT, -7.7 ps of hold at FF), and 22 loads of one net read up
+       to 343 ps at FF after the ECO's flavour swaps.
+     - no clock pin over 60 ps at TT and no load over 320 ps at any
+       corner, for a few changed nets
+   * - Routes among held wires (the route repair and the route ECO) keep
+       M2 and M3 back in their global route and read a technology LEF
+       copy whose spacing table asks 20 nm where two shapes do not run in
+       parallel, as release 1.2's change did. In run 037 the route repair
+       left a changed net 20 nm from a held wire's corner on M3, which
+       the router does not check against held wires.
+     - no corner spacing marker from a route among held wires
 
 Release 1.4
 -----------

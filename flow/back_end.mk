@@ -160,7 +160,7 @@ STAMP_INPUTS_detail_route = $(STAMP_DIR)/global_route.sum $(SCRIPT_DIR)/detail_r
 STAMP_INPUTS_route_eco = $(STAMP_DIR)/detail_route.sum $(SCRIPT_DIR)/extract.tcl \
   $(SCRIPT_DIR)/route_eco.tcl $(SCRIPT_DIR)/route_repair.tcl $(SCRIPT_DIR)/eco_trial_route.tcl \
   $(SCRIPT_DIR)/eco_trial_splice.tcl $(SCRIPT_DIR)/eco_wires.py $(SCRIPT_DIR)/eco_tech_lef.py \
-  $(SCRIPT_DIR)/held_route_check.tcl $(HELPER_SCRIPTS)
+  $(SCRIPT_DIR)/held_route_check.tcl $(SCRIPT_DIR)/held_blockages.py $(HELPER_SCRIPTS)
 STAMP_INPUTS_eco = $(STAMP_DIR)/route_eco.sum $(SCRIPT_DIR)/extract.tcl $(SCRIPT_DIR)/eco.tcl \
   $(HELPER_SCRIPTS)
 STAMP_INPUTS_finish = $(STAMP_DIR)/eco.sum $(SCRIPT_DIR)/finish.tcl $(HELPER_SCRIPTS)
@@ -183,7 +183,8 @@ ROUTE_ECO_SPLIT_LOADS := 4
 ROUTE_ECO_ENV = ROUTE_ECO_CLOCK_SLEW='$(ROUTE_ECO_CLOCK_SLEW)' \
   ROUTE_ECO_LATENCY_TOLERANCE='$(ROUTE_ECO_LATENCY_TOLERANCE)' \
   ROUTE_ECO_SLEW_MARGIN='$(ROUTE_ECO_SLEW_MARGIN)' ROUTE_ECO_SPLIT_LOADS='$(ROUTE_ECO_SPLIT_LOADS)'
-STAMP_ENV_route_eco = $(ROUTE_ECO_ENV) $(ROUTE_REPAIR_ENV) HELD_ROUTE_PIN_LAYER_ADJUSTMENT=$(HELD_ROUTE_PIN_LAYER_ADJUSTMENT) HELD_ROUTE_ROUNDS=$(HELD_ROUTE_ROUNDS)
+STAMP_ENV_route_eco = $(ROUTE_ECO_ENV) $(ROUTE_REPAIR_ENV) HELD_ROUTE_PIN_LAYER_ADJUSTMENT=$(HELD_ROUTE_PIN_LAYER_ADJUSTMENT) HELD_ROUTE_ROUNDS=$(HELD_ROUTE_ROUNDS) \
+  HELD_ROUTE_BLOCKAGE_MARGIN=$(HELD_ROUTE_BLOCKAGE_MARGIN)
 # The ECO aims 10 ps past zero setup slack, which signoff's timing read
 # 3 ps worse than the flow's on the same extraction.
 ECO_SETUP_MARGIN := 10
@@ -255,6 +256,7 @@ HELD_ROUTE_ROUNDS := 4
 define held_rounds
 	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_tech_lef.py $(firstword $(LEF_FILES)) $(1)/objects/route_tech.lef
 	@cp $(1)/objects/changed_nets.txt $(1)/objects/rerouted_nets.txt
+	@rm -f $(1)/objects/blockages.txt
 	@round=1; while :; do \
 	  echo "== held route round $$round"; \
 	  $(MAKE) --no-print-directory held-round HELD_DIR=$(1) || exit 1; \
@@ -264,11 +266,27 @@ define held_rounds
 	    echo "FAIL  markers on rerouted nets after $(HELD_ROUTE_ROUNDS) rounds"; exit 1; fi; \
 	done
 endef
+# A marker between a rerouted net and a held wire becomes a routing
+# blockage of the later rounds' scratch sessions, grown by this margin (nm).
+HELD_ROUTE_BLOCKAGE_MARGIN := 10
+HELD_ROUND_ENV = $(call held_route_env,$(HELD_DIR)) HELD_ROUTE_BLOCKAGE_MARGIN='$(HELD_ROUTE_BLOCKAGE_MARGIN)'
+# The metal-only trial's held route (eco_trial.mk), with the blockages
+# written into the held DEF
 .PHONY: held-round
 held-round:
 	@test -n "$(HELD_DIR)" || { echo "held-round needs HELD_DIR"; exit 1; }
-	$(call held_route,$(HELD_DIR),$(call held_route_env,$(HELD_DIR)),$(OPENROAD),$(HELD_DIR)/objects/patched.def)
-	$(call held_route_step,held_route_check,$(HELD_DIR),$(call held_route_env,$(HELD_DIR)),$(OPENROAD))
+	@echo "== held wires"
+	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_wires.py hold $(HELD_DIR)/objects/patched.def \
+	  $(HELD_DIR)/objects/changed_nets.txt $(firstword $(LEF_FILES)) $(HELD_DIR)/objects/held.def
+	@$(PYTHON_EXE) $(SCRIPT_DIR)/held_blockages.py $(HELD_DIR)/objects/held.def $(HELD_DIR)/objects/blockages.txt
+	$(call held_route_step,eco_trial_route,$(HELD_DIR),$(HELD_ROUND_ENV),$(OPENROAD))
+	@grep -E '^(Detailed route|Routed net)' $(HELD_DIR)/logs/eco_trial_route.log
+	$(call held_route_step,eco_trial_splice,$(HELD_DIR),$(HELD_ROUND_ENV),$(OPENROAD))
+	@grep -E '^(Spliced net|\[INFO ANT-0002\])' $(HELD_DIR)/logs/eco_trial_splice.log
+	@echo "== held nets against $(HELD_DIR)/objects/patched.def"
+	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_wires.py compare $(HELD_DIR)/objects/patched.def \
+	  $(HELD_DIR)/results/final.def $(HELD_DIR)/objects/changed_nets.txt
+	$(call held_route_step,held_route_check,$(HELD_DIR),$(HELD_ROUND_ENV),$(OPENROAD))
 	@grep -E '^(Held route check|Marker|Changed net)' $(HELD_DIR)/logs/held_route_check.log
 
 ROUTE_REPAIR_DIR := $(BUILD_DIR)/route_repair

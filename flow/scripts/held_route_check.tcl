@@ -3,14 +3,19 @@
 # In the scratch session the held wires are special nets, against which the
 # router keeps no corner spacing on M2 and M3. The detailed router's own
 # check (drt::check_drc) on the spliced database sees every net as
-# routed. A marker that names a rerouted net and another signal net sends
-# both into the next round, with their wires destroyed; the make rule
-# routes that round among the other wires, held as before. Markers that
-# name no rerouted net, or only one net, are left as they are: on run
-# 037's routed database the check read 404 markers from a read-back of
-# the database, where the detailed router had left 2, and among those
-# that named the nets rerouted by run 038's route ECO it read exactly the
-# two corner spacings that signoff found.
+# routed. Each marker that names a rerouted net and another signal net
+# sends the rerouted net into the next round, with its wire destroyed;
+# where the other net is held, the marker's box, grown by
+# HELD_ROUTE_BLOCKAGE_MARGIN, becomes a routing blockage of the next
+# rounds' scratch sessions (held_blockages.py), so that the net takes
+# another way past the held wire. Where both were rerouted, both go. In
+# run 039 a second round that rerouted the held neighbour as well (a
+# 28-pin net among the full rows at the west edge) left a short against
+# another held wire. Markers that name no rerouted net, or only one net,
+# are left as they are: on run 037's routed database the check read 404
+# markers from a read-back of the database, where the detailed router had
+# left 2, and among those that named the nets rerouted by run 038's route
+# ECO it read exactly the two corner spacings that signoff found.
 
 set dir $::env(ECO_TRIAL_DIR)
 set objects $dir/objects
@@ -43,10 +48,13 @@ proc find_net { block name } {
   }
   return $net
 }
+set dbu [$block getDbUnitsPerMicron]
 set markers 0
 set type ""
 set next {}
-foreach line $lines {
+set blockages {}
+for { set index 0 } { $index < [llength $lines] } { incr index } {
+  set line [lindex $lines $index]
   if { [regexp {^\s*violation type:\s*(.*)$} $line -> type] } {
     incr markers
     continue
@@ -78,18 +86,34 @@ foreach line $lines {
     }
   }
   if { $named && [llength $nets] >= 2 } {
-    puts "Marker ($type): $sources"
+    if { ![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+           [lindex $lines [expr { $index + 1 }]] -> x1 y1 x2 y2 layer] } {
+      error "marker without a box after its sources in $report_file: $line"
+    }
+    set held {}
     foreach name $nets {
-      if { $name ni $next } {
-        lappend next $name
+      if { $name in $rerouted } {
+        if { $name ni $next } {
+          lappend next $name
+        }
+      } else {
+        lappend held $name
       }
     }
+    if { [llength $held] > 0 } {
+      set grow [expr { $::env(HELD_ROUTE_BLOCKAGE_MARGIN) / 1000.0 }]
+      lappend blockages [list $layer \
+        [expr { round(($x1 - $grow) * $dbu) }] [expr { round(($y1 - $grow) * $dbu) }] \
+        [expr { round(($x2 + $grow) * $dbu) }] [expr { round(($y2 + $grow) * $dbu) }]]
+    }
+    puts "Marker ($type) on $layer at ($x1, $y1): $sources; held: [join $held {, }]"
   }
 }
 if { $markers == 0 && [llength $lines] > 1 } {
   error "$report_file holds no marker line that the check can read"
 }
-puts "Held route check: $markers markers in the block, [llength $next] nets of those that name a rerouted net"
+puts "Held route check: $markers markers in the block, [llength $next] rerouted nets named,\
+  [llength $blockages] routing blockages against held wires"
 
 file delete $objects/again
 if { [llength $next] == 0 } {
@@ -105,8 +129,10 @@ foreach name $next {
 set list_file [open $objects/changed_nets.txt w]
 puts $list_file [join $next "\n"]
 close $list_file
-set list_file [open $objects/rerouted_nets.txt a]
-puts $list_file [join $next "\n"]
+set list_file [open $objects/blockages.txt a]
+foreach box $blockages {
+  puts $list_file $box
+}
 close $list_file
 write_db $objects/patched.odb
 write_def $objects/patched.def
