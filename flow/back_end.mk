@@ -160,7 +160,8 @@ STAMP_INPUTS_detail_route = $(STAMP_DIR)/global_route.sum $(SCRIPT_DIR)/detail_r
 STAMP_INPUTS_route_eco = $(STAMP_DIR)/detail_route.sum $(SCRIPT_DIR)/extract.tcl \
   $(SCRIPT_DIR)/route_eco.tcl $(SCRIPT_DIR)/route_repair.tcl $(SCRIPT_DIR)/eco_trial_route.tcl \
   $(SCRIPT_DIR)/eco_trial_splice.tcl $(SCRIPT_DIR)/eco_wires.py $(SCRIPT_DIR)/eco_tech_lef.py \
-  $(SCRIPT_DIR)/held_route_check.tcl $(SCRIPT_DIR)/held_blockages.py $(HELPER_SCRIPTS)
+  $(SCRIPT_DIR)/held_route_check.tcl $(SCRIPT_DIR)/held_route_expand.tcl \
+  $(SCRIPT_DIR)/held_blockages.py $(HELPER_SCRIPTS)
 STAMP_INPUTS_eco = $(STAMP_DIR)/route_eco.sum $(SCRIPT_DIR)/extract.tcl $(SCRIPT_DIR)/eco.tcl \
   $(HELPER_SCRIPTS)
 STAMP_INPUTS_finish = $(STAMP_DIR)/eco.sum $(SCRIPT_DIR)/finish.tcl $(HELPER_SCRIPTS)
@@ -250,8 +251,8 @@ held_route_env = ECO_TRIAL_DIR='$(1)' ECO_TRIAL_THREADS=8 ECO_CLOCK_SPACING=0 \
 # Even so, the route ECO of run 038 left two corner spacings on M3 against
 # held wires, so each route among held wires is checked on the spliced
 # database (held_route_check.tcl), and the nets of a marker that names a
-# rerouted net are routed again, at most HELD_ROUTE_ROUNDS times.
-HELD_ROUTE_ROUNDS := 4
+# rerouted net are routed again, in at most HELD_ROUTE_ROUNDS rounds.
+HELD_ROUTE_ROUNDS := 6
 # $(1) folder
 define held_rounds
 	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_tech_lef.py $(firstword $(LEF_FILES)) $(1)/objects/route_tech.lef
@@ -259,7 +260,10 @@ define held_rounds
 	@rm -f $(1)/objects/blockages.txt
 	@round=1; while :; do \
 	  echo "== held route round $$round"; \
-	  $(MAKE) --no-print-directory held-round HELD_DIR=$(1) || exit 1; \
+	  rm -f $(1)/objects/again; \
+	  $(MAKE) --no-print-directory held-route HELD_DIR=$(1) || exit 1; \
+	  if [ ! -f $(1)/objects/again ]; then \
+	    $(MAKE) --no-print-directory held-check HELD_DIR=$(1) || exit 1; fi; \
 	  test -f $(1)/objects/again || break; \
 	  round=$$((round + 1)); \
 	  if [ $$round -gt $(HELD_ROUTE_ROUNDS) ]; then \
@@ -268,19 +272,32 @@ define held_rounds
 endef
 # A marker between a rerouted net and a held wire becomes a routing
 # blockage of the later rounds' scratch sessions, grown by this margin (nm).
+# A round whose scratch route ends with markers against held nets routes
+# those nets as well in the next round (held_route_expand.tcl).
 HELD_ROUTE_BLOCKAGE_MARGIN := 10
 HELD_ROUND_ENV = $(call held_route_env,$(HELD_DIR)) HELD_ROUTE_BLOCKAGE_MARGIN='$(HELD_ROUTE_BLOCKAGE_MARGIN)'
 # The metal-only trial's held route (eco_trial.mk), with the blockages
 # written into the held DEF
-.PHONY: held-round
-held-round:
-	@test -n "$(HELD_DIR)" || { echo "held-round needs HELD_DIR"; exit 1; }
+.PHONY: held-route held-check
+held-route:
+	@test -n "$(HELD_DIR)" || { echo "held-route needs HELD_DIR"; exit 1; }
 	@echo "== held wires"
 	@$(PYTHON_EXE) $(SCRIPT_DIR)/eco_wires.py hold $(HELD_DIR)/objects/patched.def \
 	  $(HELD_DIR)/objects/changed_nets.txt $(firstword $(LEF_FILES)) $(HELD_DIR)/objects/held.def
 	@$(PYTHON_EXE) $(SCRIPT_DIR)/held_blockages.py $(HELD_DIR)/objects/held.def $(HELD_DIR)/objects/blockages.txt
-	$(call held_route_step,eco_trial_route,$(HELD_DIR),$(HELD_ROUND_ENV),$(OPENROAD))
-	@grep -E '^(Detailed route|Routed net)' $(HELD_DIR)/logs/eco_trial_route.log
+	@rm -f $(HELD_DIR)/reports/route_drc.rpt
+	@echo "== eco_trial_route"
+	@start=$$(date +%s); \
+	if $(STAGE_ENV) $(BACK_END_ENV) $(HELD_ROUND_ENV) $(OPENROAD) $(SCRIPT_DIR)/eco_trial_route.tcl \
+	  > $(HELD_DIR)/logs/eco_trial_route.log 2>&1; then \
+	  echo "   $$(( $$(date +%s) - start )) s, log in $(HELD_DIR)/logs/eco_trial_route.log"; \
+	  grep -E '^(Detailed route|Routed net)' $(HELD_DIR)/logs/eco_trial_route.log; \
+	elif grep -q "routing violations left" $(HELD_DIR)/logs/eco_trial_route.log; then \
+	  grep -E '^Detailed route' $(HELD_DIR)/logs/eco_trial_route.log; \
+	  $(MAKE) --no-print-directory held-expand HELD_DIR=$(HELD_DIR); \
+	else tail -40 $(HELD_DIR)/logs/eco_trial_route.log; exit 1; fi
+held-check:
+	@test -n "$(HELD_DIR)" || { echo "held-check needs HELD_DIR"; exit 1; }
 	$(call held_route_step,eco_trial_splice,$(HELD_DIR),$(HELD_ROUND_ENV),$(OPENROAD))
 	@grep -E '^(Spliced net|\[INFO ANT-0002\])' $(HELD_DIR)/logs/eco_trial_splice.log
 	@echo "== held nets against $(HELD_DIR)/objects/patched.def"
@@ -288,6 +305,12 @@ held-round:
 	  $(HELD_DIR)/results/final.def $(HELD_DIR)/objects/changed_nets.txt
 	$(call held_route_step,held_route_check,$(HELD_DIR),$(HELD_ROUND_ENV),$(OPENROAD))
 	@grep -E '^(Held route check|Marker|Changed net)' $(HELD_DIR)/logs/held_route_check.log
+
+# Held nets that the scratch route could not get past join the next round
+.PHONY: held-expand
+held-expand:
+	$(call held_route_step,held_route_expand,$(HELD_DIR),$(HELD_ROUND_ENV),$(OPENROAD))
+	@grep -E '^(Held route expand|Marker|Changed net)' $(HELD_DIR)/logs/held_route_expand.log
 
 ROUTE_REPAIR_DIR := $(BUILD_DIR)/route_repair
 ROUTE_REPAIR_ENV = $(call held_route_env,$(ROUTE_REPAIR_DIR))

@@ -11,10 +11,9 @@
 #   clocked two registers at x = 23 um, whose clock pins read 75.9 ps of
 #   slew at TT against the 60 ps limit, and the later edge made one of them
 #   miss hold at FF by 7.7 ps. Each clock pin over ROUTE_ECO_CLOCK_SLEW at
-#   SS moves to a copy of the leaf buffer of the same tree (the same clock
-#   root or gate) that is nearest, among those whose output arrives within
-#   ROUTE_ECO_LATENCY_TOLERANCE of its own leaf's at SS; the copy hangs on
-#   that leaf buffer's input net beside it and stands at the moved pins.
+#   SS moves to the leaf net of the same tree (the same clock root or gate)
+#   whose buffer is nearest, among those whose output arrives within
+#   ROUTE_ECO_LATENCY_TOLERANCE of its own leaf's at SS.
 # - A load still over the slew limit's aim. In run 037 a BUFx16f SLVT that
 #   slew repair had put on a 32-load net drove 26 of them some 75 um away,
 #   and 22 of them read up to 343 ps of slew at FF against the 320 ps limit,
@@ -143,9 +142,9 @@ foreach { line name slew } [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+([0-9.
   puts [format "  %s: %.1f ps, %.1f um from %s; moved to %s, %.1f um away, %+.1f ps at its output" \
     $name $slew $distance [[$driver getInst] getName] [[$best getInst] getName] \
     [expr { $best_distance / double($dbu) }] [expr { [arrival $best] - $own }]]
-  lappend moves [list $iterm $best]
+  lappend moves [list $iterm [$best getNet]]
 }
-puts "Clock pins over $clock_limit ps at SS to move to a nearer leaf: [llength $moves]"
+puts "Clock pins over $clock_limit ps at SS moved to a nearer leaf: [llength $moves]"
 
 # Loads over the slew aim, by net
 set split_limit [expr { 320.0 * (100 - $::env(ROUTE_ECO_SLEW_MARGIN)) / 100.0 }]
@@ -199,69 +198,18 @@ dict for { net_name loads } $split_loads {
 
 # The changes
 set changed_nets [dict create]
-# The moved pins of each chosen leaf get a buffer of their own, of the
-# leaf buffer's cell, driven from the leaf buffer's input net and placed at
-# their centre, so that the leaf's own wires stay as they are. In run 039
-# the leaf net itself, routed again among held wires to reach two more
-# pins, came within 20 nm of a held wire's corner, and routed once more
-# past that spot it shorted with another held wire on M2: its 23 pins lie
-# among the full rows at the west edge.
-set new_cells {}
-set clock_groups [dict create]
+# The pins join the chosen leaf's net. A copy of the leaf buffer beside
+# them would leave the leaf's own wires alone, but the rows around the
+# west edge's feature bus registers are full: on run 039's database the
+# nearest free site for one lay 20 um away.
 foreach move $moves {
-  lassign $move iterm leaf
-  dict lappend clock_groups [[$leaf getInst] getName] $iterm
-}
-set serial 0
-dict for { leaf_name iterms } $clock_groups {
-  set leaf [$block findInst $leaf_name]
-  set input ""
-  foreach other [$leaf getITerms] {
-    if { [$other isInputSignal] && [$other getNet] ne "NULL" } {
-      set input [$other getNet]
-    }
-  }
-  if { $input eq "" } {
-    error "leaf buffer $leaf_name has no connected input"
-  }
-  while { [$block findInst route_eco_clock_$serial] ne "NULL" } {
-    incr serial
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] ok x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set buffer [odb::dbInst_create $block [$leaf getMaster] route_eco_clock_$serial]
-  set net [odb::dbNet_create $block route_eco_clknet_$serial]
-  $net setSigType CLOCK
-  foreach term [$buffer getITerms] {
-    set mterm [$term getMTerm]
-    if { [$mterm getSigType] eq "POWER" } {
-      $term connect [$block findNet VDD]
-    } elseif { [$mterm getSigType] eq "GROUND" } {
-      $term connect [$block findNet VSS]
-    } elseif { [$term isInputSignal] } {
-      $term connect $input
-    } elseif { [$term isOutputSignal] } {
-      $term connect $net
-    }
-  }
-  dict set changed_nets [$input getName] 1
+  lassign $move iterm net
+  dict set changed_nets [[$iterm getNet] getName] 1
   dict set changed_nets [$net getName] 1
-  foreach iterm $iterms {
-    dict set changed_nets [[$iterm getNet] getName] 1
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $buffer setLocation [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]
-  $buffer setPlacementStatus PLACED
-  lappend new_cells $buffer
-  puts "  [llength $iterms] clock pins of $leaf_name's tree to [$buffer getName]\
-    ([[$leaf getMaster] getName]) on [$input getName]"
+  $iterm disconnect
+  $iterm connect $net
 }
+set new_cells {}
 foreach split $splits {
   lassign $split net_name loads x y
   set pins [lmap load $loads { get_pins $load }]
