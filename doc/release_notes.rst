@@ -7,7 +7,10 @@ Register port faults in released layouts
 Every released layout, 1.0 (commit 0517444), 1.1 (f8dc7b1), 1.2 (9db1134)
 and 1.3 (b32f21c), carries two faults of the register port crossing at
 resets. The RTL of release 1.3.1 mends both (see the specification,
-Clocks, resets and modes), and its layout is not yet signed off.
+Clocks, resets and modes). Its layout (run 040, commit 4e0e0b9) passes
+signoff at 1.0 GHz, but release 1.3.1 is not released: its Liberty models
+fail the project's model check on ``cfg_rst_n`` and ``refill_data[12]``,
+and with it the release run fails.
 
 - A configuration reset of one ``cfg_clk`` edge during a core reset can
   let the acknowledge of an access from before the reset, still in the

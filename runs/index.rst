@@ -337,3 +337,43 @@ SRAMs.
      - 1 gcell (port hold route)
      - not reached
      - not reached
+   * - :doc:`037-port-hold-in-place`
+     - signoff (make signoff of commit a690c6e, port hold rounds in
+       place): SIGNOFF FAIL on slew (22 pins, 343.3 ps), clock slew (2
+       pins, 75.9 ps), hold (-7.7 ps at FF) and one M3 corner spacing
+     - +11.0 (signoff)
+     - 0
+     - -7.7 fast (1 endpoint)
+     - 0
+     - 1 (signoff router check)
+     - 3,866.6 um2 of cells, 51.1%
+   * - :doc:`038-route-eco`
+     - signoff (run 037's build from the route repair on, commit
+       d40b533, route ECO): SIGNOFF FAIL on two M3 corner spacings
+       between rerouted nets and held wires
+     - passed (signoff)
+     - 0
+     - passed (signoff)
+     - 0
+     - 2 (signoff router check)
+     - not read
+   * - :doc:`039-held-route-rounds`
+     - route ECO (commits 62830bf, 3cac8f1, a436fc1): held route rounds
+       stopped on a short against a held wire, twice, and on a buffer
+       copy placed 20 um from its pins
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 1 (scratch router)
+     - not reached
+   * - :doc:`040-release-1.3.1`
+     - signoff and release run (run 037's build from the route repair on,
+       commit 4e0e0b9): SIGNOFF PASS; make check-model and the release
+       run fail on the models of ``cfg_rst_n`` and ``refill_data[12]``
+     - +10.4 (signoff)
+     - 0
+     - +4.76 fast (input port)
+     - 0
+     - 0 (signoff router check and deck)
+     - 3,866.6 um2 of cells, 51.1%

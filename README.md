@@ -10,40 +10,40 @@ copies. The RTL is Verilog-2005, synthesis runs through
 OpenROAD-flow-scripts, and the stages from floorplan on are the project's own
 Tcl scripts.
 
-**Release 1.3 is signed off.** It is a full respin of release 1.2 for the
-cluster's next tapeout, with 1.2's function and everything the cluster
-sees unchanged, and its standard cells take 15.1% less power on the
-workload: 15.41 mW against 18.15 mW at TT, under the specification's bound
-of 16.33 mW. The saving comes from the clock tree (buffers sized to their
-loads, no dummy loads, each clock gate beside the leaf that drives it) and
-from flavour recovery to RVT on paths with slack before the repairs after
-the tree. Release 1.3 is run 022, one clean `make signoff
-SIGNOFF_FLAGS=--record RUN=022` of commit b32f21c from a fresh clone,
-which gave SIGNOFF PASS with every project check passing, and `signoff run
-signoff/warp_engine.toml --release` passed on that build (at commit
-70ab9b6, whose only change to the flow's inputs is a make rule of the pin
-check; see the release notes). Release 1.2's
-change (CONTROL bit 3, full forward) is now part of the RTL, model and
-bench.
+**Release 1.3.1, a repair of the register port at resets, has a layout
+that passes signoff at 1.0 GHz, and is not released: its hand-off models
+fail the project's model check, and so the release run fails.** Every
+released layout (1.0 to 1.3) carries two faults of the register port
+crossing: a configuration reset of one `cfg_clk` edge during a core reset
+can lose an access or answer it with stale data, and a core reset
+released before the first `cfg_clk` edge lets the core take the
+configuration side's power-up state for a request. Release 1.3.1 mends
+both in the RTL (commit cc16e22) and is laid out again. Its layout is run
+040: `signoff run signoff/warp_engine.toml` gave SIGNOFF PASS with all 28
+checks (the bench with `test=cfg_reset`, equivalence, gate-level
+simulation, the crossing check, DRC, LVS, IR drop and power among them),
+at +10.4 ps of setup and +4.76 ps of hold, with the standard cells at
+15.592 mW on the workload (bound 16.33 mW). Of the project's checks in
+`make signoff`, `make check-model` fails: the Liberty models read the
+setup slack of `cfg_rst_n` 242.8 ps above flat timing at SS (134.4 ps at
+FF), and `refill_data[12]` 12.8 ps off at SS and 6.8 ps at FF,
+over the check's bounds of 10 and 6 ps. Every other project check
+passes. `signoff run signoff/warp_engine.toml --release` on run 040's
+build then failed on its release fault `dropped_model_arc`, whose command
+(`make check-model`) fails without the fault as well; its other 29 checks
+passed (Open).
 
-**Release 1.3.1, a repair of the register port at resets, is under way
-and not signed off.** Every released layout carries two faults of the
-register port crossing: a configuration reset of one `cfg_clk` edge
-during a core reset can lose an access or answer it with stale data, and
-a core reset released before the first `cfg_clk` edge lets the core take
-the configuration side's power-up state for a request. The release notes
-give the faults, the layouts that carry them and how the cluster avoids
-them. The mended RTL (commit cc16e22), its tests, constraints, crossing
-entry and documents have landed. On that RTL the locked bench passes all
-twelve runs (including the configuration reset during a core reset), the
-four-state reset check passes both its runs, coverage is 100% of 434
-lines and 169 branches, and mutants are caught 30 of 30 and 20 of 20.
-Signoff's crossing check passes on this RTL's placed database (5 of 5).
-The layout, run 033 (`make signoff SIGNOFF_FLAGS=--record RUN=033`),
-was stopped in detailed routing, which had held at 43 or 44
-violations from its seventh iteration, before sign-off. Its global route read -3.2 ps
-of setup and four pins over the slew limit after the port hold rounds
-(run 033's record).
+Run 040 is `make signoff SIGNOFF_FLAGS=--record RUN=040` of commit
+4e0e0b9 in the clone and build folder of run 037 (a fresh clone of commit
+a690c6e). The content stamps left synthesis to detailed routing as run
+037 built them, since their inputs are equal at both commits; the route
+repair, the new route ECO stage, the ECO, the finish, the views and
+signoff ran at 4e0e0b9. A clean build of 4e0e0b9 in one run was not made.
+The route ECO stage, new in this release, moves two clock pins that hung
+41 um from their leaf buffer onto a nearer leaf, splits one net whose
+loads read over the slew limit after routing, and routes the changed
+nets among held wires, in rounds until the router's rule check names no
+rerouted net (runs 037 to 040).
 
 **Release 1.4, a 1.2 GHz speed grade, is deferred and not signed off.**
 Its plan, constraints, sign-off configuration and flow changes have
@@ -53,8 +53,9 @@ and on one port path's hold at FF (-2.06 ps). The flow now closes the
 layout in `func` by default, and `TIMING_MODE=func_1g2` closes it in the
 grade's mode.
 
-Release 1.2 is commit 9db1134 (run 018), release 1.1 commit f8dc7b1 (run
-014) and release 1.0 commit 0517444 (run 009). Each is rebuilt by `make
+Release 1.3 is commit b32f21c (run 022, signed off with every project
+check passing), release 1.2 commit 9db1134 (run 018), release 1.1 commit
+f8dc7b1 (run 014) and release 1.0 commit 0517444 (run 009). Each is rebuilt by `make
 signoff` in a checkout of its commit, but signoff's lock check now fails
 at the commits of every release, 1.3's included, because the lock holds
 the bench with the configuration reset during a core reset, which no
@@ -65,8 +66,8 @@ The SRAM figures rest on the kit's typical-only abstract (see Open).
 
 ![Floorplan by unit](runs/floorplan.png)
 
-Cells of run 022's routed block coloured by unit (`make picture`, from the
-final database). The eight SRAMs (slate) stand in a row along the north
+Cells of run 040's routed block (release 1.3.1) coloured by unit (`make
+picture`, from the final database). The eight SRAMs (slate) stand in a row along the north
 edge. The channels between them hold the bank ports and refill registers
 (green) and the feature bus stages (red). In the south band, the register
 port (white) and the flow input, coordinate and issue logic (pink) sit in
@@ -76,43 +77,42 @@ vertical pass (magenta), and round, blend and output FIFO (yellow) in the
 east. The 24 groups of spare cells are orange, 16 in the south band and
 two in each channel. Clock tree buffers are grey. Logic that flat
 synthesis left without a unit name takes the unit of the registers it
-feeds. The routed layout from the GDS is `runs/routed.png`.
+feeds. The routed layout from run 040's GDS is `runs/routed.png`.
 
 ## Targets and results
 
-Every figure below comes from run 022 (commit b32f21c), on release 1.3's
-layout and its signoff run, unless the row says otherwise. The signoff
-runs' figures are in `runs/signoff.csv`, and the run records are
-`runs/022-release-1.3.rst`, `runs/020-power-at-clock-tree.rst` and
-`runs/019-power-split-1.2.rst`. Releases 1.1's and 1.2's figures are in
-the release notes.
+Every figure below comes from run 040 (release 1.3.1, commit 4e0e0b9 on
+run 037's build to detailed routing), on its layout and its signoff run,
+unless the row says otherwise. The signoff run's figures are in
+`runs/signoff.csv`, and the run records are `runs/037-port-hold-in-place.rst`
+to `runs/040-release-1.3.1.rst`. Release 1.3's figures (run 022) and
+those of earlier releases are in the release notes.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
-| Standard-cell power on the workload, TT | at most 0.9 times release 1.2's 18.149 mW (run 018): 16.33 mW | 15.408 mW (-15.1%): clock network 2.219, registers 5.695, combinational logic 7.433, spares 0.061 | signoff goal `standard_cell_power_mw`, `make power-split` |
-| SRAM power, beside the goal | not counted | 38.82 mW (22.82 from the abstract, 16.00 added by the configuration); total 54.23 mW | signoff power |
-| Leakage of the standard cells | reported beside the SLVT share | 0.013 mW at TT, 0.131 mW at SS (run 018: 0.088 and 0.597) | signoff power, `make power-estimate` |
-| Clock | 1.0 GHz at SS 0.63 V 100 C | setup +12.3 ps, hold +4.3 ps, worst of both modes and all three corners | signoff slack |
-| Hold inside the block | register-to-register and scan paths at least 6 ps at SS, TT and FF | +8.6 ps (scan, FF); input ports +4.3 ps, 5 of 1,153 under 6 ps | `make check-hold` |
-| Function | release 1.2's, bit-exact | the locked bench's twelve runs pass on the RTL and both netlists | signoff bench, gatesim |
+| Standard-cell power on the workload, TT | at most 0.9 times release 1.2's 18.149 mW (run 018): 16.33 mW | 15.592 mW: clock network 2.267, registers 5.763, combinational logic 7.562 (release 1.3: 15.408) | signoff goal `standard_cell_power_mw`, signoff power |
+| SRAM power, beside the goal | not counted | 38.80 mW; total 54.40 mW | signoff power |
+| Clock | 1.0 GHz at SS 0.63 V 100 C | setup +10.4 ps (`refill_addr[2]` to bank 4's address), hold +4.76 ps, worst of both modes and all three corners | signoff slack |
+| Hold inside the block | register-to-register and scan paths at least 6 ps at SS, TT and FF | +10.19 ps (scan, FF); input ports +4.76 ps, 3 of 1,157 under 6 ps | `make check-hold` |
+| Function | release 1.2's, bit-exact, with the register port repair | the locked bench's twelve runs pass on the RTL and both netlists | signoff bench, gatesim |
 | Pins | equal to release 1.2's | 1,238 pins and 1,270 shapes equal | `make check-pins` |
 | Sustained rate, one refill every 32 cycles | at least 0.95 footprints per cycle | 0.9672 | signoff bench, `test=workload` |
 | Latency, beat accepted to sample valid | at most 17 cycles | 15 | signoff bench, `test=latency` |
-| Cells | about 25,000 planned; limit 50,000 | 22,982 synthesized; 26,729 routed, taps and fillers aside, of which 480 spares, all free | signoff size |
-| Flops | about 3,600 (plan) | 3,406, and 48 free spare flops | signoff registers |
+| Cells | about 25,000 planned; limit 50,000 | 22,941 synthesized; 27,104 routed, taps and fillers aside, of which 480 spares, all free | signoff size, `make check-final` |
+| Flops | about 3,600 (plan) | 3,410, and 48 free spare flops | signoff registers |
 | Outline | 2:1, long side east-west, fixed at RTL freeze; die area 14,650 to 14,652 um2 | 171.180 x 85.590 um, 14,651.3 um2 | signoff goals |
-| Utilization outside the SRAM halos | 46% at the start | 45.5% at the start, 50.3% routed | `make check-final` |
-| SLVT share of cells | at most 28% | 0.0% (7 cells) | `make check-final` |
-| Static IR drop per rail | at most 3% | 1.31% worst rail (9.2 mV), workload activity | signoff ir |
-| Clock tree | port registers within 50 ps of the mean; clock-pin slew at most 60 ps (typical) | 20.2 ps; 42.3 ps | signoff clocks |
-| Clock tree, own figures | port registers within 30 ps of the mean; SRAM lead 60 ps | -10.5 to +20.2 ps; 52.5 ps, extracted, SS | clock report of run 022 |
-| Setup at global route and on extraction | aim: within about 15 ps | +1.0 and -24.9 ps, 25.9 ps apart (missed) | run 022 |
-| Post-route ECO | aim: a few dozen cells | 14 cells swapped | run 022 |
-| DRC, LVS, routing | clean | router check: 0 markers; deck: 0 judged violations (sampled windows); LVS by metal trace: 0 opens, 0 shorts | signoff |
-| Hand-off views | read back, models within their bound | check-views, check-model, check-sdc, check-pins pass | project checks in `make signoff` |
-| Metal-only trial on the final database | passes | one spare buffer cut into a net, 3 nets routed with every other wire held; frozen 12 of 12, routing and timing pass | `make eco-trial-signoff` |
+| Utilization outside the SRAM halos | 46% at the start | 45.5% at the start, 51.1% routed | `make check-final` |
+| SLVT share of cells | at most 28% | 0.2% (54 cells) | `make check-final` |
+| Static IR drop per rail | at most 3% | 1.13% worst rail (7.91 mV), workload activity | signoff ir |
+| Clock tree | port registers within 50 ps of the mean; clock-pin slew at most 60 ps (typical) | 24.8 ps; 44.3 ps | signoff clocks |
+| Clock tree, own figures | port registers within 30 ps of the mean; SRAM lead 60 ps | -15.6 to +24.8 ps; 43.0 ps, extracted, SS | clock report of run 040's final database |
+| Setup at global route and on extraction | aim: within about 15 ps | +21.9 and -15.2 ps, 37.1 ps apart (missed) | runs 037 and 040 |
+| Post-route ECO | aim: a few dozen cells | 40 cells swapped, after the route ECO moved 2 clock pins and split 1 net | run 040 |
+| DRC, LVS, routing | clean | router check: 0 violations; deck: 0 judged violations (sampled windows); LVS by metal trace: 0 opens, 0 shorts | signoff |
+| Hand-off views | read back, models within their bound | check-views, check-sdc and check-pins pass; check-model fails on `cfg_rst_n` and `refill_data[12]` | project checks in `make signoff` |
+| Metal-only trial on the final database | passes | not run on release 1.3.1's layout; release 1.3's passed (run 022) | `make eco-trial-signoff` |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants |
-| Line and branch coverage | 90% | 100% of 421 lines and 165 branches | signoff coverage |
+| Line and branch coverage | 90% | 100% of 434 lines and 169 branches | signoff coverage |
 
 `ROW_LANES` is 4. The first synthesis gave 24,375 cells with four lanes;
 two lanes would come further from the first estimate of 50,000 and would
@@ -138,6 +138,18 @@ Closed:
   chains, spare cells, placement, clock tree, repair with flavour recovery,
   global and detailed route, the ECO by flavour swaps, fill, GDS and the
   hand-off views, all as scripted stages of `make`.
+- Release 1.3.1's layout (run 040): SIGNOFF PASS with all 28 checks and
+  the power goal met; every project check passes but `make check-model`,
+  and the release run fails on it (Open). Its flow changes: port hold rounds at global route that resize
+  in place and route nothing again (global route 908 s in run 037, 126
+  minutes in run 033); a route ECO stage after detailed routing for far
+  clock pins and loads over the slew limit; and routes among held wires
+  (the route repair and the route ECO) that keep M2 and M3 back, read a
+  LEF copy with a 20 nm spacing table, and are checked by the router's
+  rule check on the spliced database and routed again, with blockages and
+  the held nets that the scratch route cannot get past, until no marker
+  names a rerouted net. The check was seen to name run 038's two corner
+  spacings, which signoff had read, and the loop cleared them in run 040.
 - Release 1.3 (run 022): SIGNOFF PASS with every project check, the power
   goal met, and `--release` passed. Releases 1.1 (run 014, and run 016
   byte for byte) and 1.2 (run 018) were signed off at their commits.
@@ -195,19 +207,43 @@ Closed:
   pins against release 1.2's, and the power split.
 
 Open:
-- Release 1.3.1 is not signed off, and no layout has the register port
-  repair yet. Run 033 (commit 3c0b530, then 1483e28 from global route
-  on) was stopped in detailed routing at 43 violations, where it had held
-  since its seventh iteration. Its global route ended at -3.2 ps
-  of setup at SS and +7.5 ps of hold at FF, with four pins over the
-  320 ps slew limit (worst 325.8 ps): delay cells of the port hold
-  rounds and of hold repair, legalized about 31 um south of their
-  registers in the full channel between banks 0 and 1, drive those wires,
-  and no slew repair runs after the port hold rounds. The stage took
-  126 minutes (run 032: 31). Its 8 port hold rounds, each of which routes
-  the block again, took about 7 minutes a round; how much of that the
-  larger iteration limit added was not measured. The slew split at global route found no net over its aim and is
-  untried on a real miss.
+- Release 1.3.1 is not released. `make check-model` fails on its views
+  (run 040), and with it the release run's fault `dropped_model_arc`,
+  which needs the command to pass on the clean views; the release notes,
+  integration notes and hand-off records of 1.3.1 wait for views that
+  pass. The Liberty models read the setup slack of `cfg_rst_n` 242.8 ps
+  above flat timing at SS and 134.4 ps at FF, in every mode. The likely
+  cause, not yet traced in the reports, is the path into the core's copy
+  of `cfg_rst_n`, new in 1.3.1 and bounded by `set_max_delay` (3 ns plus
+  a core period, ignoring clock latency), which the written models would
+  not carry. `refill_data[12]` reads 12.8 ps off at SS and 6.8 ps at FF
+  for setup and hold, over the check's bounds of 10 and 6 ps; its cause
+  was not looked into. Until mended, a cluster that uses these views
+  times `cfg_rst_n` and `refill_data[12]` flat or to their budgets.
+- Release 1.3.1's layout was not built in one run from a clean clone of
+  commit 4e0e0b9: run 040 reused run 037's stages to detailed routing,
+  whose inputs are equal at both commits.
+- The metal-only trial (`make eco-trial-signoff`) was not run on release
+  1.3.1's layout.
+- The tree builder hangs some edge registers 40 to 48 um from their leaf
+  buffer (about 40 such sinks in run 037); the route ECO moves only those
+  over 60 ps of clock slew at SS (two in run 040). A copy of the leaf
+  buffer beside them found no free site within 20 um, since the rows at
+  the west edge are full (run 039's record).
+- The setup gap between global route and extraction is 37.1 ps in run 040
+  (aim about 15), and the slew split at global route missed the net whose
+  loads read 343 ps after routing, since global route's estimate read them
+  under its aim; the route ECO split it after routing.
+- In each port hold round at global route 35 chain cells of run 037 had
+  no free site to grow into and kept their smaller size, so the rounds ran
+  to their limit of eight; their endpoints keep the hold of the smaller
+  size (worst input port hold +4.76 ps at FF, 3 of 1,157 under 6 ps).
+- The held-route check acts only on markers that name a rerouted net and
+  another signal net. On a read-back of the routed database the router's
+  rule check reads about 400 markers where the detailed router had left 2
+  or none, most of them end-of-line and spacing rules on one net; those
+  were not examined, and signoff's rule check, which samples windows,
+  found none of them.
 - Released layouts 1.0 to 1.3 carry the two register port faults (release
   notes).
 - Release 1.4 is not signed off. Its latest build, run 032 (a clean
@@ -236,10 +272,10 @@ Open:
   stopped at 41 violations after seven iterations. No routed layout with
   it exists.
 - The route repair (markers left at detailed routing's end rerouted among
-  held wires) has not run inside a build, since no build since it landed
-  left a marker. Run by hand on run 027's layout with a report naming one
-  net, it rerouted the net without violations and left every other net
-  as it was (run 027's record).
+  held wires) ran inside the builds of runs 037 to 040, on the two
+  markers that detailed routing left (three nets). In run 037, before the
+  held-route measures, it left one corner spacing against a held wire,
+  which signoff read; from run 038 on it left none.
 - The post-route ECO swapped 172 cells in run 032 (159 in run 027),
   against the aim of a few dozen, because the setup gap between global
   route and extraction is 30.8 ps (run 027: 28.5; aim about 15; release
@@ -277,11 +313,11 @@ OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and gzip.
 | `make synth` | synthesis at the slow corner into `build/flow/results/1_synth.v` |
 | `make place` | floorplan, power grid, scan, global and detailed placement, repair |
 | `make check` | the floorplan and scan check on the placed database |
-| `make gds` | clock tree, repair, global and detailed route, ECO, fill and GDS |
+| `make gds` | clock tree, repair, global and detailed route, the route repair and route ECO among held wires, the ECO, fill and GDS |
 | `make views RUN=label` | the hand-off views and `MANIFEST.json` in `build/flow/views`, read back against the routed block; `make check-model`, `make check-sdc` and `make check-pins` hold them to the routed netlist, signoff's report and release 1.2's pins |
 | `make picture` | the routed layout from the GDS and the floorplan by unit from the final database, in `build/flow/reports` |
-| `make signoff` | the block from a clean checkout to GDS and its views, closed in `func` (`TIMING_MODE=func_1g2` closes it in the 1.2 GHz grade's mode), then `signoff run` on `signoff/warp_engine.toml` (1.0 GHz part) and on `signoff/warp_engine_1g2.toml` (1.2 GHz part, counted only when the layout closes `func_1g2`), and the project's checks (add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`); run 022 (release 1.3, one configuration) took 84 minutes on 8 threads, 49 of them in detailed routing, and run 033's global route alone took 126 minutes |
-| `make route-repair` | reroutes the nets of the markers in `build/flow/reports/detail_route_drc.rpt` on `5_2_detail_route_failed.odb` with every other wire held, as the detailed route stage does by itself when the router leaves markers |
+| `make signoff` | the block from a clean checkout to GDS and its views, closed in `func` (`TIMING_MODE=func_1g2` closes it in the 1.2 GHz grade's mode), then `signoff run` on `signoff/warp_engine.toml` (1.0 GHz part) and on `signoff/warp_engine_1g2.toml` (1.2 GHz part, counted only when the layout closes `func_1g2`), and the project's checks (add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`); run 037 took 97 minutes on 8 threads to the end of its signoff run, 60 of them in detailed routing, and run 040's stages from the route repair on took 45 minutes |
+| `make route-repair` | reroutes the nets of the markers in `build/flow/reports/detail_route_drc.rpt` on `5_2_detail_route_failed.odb` with every other wire held, in rounds checked by the router's rule check, into `5_2_route_repair.odb`, as the route ECO stage does by itself when the router leaves markers |
 | `make check-hold` | hold by endpoint class on signoff's layout, in `func`, `func_1g2` and `shift` at SS, TT and FF |
 | `make path-classes` | failing endpoints by class in one mode on a routed database, the worst path of each class and the parts of each input class's delay (`CLASS_MODE`, `CLASS_DB`, `CLASS_SPEF`) |
 | `make power-split` | the standard cells' power of a signoff run by class, unit, clock gate, clock tree level and bus (`POWER_SIGNOFF_DIR`, by default `build/signoff/warp_engine`) |
