@@ -36,7 +36,11 @@ rounds:
 3. the leaf net, ``net1499`` and ``port_hold_net_6074166`` routed clean,
    and the rule check named no marker on a rerouted net.
 
-Every held net kept its wiring in each round.
+Every held net kept its wiring in each round. The rule check of the
+held routes was first seen to act on run 038's route-ECO database, where
+it named exactly the two corner spacings that signoff had read (run
+038's record); the blockage writer (``held_blockages.py``), run by hand
+on a list with a line of four fields, stopped with that line's number.
 
 ECO and finish
 --------------

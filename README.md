@@ -55,7 +55,10 @@ grade's mode.
 
 Release 1.3 is commit b32f21c (run 022, signed off with every project
 check passing), release 1.2 commit 9db1134 (run 018), release 1.1 commit
-f8dc7b1 (run 014) and release 1.0 commit 0517444 (run 009). Each is rebuilt by `make
+f8dc7b1 (run 014) and release 1.0 commit 0517444 (run 009). The patch,
+make rules, scripts and sign-off configuration of release 1.2's change in
+metal only stay in `eco/release_1.2`, outside the build and CI; they run
+at commit 9db1134, where `make signoff` makes and signs off that change. Each is rebuilt by `make
 signoff` in a checkout of its commit, but signoff's lock check now fails
 at the commits of every release, 1.3's included, because the lock holds
 the bench with the configuration reset during a core reset, which no
@@ -212,11 +215,14 @@ Open:
   which needs the command to pass on the clean views; the release notes,
   integration notes and hand-off records of 1.3.1 wait for views that
   pass. The Liberty models read the setup slack of `cfg_rst_n` 242.8 ps
-  above flat timing at SS and 134.4 ps at FF, in every mode. The likely
-  cause, not yet traced in the reports, is the path into the core's copy
-  of `cfg_rst_n`, new in 1.3.1 and bounded by `set_max_delay` (3 ns plus
-  a core period, ignoring clock latency), which the written models would
-  not carry. `refill_data[12]` reads 12.8 ps off at SS and 6.8 ps at FF
+  above flat timing at SS and 134.4 ps at FF, in every mode. The model
+  has setup arcs of `cfg_rst_n` to both clocks. Flat timing's 662.65 ps
+  at SS equals the bound into the core's copy of `cfg_rst_n` (new in
+  1.3.1: 4 ns with `-ignore_clock_latency`) less the port's 3,163.68 ps
+  budget and about 174 ps inside. The differences are close to the core
+  clock's insertion delay at SS and FF, which a model's setup arc counts
+  in and `-ignore_clock_latency` cannot take out of it; this reading of
+  the figures was not traced path by path. `refill_data[12]` reads 12.8 ps off at SS and 6.8 ps at FF
   for setup and hold, over the check's bounds of 10 and 6 ps; its cause
   was not looked into. Until mended, a cluster that uses these views
   times `cfg_rst_n` and `refill_data[12]` flat or to their budgets.
@@ -325,8 +331,8 @@ OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and gzip.
 | `make eco-trial-signoff` | the metal-only trial on the final database and its signoff run (`signoff/warp_engine_eco_trial.toml`) |
 | `python3 model/warp_model.py cases` | regenerates `tests/cases/` |
 
-CI (`.ci/run`, which runs `make ci`) took 10.8 minutes (647 s) on this
-machine for commit be97361, from a fresh clone with an empty HOME, beside
-a detailed route of run 033, within its aim of 20 minutes. It checks both sign-off configurations.
+CI (`.ci/run`, which runs `make ci`) took 5.5 minutes (331 s) on this
+machine for commit 8398f26, from a fresh clone with an empty HOME, with
+no other run beside it, within its aim of 20 minutes. It checks both sign-off configurations.
 
 `build/` holds every generated file and can be a link to a cache folder.
