@@ -222,8 +222,9 @@ Open:
   budget and about 174 ps inside. The differences are close to the core
   clock's insertion delay at SS and FF, which a model's setup arc counts
   in and `-ignore_clock_latency` cannot take out of it; this reading of
-  the figures was not traced path by path. `refill_data[12]` reads 12.8 ps off at SS and 6.8 ps at FF
-  for setup and hold, over the check's bounds of 10 and 6 ps; its cause
+  the figures was not traced path by path. `refill_data[12]` reads
+  12.8 ps off at SS and 6.8 ps at FF for setup and hold, over the check's
+  bounds of 10 and 6 ps; its cause
   was not looked into. Until mended, a cluster that uses these views
   times `cfg_rst_n` and `refill_data[12]` flat or to their budgets.
 - Release 1.3.1's layout was not built in one run from a clean clone of
@@ -231,8 +232,8 @@ Open:
   whose inputs are equal at both commits.
 - The metal-only trial (`make eco-trial-signoff`) was not run on release
   1.3.1's layout.
-- The tree builder hangs some edge registers 40 to 48 um from their leaf
-  buffer (about 40 such sinks in run 037); the route ECO moves only those
+- The tree builder hangs some edge registers up to 48 um from their leaf
+  buffer (dozens of sinks past 20 um in run 037); the route ECO moves only those
   over 60 ps of clock slew at SS (two in run 040). A copy of the leaf
   buffer beside them found no free site within 20 um, since the rows at
   the west edge are full (run 039's record).
@@ -248,8 +249,8 @@ Open:
   another signal net. On a read-back of the routed database the router's
   rule check reads about 400 markers where the detailed router had left 2
   or none, most of them end-of-line and spacing rules on one net; those
-  were not examined, and signoff's rule check, which samples windows,
-  found none of them.
+  were not examined, and signoff's router check on run 040 read no
+  violation.
 - Released layouts 1.0 to 1.3 carry the two register port faults (release
   notes).
 - Release 1.4 is not signed off. Its latest build, run 032 (a clean
