@@ -154,6 +154,9 @@ STAMP_INPUTS_cts = $(STAMP_DIR)/place.sum $(SCRIPT_DIR)/cts.tcl $(SCRIPT_DIR)/cl
 STAMP_INPUTS_cts_repair = $(STAMP_DIR)/cts.sum $(SCRIPT_DIR)/cts_repair.tcl $(HELPER_SCRIPTS)
 STAMP_INPUTS_global_route = $(STAMP_DIR)/cts_repair.sum $(SCRIPT_DIR)/global_route.tcl \
   $(SCRIPT_DIR)/route_rc.tcl $(HELPER_SCRIPTS)
+# The route repair runs in the route ECO stage since release 1.3.1; its
+# scripts stay among detailed routing's inputs as well, which only makes
+# that stage run again when they change.
 STAMP_INPUTS_detail_route = $(STAMP_DIR)/global_route.sum $(SCRIPT_DIR)/detail_route.tcl \
   $(SCRIPT_DIR)/sram_route_guard.tcl $(SCRIPT_DIR)/route_repair.tcl $(SCRIPT_DIR)/eco_trial_route.tcl \
   $(SCRIPT_DIR)/eco_trial_splice.tcl $(SCRIPT_DIR)/eco_wires.py
@@ -161,7 +164,7 @@ STAMP_INPUTS_route_eco = $(STAMP_DIR)/detail_route.sum $(SCRIPT_DIR)/extract.tcl
   $(SCRIPT_DIR)/route_eco.tcl $(SCRIPT_DIR)/route_repair.tcl $(SCRIPT_DIR)/eco_trial_route.tcl \
   $(SCRIPT_DIR)/eco_trial_splice.tcl $(SCRIPT_DIR)/eco_wires.py $(SCRIPT_DIR)/eco_tech_lef.py \
   $(SCRIPT_DIR)/held_route_check.tcl $(SCRIPT_DIR)/held_route_expand.tcl \
-  $(SCRIPT_DIR)/held_blockages.py $(HELPER_SCRIPTS)
+  $(SCRIPT_DIR)/held_markers.tcl $(SCRIPT_DIR)/held_blockages.py $(HELPER_SCRIPTS)
 STAMP_INPUTS_eco = $(STAMP_DIR)/route_eco.sum $(SCRIPT_DIR)/extract.tcl $(SCRIPT_DIR)/eco.tcl \
   $(HELPER_SCRIPTS)
 STAMP_INPUTS_finish = $(STAMP_DIR)/eco.sum $(SCRIPT_DIR)/finish.tcl $(HELPER_SCRIPTS)

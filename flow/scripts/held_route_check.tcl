@@ -37,103 +37,54 @@ drt::check_drc -output_file $report_file
 if { ![file exists $report_file] } {
   error "the rule check wrote no report"
 }
-set channel [open $report_file]
-set lines [split [read $channel] "\n"]
-close $channel
-
-proc find_net { block name } {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  return $net
-}
+source [file dirname [info script]]/held_markers.tcl
 set dbu [$block getDbUnitsPerMicron]
-set markers 0
-set type ""
+set markers [read_markers $block $report_file]
 set next {}
 set blockages {}
-for { set index 0 } { $index < [llength $lines] } { incr index } {
-  set line [lindex $lines $index]
-  if { [regexp {^\s*violation type:\s*(.*)$} $line -> type] } {
-    incr markers
-    continue
-  }
-  if { ![regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
-    continue
-  }
-  if { $type eq "" } {
-    error "sources before the first marker in $report_file: $line"
-  }
-  set nets {}
-  foreach source [regexp -all -inline {\S+} $sources] {
-    if { ![string match net:* $source] } {
-      continue
-    }
-    set name [string range $source 4 end]
-    set net [find_net $block $name]
-    if { $net eq "NULL" } {
-      error "a marker names net $name, which is not in the database"
-    }
-    if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $nets } {
-      lappend nets [$net getName]
-    }
-  }
+foreach marker $markers {
+  lassign $marker type sources nets box
   set named 0
   foreach name $nets {
     if { $name in $rerouted } {
       set named 1
     }
   }
-  if { $named && [llength $nets] >= 2 } {
-    if { ![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
-           [lindex $lines [expr { $index + 1 }]] -> x1 y1 x2 y2 layer] } {
-      error "marker without a box after its sources in $report_file: $line"
-    }
-    set held {}
-    foreach name $nets {
-      if { $name in $rerouted } {
-        if { $name ni $next } {
-          lappend next $name
-        }
-      } else {
-        lappend held $name
-      }
-    }
-    if { [llength $held] > 0 } {
-      set grow [expr { $::env(HELD_ROUTE_BLOCKAGE_MARGIN) / 1000.0 }]
-      lappend blockages [list $layer \
-        [expr { round(($x1 - $grow) * $dbu) }] [expr { round(($y1 - $grow) * $dbu) }] \
-        [expr { round(($x2 + $grow) * $dbu) }] [expr { round(($y2 + $grow) * $dbu) }]]
-    }
-    puts "Marker ($type) on $layer at ($x1, $y1): $sources; held: [join $held {, }]"
+  if { !$named || [llength $nets] < 2 } {
+    continue
   }
+  if { [llength $box] != 5 } {
+    error "marker without a box after its sources in $report_file: $sources"
+  }
+  lassign $box layer x1 y1 x2 y2
+  set held {}
+  foreach name $nets {
+    if { $name in $rerouted } {
+      if { $name ni $next } {
+        lappend next $name
+      }
+    } else {
+      lappend held $name
+    }
+  }
+  if { [llength $held] > 0 } {
+    set grow [expr { $::env(HELD_ROUTE_BLOCKAGE_MARGIN) / 1000.0 }]
+    lappend blockages [list $layer \
+      [expr { round(($x1 - $grow) * $dbu) }] [expr { round(($y1 - $grow) * $dbu) }] \
+      [expr { round(($x2 + $grow) * $dbu) }] [expr { round(($y2 + $grow) * $dbu) }]]
+  }
+  puts "Marker ($type) on $layer at ($x1, $y1): $sources; held: [join $held {, }]"
 }
-if { $markers == 0 && [llength $lines] > 1 } {
-  error "$report_file holds no marker line that the check can read"
-}
-puts "Held route check: $markers markers in the block, [llength $next] rerouted nets named,\
+puts "Held route check: [llength $markers] markers in the block, [llength $next] rerouted nets named,\
   [llength $blockages] routing blockages against held wires"
 
 file delete $objects/again
 if { [llength $next] == 0 } {
   exit 0
 }
-foreach name $next {
-  set net [$block findNet $name]
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "Changed net: $name, [llength [$net getITerms]] pins, [llength [$net getBTerms]] ports"
-}
-set list_file [open $objects/changed_nets.txt w]
-puts $list_file [join $next "\n"]
-close $list_file
 set list_file [open $objects/blockages.txt a]
 foreach box $blockages {
   puts $list_file $box
 }
 close $list_file
-write_db $objects/patched.odb
-write_def $objects/patched.def
-close [open $objects/again w]
+next_round $block $objects $next w

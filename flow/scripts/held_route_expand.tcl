@@ -22,44 +22,24 @@ set list_file [open $objects/changed_nets.txt]
 set changed [split [string trim [read $list_file]] "\n"]
 close $list_file
 
-proc find_net { block name } {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  return $net
+source [file dirname [info script]]/held_markers.tcl
+set markers [read_markers $block $report_file]
+if { [llength $markers] == 0 } {
+  error "$report_file lists no marker"
 }
-set channel [open $report_file]
-set lines [split [read $channel] "\n"]
-close $channel
-set markers 0
 set added {}
-foreach line $lines {
-  if { [regexp {^\s*violation type:\s*(.*)$} $line -> type] } {
-    incr markers
-    continue
-  }
-  if { ![regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
-    continue
-  }
+set index 0
+foreach marker $markers {
+  lassign $marker type sources nets
+  incr index
   set held {}
-  foreach source [regexp -all -inline {\S+} $sources] {
-    if { ![string match net:* $source] } {
-      continue
-    }
-    set net [find_net $block [string range $source 4 end]]
-    if { $net eq "NULL" } {
-      error "a marker names net $source, which is not in the database"
-    }
-    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    if { [$net getName] ni $changed } {
-      lappend held [$net getName]
+  foreach name $nets {
+    if { $name ni $changed } {
+      lappend held $name
     }
   }
   if { [llength $held] == 0 } {
-    error "marker $markers ($type: $sources) names no held signal net"
+    error "marker $index ($type: $sources) names no held signal net"
   }
   puts "Marker ($type): $sources; held: [join $held {, }]"
   foreach name $held {
@@ -68,23 +48,8 @@ foreach line $lines {
     }
   }
 }
-if { $markers == 0 } {
-  error "$report_file lists no marker"
-}
-foreach name $added {
-  set net [$block findNet $name]
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "Changed net: $name, [llength [$net getITerms]] pins, [llength [$net getBTerms]] ports"
-}
-puts "Held route expand: $markers markers, [llength $added] held nets to route with the others"
-set list_file [open $objects/changed_nets.txt a]
-puts $list_file [join $added "\n"]
-close $list_file
+puts "Held route expand: [llength $markers] markers, [llength $added] held nets to route with the others"
 set list_file [open $objects/rerouted_nets.txt a]
 puts $list_file [join $added "\n"]
 close $list_file
-write_db $objects/patched.odb
-write_def $objects/patched.def
-close [open $objects/again w]
+next_round $block $objects $added a

@@ -38,7 +38,6 @@ source [file dirname [info script]]/hold_margin.tcl
 load_design $::env(RESULTS_DIR)/5_2_route_repair.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set reports $::env(REPORT_DIR)
 
 # Extracted parasitics, from a session of their own
 set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
