@@ -43,7 +43,12 @@ The route ECO stage, new in this release, moves two clock pins that hung
 41 um from their leaf buffer onto a nearer leaf, splits one net whose
 loads read over the slew limit after routing, and routes the changed
 nets among held wires, in rounds until the router's rule check names no
-rerouted net (runs 037 to 040).
+rerouted net (runs 037 to 040). The flow at the head of main differs from
+4e0e0b9 only in the held-route steps' shared marker reading
+(`held_markers.tcl`), a comment, and an unused variable dropped from
+`route_eco.tcl`. On run 040's inputs the rewritten steps wrote the same
+lists, blockages and database byte for byte; the layout was not built
+again with them.
 
 **Release 1.4, a 1.2 GHz speed grade, is deferred and not signed off.**
 Its plan, constraints, sign-off configuration and flow changes have
@@ -236,7 +241,9 @@ Open:
   buffer (dozens of sinks past 20 um in run 037); the route ECO moves only those
   over 60 ps of clock slew at SS (two in run 040). A copy of the leaf
   buffer beside them found no free site within 20 um, since the rows at
-  the west edge are full (run 039's record).
+  the west edge are full (run 039's record). The cause lies in the clock
+  tree stage, which builds the clusters; the route ECO mends the worst
+  sinks after routing, where only wires can change.
 - The setup gap between global route and extraction is 37.1 ps in run 040
   (aim about 15), and the slew split at global route missed the net whose
   loads read 343 ps after routing, since global route's estimate read them
