@@ -55,18 +55,14 @@ module csr_core_side (
 
   // Configuration reset crossing, cleared by the core reset: high once the
   // configuration reset has been released, two core edges late.
-  reg        config_stage1;
-  reg        config_running;
+  wire config_running;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      config_stage1 <= 1'b0;
-      config_running <= 1'b0;
-    end else begin
-      config_stage1 <= cfg_rst_n;
-      config_running <= config_stage1;
-    end
-  end
+  sync_2ff_clear u_config_sync (
+    .clk(clk),
+    .clear_n(rst_n),
+    .async_in(cfg_rst_n),
+    .sync_out(config_running)
+  );
 
   reg        command_valid;
   reg        command_write;

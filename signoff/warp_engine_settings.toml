@@ -103,8 +103,8 @@ reason = "The request and acknowledge levels of the four-phase handshake each pa
 [[crossing]]
 scheme = "synchroniser"
 from = ["cfg_rst_n"]
-to = ["u_csr_core_side.config_stage1*"]
-reason = "The core takes a register request only once its two-flop copy of the configuration reset, which the core reset clears, shows the configuration side out of reset. The configuration side's own flops take cfg_rst_n synchronously."
+to = ["u_csr_core_side.u_config_sync.stage1*"]
+reason = "The core takes a register request only once its copy of the configuration reset, through the two-flop synchronizer wrapper that the core reset clears, shows the configuration side out of reset. The configuration side's own flops take cfg_rst_n synchronously."
 
 [[crossing]]
 scheme = "qualified"

@@ -93,17 +93,18 @@ foreach inst [$block getInsts] {
   set source [driver_flop [[$inst findITerm D] getNet]]
   if { $source != "NULL" && [dict get $domain [$source getName]] != [dict get $domain $name] } {
     lappend first_stages $name
-  } elseif { [string match *config_stage1* $name] } {
-    # The core's copy of the configuration reset takes the port cfg_rst_n
-    # through the core reset's gate, so no flop drives it; it is named here.
+  } elseif { [string match *_sync.stage1* $name] } {
+    # A synchronizer wrapper's first stage. The core's copy of the
+    # configuration reset takes the port cfg_rst_n through the core reset's
+    # gate, so no flop drives it and the wrapper's name marks it.
     lappend first_stages $name
   }
   set box [$inst getBBox]
   lappend flops [list $inst [dict get $domain $name] \
     [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
-if { [llength [lsearch -all $first_stages *config_stage1*]] != 1 } {
-  error "the configuration reset's first synchronizer stage is not found once"
+if { [llength [lsearch -all $first_stages *u_csr_core_side.u_config_sync.stage1*]] != 1 } {
+  error "the first stage of the configuration reset's synchronizer wrapper is not found once"
 }
 puts "Scan: [llength $flops] flops, [llength $first_stages] synchronizer first stages"
 
