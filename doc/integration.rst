@@ -805,6 +805,14 @@ The resets must not arrive late. ``core_rst_n`` must settle within 300 ps
 (200 ps at the 1.2 GHz grade) of the mean ``core_clk`` arrival at the
 block's registers and ``cfg_rst_n`` within 3 ns of ``cfg_clk``, so each
 must come from a register of the cluster's reset synchronizer.
+``cfg_rst_n`` also enters the core's copy of it, a two-flop synchronizer
+on ``core_clk``, under a bound of its 3 ns budget plus one core period
+without clock latency (``set_max_delay -ignore_clock_latency`` in the
+delivered SDC). The Liberty models give this path a setup arc to
+``core_clk`` that holds no clock latency, the data delay from the pin
+plus the first stage's setup time, so that the cluster's timer, under the
+same bound, reads the block's own slack; the arc is meant for that bound
+only.
 ``core_rst_n`` reaches ``flow_ready`` and ``refill_ready`` through logic,
 and a late reset would let a beat be taken at the edge that applies the
 reset and then be lost.

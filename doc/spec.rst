@@ -351,9 +351,9 @@ core side of the register crossing (its request synchronizer and acknowledge
 level) is not cleared by ``core_rst_n`` either.
 
 Either reset may be released first. The core side keeps a copy of
-``cfg_rst_n`` synchronized by two flops, which ``core_rst_n`` clears, and
-captures no register request until that copy shows the configuration side
-out of reset. Until then the configuration side's request level and held
+``cfg_rst_n`` through a two-flop synchronizer wrapper whose stages
+``core_rst_n`` clears, and captures no register request until that copy
+shows the configuration side out of reset. Until then the configuration side's request level and held
 words are power-up values and not a request. After a configuration reset
 the configuration side starts no request until the synchronized
 acknowledge has read low at two ``cfg_clk`` edges in a row, as many as the

@@ -335,12 +335,23 @@ loaded, as signoff times them, so the port budgets in the SDC count from
 the same register that signoff chooses at that corner. The model's area is
 the outline (171.180 x 85.590 um, 14,651.296 um2), and ``VDD`` and ``VSS``
 are ``pg_pin`` entries with a ``voltage_map`` at the voltage of the kit's
-libraries for that corner. Two settings of the model session are not
+libraries for that corner. Three settings of the model session are not
 obvious. The outputs are unloaded while the model is written, because
 ``write_timing_model`` adds each table load to the load already on the
 port (with the SDC's 4 fF in place every output table was 4 fF off). Each
 input keeps, as an input transition, the slew that its BUFx4 driver gave
-it, since the driver itself must come off the inputs.
+it, since the driver itself must come off the inputs. And the setup arc
+of an input port to a clock whose paths only a ``set_max_delay
+-ignore_clock_latency`` bounds (``cfg_rst_n`` to ``core_clk``) is written
+again as the data delay from the port plus the register's setup time:
+``write_timing_model`` subtracts the register's clock arrival from every
+setup arc, and a bound without clock latency must not. On run 040's
+routed database the functional models with the arc as the writer gives
+it read 242.8 ps (SS) and 134.4 ps (FF) more slack at ``cfg_rst_n`` than
+flat timing (``make check-model`` failed on them); with the arc written
+again they read 8.5 ps (SS) and 4.3 ps (FF) less. The model session
+stops if a check other than the bound times such a path, or if the arc
+is not found once as a scalar.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~

@@ -70,6 +70,50 @@ report_checks -path_delay min_max -to [get_ports sample_valid] -format full_cloc
 set file $::env(VIEW_DIR)/${design}_$tag.lib
 write_timing_model -library_name ${design}_$tag -cell_name $design $file
 
+# Bounds without clock latency
+# A set_max_delay -ignore_clock_latency from an input port to a clock counts
+# no clock latency at the register, but write_timing_model subtracts the
+# register's clock arrival from every setup arc. For each such bound of the
+# written constraints, every path from the port to the clock must be timed
+# by the bound alone; the port's setup arc to the clock is then written
+# again as the data delay from the port plus the register's setup time, the
+# worst over the registers, for a rising and a falling port. Under the same
+# bound, the cluster's timer then reads the block's own slack.
+set channel [open $::env(VIEW_DIR)/${design}_$tag.sdc]
+set written [string map [list "\\\n" " "] [read $channel]]
+close $channel
+set unlatched {}
+foreach line [split $written \n] {
+  set line [string trim $line]
+  if { ![string match "set_max_delay *-ignore_clock_latency*" $line] || ![string match "*get_ports*" $line] } {
+    continue
+  }
+  if { ![regexp {^set_max_delay\s+-ignore_clock_latency\s+-from\s+\[get_ports\s+\{?([^\]\}]+)\}?\]\s+-to\s+\[get_clocks\s+\{?([^\]\}]+)\}?\]\s+[0-9.]+$} \
+          $line -> port clock] } {
+    error "unparsed bound '$line'"
+  }
+  set arcs {}
+  foreach transition {rise fall} {
+    set worst ""
+    foreach path_end [find_timing_paths -${transition}_from [get_ports $port] -to [get_clocks $clock] \
+                        -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      if { ![$path_end is_path_delay] } {
+        error "$port to $clock: [get_full_name [[$path_end path] pin]] is timed by a check other than the bound"
+      }
+      set path [$path_end path]
+      set delay [expr { ([$path_end data_arrival_time] - [[$path start_path] arrival] + [$path_end margin]) * 1e12 }]
+      if { $worst eq "" || $delay > $worst } {
+        set worst $delay
+      }
+    }
+    if { $worst eq "" } {
+      error "$port to $clock: no $transition path under the bound"
+    }
+    lappend arcs [format %.5f $worst]
+  }
+  lappend unlatched $port $clock $arcs
+}
+
 # Supply voltage of the corner, as the kit's cell libraries give it
 set voltage ""
 foreach library $::env($variable) {
@@ -113,6 +157,32 @@ if { [llength $power] != 1 || [llength $ground] != 1 } {
 set channel [open $file]
 set text [read $channel]
 close $channel
+
+# Each bound's setup arc, found once in its port's pin group
+foreach { port clock arcs } $unlatched {
+  set start [string first "pin(\"$port\") \{" $text]
+  if { $start < 0 || [string first "pin(\"$port\") \{" $text [expr { $start + 1 }]] >= 0 } {
+    error "$file: no single pin group of $port"
+  }
+  set depth 0
+  for { set end [string first "\{" $text $start] } { $end < [string length $text] } { incr end } {
+    switch -- [string index $text $end] {
+      "\{" { incr depth }
+      "\}" { incr depth -1; if { $depth == 0 } { break } }
+    }
+  }
+  set group [string range $text $start $end]
+  # The group's braces are written as \x7b and \x7d.
+  set arc "(related_pin\\s*:\\s*\"$clock\";\\s*timing_type\\s*:\\s*setup_rising;\\s*rise_constraint\\(scalar\\)\\s*\\x7b\\s*values\\(\")(\[-0-9.eE\]+)(\"\\);\\s*\\x7d\\s*fall_constraint\\(scalar\\)\\s*\\x7b\\s*values\\(\")(\[-0-9.eE\]+)(\"\\);)"
+  if { [regexp -all $arc $group] != 1 } {
+    error "$file: no single scalar setup arc of $port to $clock"
+  }
+  regexp $arc $group -> before rise middle fall after
+  lassign $arcs new_rise new_fall
+  regsub $arc $group "\\1$new_rise\\3$new_fall\\5" group
+  set text [string replace $text $start $end $group]
+  puts "$port to $clock, bound without clock latency: setup arc $rise and $fall ps written again as $new_rise and $new_fall ps"
+}
 
 if { [regsub -all {(\n\s*area\s*:[ \t]*)[-+0-9.eE]+[ \t]*;?} $text "\\1$outline;" text] != 1 } {
   error "$file: no single cell area to replace"
