@@ -71,14 +71,11 @@ set file $::env(VIEW_DIR)/${design}_$tag.lib
 write_timing_model -library_name ${design}_$tag -cell_name $design $file
 
 # Bounds without clock latency
-# A set_max_delay -ignore_clock_latency from an input port to a clock counts
-# no clock latency at the register, but write_timing_model subtracts the
-# register's clock arrival from every setup arc. For each such bound of the
-# written constraints, every path from the port to the clock must be timed
-# by the bound alone; the port's setup arc to the clock is then written
-# again as the data delay from the port plus the register's setup time, the
-# worst over the registers, for a rising and a falling port. Under the same
-# bound, the cluster's timer then reads the block's own slack.
+# write_timing_model subtracts the register's clock arrival from every setup
+# arc, which a set_max_delay -ignore_clock_latency from a port must not. Such
+# a port's setup arc to the clock is written again as the data delay plus
+# the setup time, the worst over its registers, and any other check on
+# those paths stops the session.
 set channel [open $::env(VIEW_DIR)/${design}_$tag.sdc]
 set written [string map [list "\\\n" " "] [read $channel]]
 close $channel
