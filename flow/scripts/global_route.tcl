@@ -107,9 +107,14 @@ credit_port_hold 100
 set_dont_touch [get_cells -quiet port_hold_*]
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 global_route -start_incremental
+# The SRAM channels stand at about 90% fill. A legalization of every cell
+# after this repair failed in run 041 (DPL-0036): two of bank 0's write
+# flops at the top of its channel found no room within 100 rows. Cells
+# placed before the repair stay locked, as in the later rounds.
+set placed [movable_cells]
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-detailed_placement
+legalize_new_cells $placed
 set placed [movable_cells]
 repair_timing -hold -hold_margin $::env(REGISTER_HOLD_MARGIN) \
   -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
