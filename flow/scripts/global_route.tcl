@@ -276,7 +276,10 @@ foreach inst [movable_cells] {
     lappend locked $inst
   }
 }
-detailed_placement -max_displacement {20 20}
+# A split buffer among the loads in a full SRAM channel has no site within
+# 20 um (run 041, net847's in the easternmost channel), so the reach is
+# that of the other legalizations.
+detailed_placement -max_displacement {60 60}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

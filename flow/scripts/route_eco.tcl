@@ -243,7 +243,9 @@ if { [llength $new_cells] > 0 } {
       lappend locked $inst
     }
   }
-  detailed_placement -max_displacement {20 20}
+  # The reach of global route's split, since a full SRAM channel has no
+  # site within 20 um
+  detailed_placement -max_displacement {60 60}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
