@@ -1,9 +1,9 @@
 # Repairs on the routed database that need wires of their own, judged on
 # its extraction, then routed again by the detailed router
 #
-# The ECO after this stage only swaps flavours, which keeps every wire. Two
-# kinds of miss need more, and both come from wires that the estimates of
-# the earlier stages read short:
+# The ECO after this stage only swaps flavours, which keeps every wire. Three
+# kinds of miss need more. The first two come from wires that the
+# estimates of the earlier stages read short:
 #
 # - A register far from its clock leaf buffer. The tree builder clusters by
 #   place, and at the block's west and east edges some leaves reach their
@@ -26,6 +26,13 @@
 #   would leave the long wire to it as slow as before. The swaps also
 #   cleared a net whose loads read under the limit (the margin's reason is
 #   in the make file).
+# - An input port path under PORT_HOLD_MARGIN at FF. Port chains are sized
+#   at global route, where a cell with no free site beside it keeps its
+#   size (26 in run 041), and no flavour swap lengthens an RVT delay cell.
+#   In run 041 eleven flow inputs to the beat registers, behind the beat
+#   clock gate, read -0.8 to +3.1 ps here and down to -4.1 ps at signoff.
+#   Each such endpoint with at least ROUTE_ECO_PORT_HOLD_SETUP of setup
+#   slack at SS gets the smallest port hold cell in front of its pin.
 #
 # The changed nets lose their wires and are routed again with every other
 # wire held (the make rule). On run 037's layout the detailed router,
@@ -195,6 +202,32 @@ dict for { net_name loads } $split_loads {
     [expr { $sum_y / [llength $loads] / $dbu }]]
 }
 
+# Input port paths under the port hold margin at FF
+# The credit lifts the port paths' hold by the margins' difference, so the
+# register margin reads the port margin here.
+set hold_ends {}
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -corner fast \
+                    -slack_max $::env(REGISTER_HOLD_MARGIN) -group_path_count 100000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set credit [expr { $::env(REGISTER_HOLD_MARGIN) - $::env(PORT_HOLD_MARGIN) }]
+  lappend hold_ends [list [get_full_name [[[$path_end path] start_path] pin]] \
+    [get_full_name [[$path_end path] pin]] [expr { [$path_end slack] * 1e12 - $credit }]]
+}
+set hold_cell [lindex $::env(PORT_HOLD_CELLS) 0]
+set hold_pins {}
+foreach entry $hold_ends {
+  lassign $entry port pin hold
+  set setup [get_property [get_pins $pin] slack_max]
+  if { $setup < $::env(ROUTE_ECO_PORT_HOLD_SETUP) } {
+    puts [format "  %s to %s: hold %.2f ps at FF, setup %.1f ps at SS; left" $port $pin $hold $setup]
+    continue
+  }
+  puts [format "  %s to %s: hold %.2f ps at FF, setup %.1f ps at SS; %s in front" $port $pin \
+    $hold $setup $hold_cell]
+  lappend hold_pins $pin
+}
+puts "Input port paths under $::env(PORT_HOLD_MARGIN) ps of hold at FF given a delay cell: [llength $hold_pins]"
+
 # The changes
 set changed_nets [dict create]
 # The pins join the chosen leaf's net. A copy of the leaf buffer beside
@@ -227,6 +260,23 @@ foreach split $splits {
     [llength $loads] $split_limit [get_full_name $buffer] $x $y]
 }
 puts "Nets split for slew over $split_limit ps: [llength $splits]"
+
+foreach pin $hold_pins {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set net_name [get_full_name $net]
+  lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] ok x y
+  set cell [insert_buffer -buffer_cell $hold_cell -net $net -load_pins [get_pins $pin] \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name route_eco_hold -net_name route_eco_hold]
+  set inst [sta::sta_to_db_inst $cell]
+  lappend new_cells $inst
+  dict set changed_nets $net_name 1
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+      dict set changed_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
 
 if { [dict size $changed_nets] == 0 } {
   puts "Route ECO: nothing to change"
