@@ -323,5 +323,23 @@ dict for { name unused } $changed_nets {
 set list_file [open $objects/changed_nets.txt w]
 puts $list_file [join [dict keys $changed_nets] "\n"]
 close $list_file
+
+# Supply pins as special connections
+# The held route's DEF must hold VDD and VSS as special nets alone. In run
+# 041 a flavour swap of global route's setup repair left place1508's
+# supply pins as ordinary connections, which put both supplies among the
+# nets to route.
+set marked 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] ne "NULL" \
+           && ![$iterm isSpecial] } {
+      $iterm setSpecial
+      incr marked
+    }
+  }
+}
+puts "Supply pins made special connections: $marked"
+
 write_db $objects/patched.odb
 write_def $objects/patched.def
