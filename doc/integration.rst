@@ -45,6 +45,15 @@ tens of ps per bit, and the standard cells take 15.1% less power (sections
 Clock insertion delay, Release 1.3's timing models and Power). Software
 and the port budgets are unchanged.
 
+Release 1.3.1 is the layout of run 041 (commit a993353), which gave
+SIGNOFF PASS with every project check passing, the model check included.
+It repairs the register port crossing at resets (specification, Clocks,
+resets and modes) and was placed, clocked and routed again, so its
+netlist, parasitics and timing models are new. Its abstract is
+byte-identical to release 1.3's, and its ports, budgets and software
+sequence are unchanged, except that either reset may now be released
+first. The ``cfg_clk`` domain holds 67 registers.
+
 Placement in the cluster row
 ----------------------------
 
@@ -353,6 +362,34 @@ functional models of run 022 give ``core_clk`` 175.1 / 262.9 ps (SS) and
 94.8 / 157.7 ps (FF) as minimum and maximum clock tree path, and
 ``cfg_clk`` 125.5 / 147.2 ps and 68.9 / 81.0 ps (release 1.2, run 018:
 194.3 / 303.9, 105.5 / 186.9, 144.8 / 151.7 and 85.9 / 93.7 ps).
+
+In release 1.3.1 (run 041, the finish stage's clock report on the final
+database and its SPEF) the figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - ``core_clk``
+     - 3,391 register pins
+     - 241.8 / 262.6 / 285.9
+     - 131.3 / 146.9 / 165.0
+   * - ``core_clk``
+     - 8 SRAMs
+     - 201.3 / 211.7 / 218.5
+     - 105.3 / 115.8 / 122.3
+   * - ``cfg_clk``
+     - 67 registers
+     - 148.5 / 153.3 / 164.6
+     - 78.5 / 81.2 / 88.4
+
+The SRAMs lead the registers' mean by 50.9 ps at SS and 31.0 ps at FF.
+The functional models of run 041 give ``core_clk`` 181.0 / 272.6 ps (SS)
+and 97.5 / 160.2 ps (FF) as minimum and maximum clock tree path, and
+``cfg_clk`` 127.0 / 151.8 ps and 69.8 / 83.9 ps.
 
 Release 1.3's timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

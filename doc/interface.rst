@@ -338,7 +338,11 @@ Collisions and ordering
        An acknowledge already raised stays until the request falls, so an
        access is never repeated and no second acknowledge is raised. The
        core takes no request in its first two cycles after the reset, nor
-       while the configuration reset is asserted.
+       while its two-flop copy of ``cfg_rst_n`` shows the configuration
+       reset asserted, from the second core edge after ``cfg_rst_n`` falls
+       to the second after it rises. A request level that reaches the core
+       within two core cycles of the configuration reset's assertion may
+       still be taken.
    * - Configuration reset alone
      - Clears the request level, ``csr_ack`` and ``csr_rdata``. The core
        domain and its registers are unaffected. A request held through the

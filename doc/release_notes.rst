@@ -1,16 +1,185 @@
 Release notes
 =============
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 repairs two faults of the register port crossing at resets,
+which every earlier layout carries (below), and is laid out again at
+1.0 GHz. Its function between resets, its ports, pins, outline, port
+budgets, latency, rate and spares are those of release 1.3. After a
+configuration reset the configuration side starts no request until its
+synchronized acknowledge has read low at two ``cfg_clk`` edges, and the
+core takes a request only once its copy of ``cfg_rst_n``, a two-flop
+synchronizer wrapper that the core reset clears, shows the configuration
+side out of reset. Either reset may now be released first. The crossing
+adds four flops, two on each clock, so the ``cfg_clk`` scan chain holds
+67 flops. ``cfg_rst_n`` is bounded into the core's copy by its 3 ns budget
+plus one core period, without clock latency, and the Liberty models give
+that path a setup arc without clock latency (integration notes, What the
+cluster must not do).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Version
+     - 1.3.1, commit a993353 for every input of the layout. The commits
+       after it change documents and run records, and add a testbench of
+       the register port at a configuration reset with ``cfg_clk``
+       stopped to signoff's mutant and coverage runs, which signoff leaves
+       out at a release.
+   * - Layout
+     - run 041: ``make signoff SIGNOFF_FLAGS=--record RUN=041`` in a fresh
+       clone, given five times while global route and the route ECO were
+       mended, with each stage's inputs equal at a993353 (run 041's
+       record); SIGNOFF PASS (28 checks), every project check passed
+   * - Release bars
+     - ``signoff run signoff/warp_engine.toml --release`` on run 041's
+       build at commit a993353: SIGNOFF PASS, 30 checks passed, among them
+       the release faults ``dropped_model_arc`` (caught by ``make
+       check-model``) and ``moved_pin`` (caught by ``make check-pins``),
+       and the record within its bounds of ``runs/signoff.csv``
+   * - Metal-only trial
+     - ``make eco-trial-signoff`` on run 041's final database: a spare
+       BUFx8 of group 0 cut into a net with slack, 3 nets routed with
+       27,927 held; frozen (12 of 12), placement, routing, corners,
+       parasitics, electrical, DRC and LVS pass, and slack passes in
+       ``func`` and ``shift`` but fails in the 1.2 GHz grade's mode, which
+       the trial's configuration also times and this layout does not close
+       (-147.3 ps at SS)
+   * - RTL, bench and model
+     - release 1.3's with the register port repair (commits cc16e22 and
+       af3844a); the locked bench with ``test=cfg_reset`` covering a
+       configuration reset during a core reset; the model unchanged
+
+.. list-table:: Release 1.3.1 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Aim or bound
+     - Release 1.3 (run 022)
+     - Release 1.3.1 (run 041)
+   * - Standard-cell power, workload, TT
+     - at most 16.33 mW
+     - 15.408 mW
+     - 15.544 mW
+   * - SRAM power, beside it
+     - not counted
+     - 38.820 mW
+     - 38.816 mW
+   * - Setup, worst of both modes and three corners
+     - at least 0
+     - +12.34 ps
+     - +15.80 ps
+   * - Hold, register to register and scan, every corner
+     - at least 6 ps
+     - +8.58 ps (scan, FF)
+     - +10.66 ps (scan, FF)
+   * - Hold, input ports, FF
+     - positive
+     - +4.33 ps
+     - +1.93 ps
+   * - Port registers from the registers' mean, SS, extracted
+     - within 30 ps
+     - -10.5 to +20.2 ps
+     - -19.2 to +23.2 ps
+   * - Clock slew, TT
+     - at most 60 ps
+     - 42.3 ps
+     - 42.8 ps
+   * - Setup at global route against extraction
+     - within about 15 ps
+     - 25.9 ps (missed)
+     - 22.1 ps (missed)
+   * - Post-route ECO
+     - a few dozen cells
+     - 14 cells
+     - 11 delay cells added by the route ECO, 58 cells swapped
+   * - Cells, taps and fillers aside
+     - limit 50,000
+     - 26,729
+     - 26,992
+   * - SLVT share
+     - at most 28%
+     - 0.0%
+     - 0.2%
+   * - Static drop, worst rail
+     - at most 3%
+     - 1.31%
+     - 0.995%
+
+.. list-table:: Release 1.3.1's hand-off views (run 041)
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``warp_engine.gds``
+     - d6cb31fa ... 2110
+   * - ``warp_engine.lef``
+     - 124a465c ... 1e21
+   * - ``warp_engine.spef``
+     - 1d5ee1a1 ... b96c
+   * - ``warp_engine.v``
+     - 42e14e9e ... 6925
+   * - ``warp_engine_ff.lib``
+     - 043e81f5 ... 3632
+   * - ``warp_engine_ff.sdc``
+     - 971fd9c1 ... eaf5
+   * - ``warp_engine_func_1g2_ff.lib``
+     - 21be0dc7 ... c9f2
+   * - ``warp_engine_func_1g2_ff.sdc``
+     - b48819a6 ... 5f72
+   * - ``warp_engine_func_1g2_ss.lib``
+     - 799ded02 ... 33cb
+   * - ``warp_engine_func_1g2_ss.sdc``
+     - 9018ea74 ... db72
+   * - ``warp_engine_pg.v``
+     - 11b0e512 ... a20c
+   * - ``warp_engine_shift_ff.lib``
+     - 85b3b78f ... 4916
+   * - ``warp_engine_shift_ff.sdc``
+     - 08c0e3be ... 0e4f
+   * - ``warp_engine_shift_ss.lib``
+     - 6bd80dd3 ... 6ad4
+   * - ``warp_engine_shift_ss.sdc``
+     - 70dac1cd ... 51ea
+   * - ``warp_engine_ss.lib``
+     - cd5c722c ... 5247
+   * - ``warp_engine_ss.sdc``
+     - b2c93736 ... 756d
+
+The abstract is byte-identical to release 1.3's. Run 041's manifest names
+its commit as a993353 with a local change, which is ``runs/signoff.csv``
+as the earlier signoff run of that build had written it. The
+``func_1g2`` views come with the layout but do not close the grade.
+
+Known limits of release 1.3.1:
+
+- Input port hold at FF is +1.93 ps at worst, and 24 of 1,157 input port
+  paths hold under 6 ps, all ``flow_data`` bits into the beat registers
+  behind the beat clock gate. The route ECO gives such a path a delay
+  cell when the flow's extraction reads it under 5 ps, which signoff
+  reads about 3.3 ps worse.
+- The two outer channels between the SRAMs are about 90% full; repairs
+  there legalize with a reach of 60 um, and one slew split buffer sits
+  32 um from its loads.
+- The setup gap between global route and extraction is 22.1 ps against
+  an aim of about 15.
+- The models read ``cfg_rst_n``'s setup 9.08 ps (SS) and 5.03 ps (FF)
+  below flat timing, within the bounds of 10 and 6 ps.
+- The limits of release 1.0 on the SRAM abstract (typical only, power
+  counted twice), LVS by metal trace, the DRC deck's sample of windows and
+  the models without derate still stand.
+
 Register port faults in released layouts
 ----------------------------------------
 
 Every released layout, 1.0 (commit 0517444), 1.1 (f8dc7b1), 1.2 (9db1134)
 and 1.3 (b32f21c), carries two faults of the register port crossing at
-resets. The RTL of release 1.3.1 mends both (see the specification,
-Clocks, resets and modes). Its layout (run 040, commit 4e0e0b9) passes
-signoff at 1.0 GHz, but release 1.3.1 is not released: its Liberty models
-fail the project's model check on ``cfg_rst_n`` and ``refill_data[12]``,
-and with it the release run fails.
+resets. Release 1.3.1 mends both (see the specification, Clocks, resets
+and modes).
 
 - A configuration reset of one ``cfg_clk`` edge during a core reset can
   let the acknowledge of an access from before the reset, still in the

@@ -1061,13 +1061,16 @@ Release 1.3.1 repairs the register port crossing at resets (see Clocks,
 resets and modes) and is laid out again at 1.0 GHz. Its function between
 resets, its ports, pins, outline, budgets, latency, rate and spares are
 those of release 1.3. The crossing adds four flops, two on each clock, so
-the ``cfg_clk`` chain holds 67 flops. The constraints bound ``cfg_rst_n``
-into the core's copy of it by its 3 ns budget plus one core period.
+the ``cfg_clk`` chain holds 67 flops. The core's copy of ``cfg_rst_n``
+is a two-flop synchronizer wrapper with a synchronous clear. The
+constraints bound ``cfg_rst_n`` into it by its 3 ns budget plus one core
+period, without clock latency, and the timing models carry that path's
+setup arc without clock latency too.
 
 The layout is closed in ``func`` with release 1.4's flow, which adds the
 feature bus inputs' hold drift, slew repair at 25% under the limit and
 the ECO's hold rounds judged by the hold missing under the margin
-(release 1.4, Changes). Six changes are new.
+(release 1.4, Changes). Eight changes are new.
 
 .. list-table::
    :header-rows: 1
@@ -1126,6 +1129,19 @@ the ECO's hold rounds judged by the hold missing under the margin
        left a changed net 20 nm from a held wire's corner on M3, which
        the router does not check against held wires.
      - no corner spacing marker from a route among held wires
+   * - At global route, the cells that a repair adds or resizes are
+       legalized with every other cell locked and a reach of 60 um, the
+       first repair and the slew split included. The two outer channels
+       between the SRAMs are about 90% full, and in run 041 a legalization
+       of every cell, and then the split's 20 um reach, found no room.
+     - global route ends in every run, at the cost of a buffer placed
+       some way from its loads where a channel is full
+   * - The route ECO gives an input port path under 5 ps of hold at FF,
+       with 100 ps of setup to spare, the smallest port hold cell in front
+       of its register. In run 041 eleven flow inputs behind the beat
+       clock gate read down to -4.1 ps at signoff, since their chain cells
+       had no room to grow at global route.
+     - no port path under 0 ps of hold at FF, for a few delay cells
 
 Release 1.4
 -----------

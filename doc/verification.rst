@@ -53,8 +53,21 @@ that the reference model writes (``model/warp_model.py cases``).
      - enable cleared in mid-tile, with and without an armed set, then new
        origins
 
+A second bench of the same top, ``tests/csr_reset/csr_reset_tb.sv``,
+raises a register write during a core reset, then asserts the
+configuration reset and stops ``cfg_clk`` while the core leaves its reset
+and runs 30 to 60 cycles. The core must not take the request while the
+configuration reset is asserted, so the register reads its reset value
+afterwards, and a normal write then passes. Six cases cover two values
+and three points of the reset. Signoff counts it for coverage and
+mutants (``[[extra_bench]]``) but not at a release. It was added because
+the locked bench let a mutant of the core's copy of ``cfg_rst_n`` survive
+(its second stage stuck at 1, run 041), which this bench catches; it
+printed BENCH FAIL on a copy of the RTL with that mutant.
+
 The runs together take about 3 s of simulation. On the default draw the
-bench catches 30 of 30 mutants and 20 of 20 in control logic. Four mutants
+benches catch 30 of 30 mutants and 20 of 20 in control logic (the second
+bench catches the one of the 30 that the locked bench misses). Four mutants
 of other draws cannot change any output and were not caught: a zero Booth
 digit with its negate bit set, in the coefficient encoder and in the blend's
 backward row; a bank read enable reset to 1, which adds only idle reads; and

@@ -377,3 +377,14 @@ SRAMs.
      - 0
      - 0 (signoff router check and deck)
      - 3,866.6 um2 of cells, 51.1%
+   * - :doc:`041-release-1.3.1-wrapper`
+     - signoff and release run (fresh clone, stage inputs of commit
+       a993353): SIGNOFF PASS, every project check and the release run
+       pass; two legalizations at global route and the port hold at FF
+       mended on the way
+     - +15.8 (signoff)
+     - 0
+     - +1.93 fast (input port)
+     - 0
+     - 0 (signoff router check and deck)
+     - 3,857.6 um2 of cells, 51.0%

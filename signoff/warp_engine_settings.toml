@@ -123,3 +123,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the flops and the chains are stitched after synthesis. scan_en is 0 in functional operation."
+
+# Register port at a configuration reset with cfg_clk stopped
+# A write raised during a core reset and cut by a configuration reset must
+# never be performed. No run of the locked bench tells the core's copy of
+# cfg_rst_n from a constant 1 (a surviving mutant in run 041).
+[[extra_bench]]
+top = "csr_reset_tb"
+files = ["tests/csr_reset/csr_reset_tb.sv"]

@@ -10,45 +10,28 @@ copies. The RTL is Verilog-2005, synthesis runs through
 OpenROAD-flow-scripts, and the stages from floorplan on are the project's own
 Tcl scripts.
 
-**Release 1.3.1, a repair of the register port at resets, has a layout
-that passes signoff at 1.0 GHz, and is not released: its hand-off models
-fail the project's model check, and so the release run fails.** Every
-released layout (1.0 to 1.3) carries two faults of the register port
-crossing: a configuration reset of one `cfg_clk` edge during a core reset
-can lose an access or answer it with stale data, and a core reset
-released before the first `cfg_clk` edge lets the core take the
-configuration side's power-up state for a request. Release 1.3.1 mends
-both in the RTL (commit cc16e22) and is laid out again. Its layout is run
-040: `signoff run signoff/warp_engine.toml` gave SIGNOFF PASS with all 28
-checks (the bench with `test=cfg_reset`, equivalence, gate-level
-simulation, the crossing check, DRC, LVS, IR drop and power among them),
-at +10.4 ps of setup and +4.76 ps of hold, with the standard cells at
-15.592 mW on the workload (bound 16.33 mW). Of the project's checks in
-`make signoff`, `make check-model` fails: the Liberty models read the
-setup slack of `cfg_rst_n` 242.8 ps above flat timing at SS (134.4 ps at
-FF), and `refill_data[12]` 12.8 ps off at SS and 6.8 ps at FF,
-over the check's bounds of 10 and 6 ps. Every other project check
-passes. `signoff run signoff/warp_engine.toml --release` on run 040's
-build then failed on its release fault `dropped_model_arc`, whose command
-(`make check-model`) fails without the fault as well; its other 29 checks
-passed (Open).
+**Release 1.3.1, a repair of the register port at resets, is signed off
+at 1.0 GHz.** Every earlier layout (1.0 to 1.3) carries two faults of the
+register port crossing: a configuration reset of one `cfg_clk` edge
+during a core reset can lose an access or answer it with stale data, and
+a core reset released before the first `cfg_clk` edge lets the core take
+the configuration side's power-up state for a request. Release 1.3.1
+mends both in the RTL (commits cc16e22 and af3844a, where the core's copy
+of `cfg_rst_n` became a synchronizer wrapper) and is laid out again. Its
+layout is run 041: `signoff run signoff/warp_engine.toml` gave SIGNOFF
+PASS with all 28 checks (the bench with `test=cfg_reset`, equivalence,
+gate-level simulation, the crossing check, DRC, LVS, IR drop and power
+among them), at +15.8 ps of setup and +1.93 ps of hold, with the standard
+cells at 15.544 mW on the workload (bound 16.33 mW). Every project check
+in `make signoff` passed, `make check-model` included, and
+`signoff run signoff/warp_engine.toml --release` passed with 30 checks.
+Release 1.3.1 is commit a993353 for every input of its layout.
 
-Run 040 is `make signoff SIGNOFF_FLAGS=--record RUN=040` of commit
-4e0e0b9 in the clone and build folder of run 037 (a fresh clone of commit
-a690c6e). The content stamps left synthesis to detailed routing as run
-037 built them, since their inputs are equal at both commits; the route
-repair, the new route ECO stage, the ECO, the finish, the views and
-signoff ran at 4e0e0b9. A clean build of 4e0e0b9 in one run was not made.
-The route ECO stage, new in this release, moves two clock pins that hung
-41 um from their leaf buffer onto a nearer leaf, splits one net whose
-loads read over the slew limit after routing, and routes the changed
-nets among held wires, in rounds until the router's rule check names no
-rerouted net (runs 037 to 040). The flow at the head of main differs from
-4e0e0b9 only in the held-route steps' shared marker reading
-(`held_markers.tcl`), a comment, and an unused variable dropped from
-`route_eco.tcl`. On run 040's inputs the rewritten steps wrote the same
-lists, blockages and database byte for byte; the layout was not built
-again with them.
+Run 041 is `make signoff SIGNOFF_FLAGS=--record RUN=041` in a fresh clone
+of commit af3844a, given five times in that clone while global route and
+the route ECO were mended (commits bb7d6d0 to a993353); the content
+stamps kept each stage whose inputs had not changed, so every stage's
+inputs are equal at a993353 (run 041's record).
 
 **Release 1.4, a 1.2 GHz speed grade, is deferred and not signed off.**
 Its plan, constraints, sign-off configuration and flow changes have
@@ -74,7 +57,7 @@ The SRAM figures rest on the kit's typical-only abstract (see Open).
 
 ![Floorplan by unit](runs/floorplan.png)
 
-Cells of run 040's routed block (release 1.3.1) coloured by unit (`make
+Cells of run 041's routed block (release 1.3.1) coloured by unit (`make
 picture`, from the final database). The eight SRAMs (slate) stand in a row along the north
 edge. The channels between them hold the bank ports and refill registers
 (green) and the feature bus stages (red). In the south band, the register
@@ -85,41 +68,42 @@ vertical pass (magenta), and round, blend and output FIFO (yellow) in the
 east. The 24 groups of spare cells are orange, 16 in the south band and
 two in each channel. Clock tree buffers are grey. Logic that flat
 synthesis left without a unit name takes the unit of the registers it
-feeds. The routed layout from run 040's GDS is `runs/routed.png`.
+feeds. The routed layout from run 041's GDS is `runs/routed.png`.
 
 ## Targets and results
 
-Every figure below comes from run 040 (release 1.3.1, commit 4e0e0b9 on
-run 037's build to detailed routing), on its layout and its signoff run,
-unless the row says otherwise. The signoff run's figures are in
-`runs/signoff.csv`, and the run records are `runs/037-port-hold-in-place.rst`
-to `runs/040-release-1.3.1.rst`. Release 1.3's figures (run 022) and
+Every figure below comes from run 041 (release 1.3.1, every stage's
+inputs those of commit a993353), on its layout and its signoff run, unless
+the row says otherwise. The signoff run's figures are in
+`runs/signoff.csv`, and the run record is
+`runs/041-release-1.3.1-wrapper.rst`. Release 1.3's figures (run 022) and
 those of earlier releases are in the release notes.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
-| Standard-cell power on the workload, TT | at most 0.9 times release 1.2's 18.149 mW (run 018): 16.33 mW | 15.592 mW: clock network 2.267, registers 5.763, combinational logic 7.562 (release 1.3: 15.408) | signoff goal `standard_cell_power_mw`, signoff power |
-| SRAM power, beside the goal | not counted | 38.80 mW; total 54.40 mW | signoff power |
-| Clock | 1.0 GHz at SS 0.63 V 100 C | setup +10.4 ps (`refill_addr[2]` to bank 4's address), hold +4.76 ps, worst of both modes and all three corners | signoff slack |
-| Hold inside the block | register-to-register and scan paths at least 6 ps at SS, TT and FF | +10.19 ps (scan, FF); input ports +4.76 ps, 3 of 1,157 under 6 ps | `make check-hold` |
+| Standard-cell power on the workload, TT | at most 0.9 times release 1.2's 18.149 mW (run 018): 16.33 mW | 15.544 mW: clock network 2.251, registers 5.750, combinational logic 7.544 (release 1.3: 15.408) | signoff goal `standard_cell_power_mw`, signoff power |
+| SRAM power, beside the goal | not counted | 38.82 mW; total 54.36 mW | signoff power |
+| Clock | 1.0 GHz at SS 0.63 V 100 C | setup +15.8 ps (`core_rst_n` to `refill_ready`), hold +1.93 ps (`flow_data[54]`, FF), worst of both modes and all three corners | signoff slack |
+| Hold inside the block | register-to-register and scan paths at least 6 ps at SS, TT and FF | +10.66 ps (scan, FF); input ports +1.93 ps, 24 of 1,157 under 6 ps | `make check-hold` |
 | Function | release 1.2's, bit-exact, with the register port repair | the locked bench's twelve runs pass on the RTL and both netlists | signoff bench, gatesim |
 | Pins | equal to release 1.2's | 1,238 pins and 1,270 shapes equal | `make check-pins` |
 | Sustained rate, one refill every 32 cycles | at least 0.95 footprints per cycle | 0.9672 | signoff bench, `test=workload` |
 | Latency, beat accepted to sample valid | at most 17 cycles | 15 | signoff bench, `test=latency` |
-| Cells | about 25,000 planned; limit 50,000 | 22,941 synthesized; 27,104 routed, taps and fillers aside, of which 480 spares, all free | signoff size, `make check-final` |
+| Cells | about 25,000 planned; limit 50,000 | 22,942 synthesized; 26,992 routed, taps and fillers aside, of which 480 spares, all free | signoff size, `make check-final` |
 | Flops | about 3,600 (plan) | 3,410, and 48 free spare flops | signoff registers |
 | Outline | 2:1, long side east-west, fixed at RTL freeze; die area 14,650 to 14,652 um2 | 171.180 x 85.590 um, 14,651.3 um2 | signoff goals |
-| Utilization outside the SRAM halos | 46% at the start | 45.5% at the start, 51.1% routed | `make check-final` |
-| SLVT share of cells | at most 28% | 0.2% (54 cells) | `make check-final` |
-| Static IR drop per rail | at most 3% | 1.13% worst rail (7.91 mV), workload activity | signoff ir |
-| Clock tree | port registers within 50 ps of the mean; clock-pin slew at most 60 ps (typical) | 24.8 ps; 44.3 ps | signoff clocks |
-| Clock tree, own figures | port registers within 30 ps of the mean; SRAM lead 60 ps | -15.6 to +24.8 ps; 43.0 ps, extracted, SS | clock report of run 040's final database |
-| Setup at global route and on extraction | aim: within about 15 ps | +21.9 and -15.2 ps, 37.1 ps apart (missed) | runs 037 and 040 |
-| Post-route ECO | aim: a few dozen cells | 40 cells swapped, after the route ECO moved 2 clock pins and split 1 net | run 040 |
+| Utilization outside the SRAM halos | 46% at the start | 45.5% at the start, 51.0% routed | `make check-final` |
+| SLVT share of cells | at most 28% | 0.2% (46 cells) | `make check-final` |
+| Static IR drop per rail | at most 3% | 0.995% worst rail (6.96 mV), workload activity | signoff ir |
+| Clock tree | port registers within 50 ps of the mean; clock-pin slew at most 60 ps (typical) | 23.2 ps; 42.8 ps | signoff clocks |
+| Clock tree, own figures | port registers within 30 ps of the mean; SRAM lead 60 ps | -19.2 to +23.2 ps; 50.9 ps, extracted, SS | clock report of run 041's final database |
+| Setup at global route and on extraction | aim: within about 15 ps | +10.0 and -12.1 ps, 22.1 ps apart (missed) | run 041 |
+| Post-route ECO | aim: a few dozen cells | 58 cells swapped, after the route ECO put 11 delay cells on input port paths | run 041 |
 | DRC, LVS, routing | clean | router check: 0 violations; deck: 0 judged violations (sampled windows); LVS by metal trace: 0 opens, 0 shorts | signoff |
-| Hand-off views | read back, models within their bound | check-views, check-sdc and check-pins pass; check-model fails on `cfg_rst_n` and `refill_data[12]` | project checks in `make signoff` |
-| Metal-only trial on the final database | passes | not run on release 1.3.1's layout; release 1.3's passed (run 022) | `make eco-trial-signoff` |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants |
+| Hand-off views | read back, models within their bound | check-views, check-sdc, check-pins and check-model pass; the models' worst difference is `cfg_rst_n`'s setup, -9.08 ps at SS (bound 10) and -5.03 ps at FF (bound 6) | project checks in `make signoff` |
+| Release bars | pass | SIGNOFF PASS, 30 checks, both release faults caught | `signoff run --release` on run 041's build |
+| Metal-only trial on the final database | passes | frozen, placement, routing, DRC, LVS and timing in `func` and `shift` pass; slack fails in the 1.2 GHz grade's mode, which the trial also times (-147.3 ps) | `make eco-trial-signoff` on run 041 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 with the register port bench of `tests/csr_reset`; run 041's signoff run, before that bench, caught 29 of 30 | signoff mutants |
 | Line and branch coverage | 90% | 100% of 434 lines and 169 branches | signoff coverage |
 
 `ROW_LANES` is 4. The first synthesis gave 24,375 cells with four lanes;
@@ -141,14 +125,27 @@ Closed:
   commit e8bce56, with the outline fixed at 171.180 x 85.590 um; the
   locked limits hold the die area to it.
 - The self-checking bench with twelve runs, locked, and coverage and
-  mutants in CI.
+  mutants in CI. A second bench (`tests/csr_reset/csr_reset_tb.sv`)
+  cuts a register write raised in a core reset by a configuration reset
+  with `cfg_clk` stopped; it catches the one mutant that survived the
+  locked bench in run 041 (the core's copy of `cfg_rst_n` stuck at 1).
 - Constraints by mode, synthesis, floorplan, power grid, scan flops and 16
   chains, spare cells, placement, clock tree, repair with flavour recovery,
   global and detailed route, the ECO by flavour swaps, fill, GDS and the
   hand-off views, all as scripted stages of `make`.
-- Release 1.3.1's layout (run 040): SIGNOFF PASS with all 28 checks and
-  the power goal met; every project check passes but `make check-model`,
-  and the release run fails on it (Open). Its flow changes: port hold rounds at global route that resize
+- Release 1.3.1 (run 041): SIGNOFF PASS with all 28 checks and the power
+  goal met, every project check passed, the release run passed (30
+  checks), and the release notes, integration figures and view hashes
+  are written. The Liberty models' setup arc of `cfg_rst_n` to
+  `core_clk`, which a bound without clock latency times, is written again
+  without the clock latency that `write_timing_model` had taken off it
+  (the model check had read 242.8 ps too much slack at SS on run 040).
+  Run 041's flow changes: the first repair at global route and both slew
+  splits legalize with the other cells locked and a reach of 60 um, since
+  the two outer SRAM channels are about 90% full; the route ECO gives an
+  input port path under 5 ps of hold at FF a delay cell (11 in run 041,
+  which signoff had read down to -4.1 ps), and makes supply connections
+  special before its held route. Run 040's earlier flow changes stay: port hold rounds at global route that resize
   in place and route nothing again (global route 908 s in run 037, 126
   minutes in run 033); a route ECO stage after detailed routing for far
   clock pins and loads over the slew limit; and routes among held wires
@@ -201,7 +198,11 @@ Closed:
   bench's `test=cfg_reset` and the reset check's second run (core reset
   released before `cfg_clk` starts) fail on release 1.3's RTL and pass
   on it. `cfg_rst_n` into the core's copy is bounded in every mode and
-  listed as a synchroniser crossing.
+  listed as a synchroniser crossing. The copy is an instance of the
+  wrapper `sync_2ff_clear` (commit af3844a), and the crossing entry and
+  the scan stitching name the wrapper's first stage; on run 040's inline
+  flops the crossing check failed with that entry and the stitching
+  stopped (run 041's record).
 - Documents: either reset may be released first, refill sharing between
   the ports, the number of credits, inputs of a waiting source, the
   arming poll on CONTROL bit 1, flushing the flow source after a cut
@@ -215,43 +216,36 @@ Closed:
   pins against release 1.2's, and the power split.
 
 Open:
-- Release 1.3.1 is not released. `make check-model` fails on its views
-  (run 040), and with it the release run's fault `dropped_model_arc`,
-  which needs the command to pass on the clean views; the release notes,
-  integration notes and hand-off records of 1.3.1 wait for views that
-  pass. The Liberty models read the setup slack of `cfg_rst_n` 242.8 ps
-  above flat timing at SS and 134.4 ps at FF, in every mode. The model
-  has setup arcs of `cfg_rst_n` to both clocks. Flat timing's 662.65 ps
-  at SS equals the bound into the core's copy of `cfg_rst_n` (new in
-  1.3.1: 4 ns with `-ignore_clock_latency`) less the port's 3,163.68 ps
-  budget and about 174 ps inside. The differences are close to the core
-  clock's insertion delay at SS and FF, which a model's setup arc counts
-  in and `-ignore_clock_latency` cannot take out of it; this reading of
-  the figures was not traced path by path. `refill_data[12]` reads
-  12.8 ps off at SS and 6.8 ps at FF for setup and hold, over the check's
-  bounds of 10 and 6 ps; its cause
-  was not looked into. Until mended, a cluster that uses these views
-  times `cfg_rst_n` and `refill_data[12]` flat or to their budgets.
-- Release 1.3.1's layout was not built in one run from a clean clone of
-  commit 4e0e0b9: run 040 reused run 037's stages to detailed routing,
-  whose inputs are equal at both commits.
-- The metal-only trial (`make eco-trial-signoff`) was not run on release
-  1.3.1's layout.
+- Input port hold at FF is thin: +1.93 ps at worst, 24 of 1,157 input
+  port paths under 6 ps, all `flow_data` bits into the beat registers
+  behind the beat clock gate. The route ECO's aim of 5 ps on the flow's
+  extraction reads about 3.3 ps worse at signoff.
+- The two outer channels between the SRAMs are about 90% full (run 041's
+  record), because the feature bus stages and the outer bank ports share
+  them. Repairs there legalize with a 60 um reach, and one slew split
+  buffer of run 041 sits 32.4 um from its loads. The floorplan was not
+  changed.
+- A flavour swap of global route's setup repair left one cell's supply
+  pins as ordinary connections in run 041; the route ECO mends them, and
+  the cause in the repair was not traced further.
+- The metal-only trial's configuration times the 1.2 GHz grade's mode,
+  which release 1.3.1's layout does not close, so its slack check fails
+  there (-147.3 ps) while `func` and `shift` pass.
 - The tree builder hangs some edge registers up to 48 um from their leaf
   buffer (dozens of sinks past 20 um in run 037); the route ECO moves only those
-  over 60 ps of clock slew at SS (two in run 040). A copy of the leaf
+  over 60 ps of clock slew at SS (two in run 040, none in run 041). A copy of the leaf
   buffer beside them found no free site within 20 um, since the rows at
   the west edge are full (run 039's record). The cause lies in the clock
   tree stage, which builds the clusters; the route ECO mends the worst
   sinks after routing, where only wires can change.
-- The setup gap between global route and extraction is 37.1 ps in run 040
-  (aim about 15), and the slew split at global route missed the net whose
+- The setup gap between global route and extraction is 22.1 ps in run 041
+  (37.1 ps in run 040; aim about 15), and the slew split at global route missed the net whose
   loads read 343 ps after routing, since global route's estimate read them
   under its aim; the route ECO split it after routing.
-- In each port hold round at global route 35 chain cells of run 037 had
-  no free site to grow into and kept their smaller size, so the rounds ran
-  to their limit of eight; their endpoints keep the hold of the smaller
-  size (worst input port hold +4.76 ps at FF, 3 of 1,157 under 6 ps).
+- In each port hold round at global route some chain cells have no free
+  site to grow into and keep their smaller size (26 in run 041, 35 in run
+  037), so the rounds run to their limit of eight; the route ECO's delay
+  cells now serve those whose endpoints read under 5 ps after routing.
 - The held-route check acts only on markers that name a rerouted net and
   another signal net. On a read-back of the routed database the router's
   rule check reads about 400 markers where the detailed router had left 2
