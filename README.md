@@ -324,7 +324,7 @@ OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and gzip.
 | `make gds` | clock tree, repair, global and detailed route, the route repair and route ECO among held wires, the ECO, fill and GDS |
 | `make views RUN=label` | the hand-off views and `MANIFEST.json` in `build/flow/views`, read back against the routed block; `make check-model`, `make check-sdc` and `make check-pins` hold them to the routed netlist, signoff's report and release 1.2's pins |
 | `make picture` | the routed layout from the GDS and the floorplan by unit from the final database, in `build/flow/reports` |
-| `make signoff` | the block from a clean checkout to GDS and its views, closed in `func` (`TIMING_MODE=func_1g2` closes it in the 1.2 GHz grade's mode), then `signoff run` on `signoff/warp_engine.toml` (1.0 GHz part) and on `signoff/warp_engine_1g2.toml` (1.2 GHz part, counted only when the layout closes `func_1g2`), and the project's checks (add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`); run 037 took 97 minutes on 8 threads to the end of its signoff run, 60 of them in detailed routing, and run 040's stages from the route repair on took 45 minutes |
+| `make signoff` | the block from a clean checkout to GDS and its views, closed in `func` (`TIMING_MODE=func_1g2` closes it in the 1.2 GHz grade's mode), then `signoff run` on `signoff/warp_engine.toml` (1.0 GHz part) and on `signoff/warp_engine_1g2.toml` (1.2 GHz part, counted only when the layout closes `func_1g2`), and the project's checks (add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`); run 037 took 97 minutes on 8 threads to the end of its signoff run, 60 of them in detailed routing; run 041's detailed routing took 40 minutes |
 | `make route-repair` | reroutes the nets of the markers in `build/flow/reports/detail_route_drc.rpt` on `5_2_detail_route_failed.odb` with every other wire held, in rounds checked by the router's rule check, into `5_2_route_repair.odb`, as the route ECO stage does by itself when the router leaves markers |
 | `make check-hold` | hold by endpoint class on signoff's layout, in `func`, `func_1g2` and `shift` at SS, TT and FF |
 | `make path-classes` | failing endpoints by class in one mode on a routed database, the worst path of each class and the parts of each input class's delay (`CLASS_MODE`, `CLASS_DB`, `CLASS_SPEF`) |
@@ -333,8 +333,8 @@ OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and gzip.
 | `make eco-trial-signoff` | the metal-only trial on the final database and its signoff run (`signoff/warp_engine_eco_trial.toml`) |
 | `python3 model/warp_model.py cases` | regenerates `tests/cases/` |
 
-CI (`.ci/run`, which runs `make ci`) took 5.5 minutes (331 s) on this
-machine for commit 8398f26, from a fresh clone with an empty HOME, with
-no other run beside it, within its aim of 20 minutes. It checks both sign-off configurations.
+CI (`.ci/run`, which runs `make ci`) took 5.3 minutes (321 s) on this
+machine for commit 8cb8118, from a fresh clone with an empty HOME, beside
+one `make signoff` in detailed routing, within its aim of 20 minutes. It checks both sign-off configurations.
 
 `build/` holds every generated file and can be a link to a cache folder.
