@@ -26,10 +26,11 @@ cluster must not do).
      - Value
    * - Version
      - 1.3.1, commit a993353 for every input of the layout. The commits
-       after it change documents and run records, and add a testbench of
-       the register port at a configuration reset with ``cfg_clk``
-       stopped to signoff's mutant and coverage runs, which signoff leaves
-       out at a release.
+       after it change documents and run records, add a testbench of the
+       register port at a configuration reset with ``cfg_clk`` stopped to
+       signoff's mutant and coverage runs, which signoff leaves out at a
+       release, and give the metal-only trial a signoff configuration
+       without the grade's mode for a layout closed in ``func``.
    * - Layout
      - run 041: ``make signoff SIGNOFF_FLAGS=--record RUN=041`` in a fresh
        clone, given five times while global route and the route ECO were
@@ -45,10 +46,9 @@ cluster must not do).
      - ``make eco-trial-signoff`` on run 041's final database: a spare
        BUFx8 of group 0 cut into a net with slack, 3 nets routed with
        27,927 held; frozen (12 of 12), placement, routing, corners,
-       parasitics, electrical, DRC and LVS pass, and slack passes in
-       ``func`` and ``shift`` but fails in the 1.2 GHz grade's mode, which
-       the trial's configuration also times and this layout does not close
-       (-147.3 ps at SS)
+       parasitics, slack, electrical, DRC and LVS pass with the trial's
+       configuration for a layout closed in ``func``
+       (``signoff/warp_engine_eco_trial_func.toml``)
    * - RTL, bench and model
      - release 1.3's with the register port repair (commits cc16e22 and
        af3844a); the locked bench with ``test=cfg_reset`` covering a

@@ -12,7 +12,8 @@ ECO_TRIAL_SPARE_PATTERN := spare_g*_buf_*
 ECO_TRIAL_RADIUS := 15
 ECO_TRIAL_SETUP_MARGIN := 100
 ECO_TRIAL_HOLD_MARGIN := 10
-ECO_TRIAL_SIGNOFF_CONFIG := signoff/warp_engine_eco_trial.toml
+# A layout closed in func alone is not timed in the grade's mode.
+ECO_TRIAL_SIGNOFF_CONFIG := signoff/warp_engine_eco_trial$(if $(filter func,$(TIMING_MODE)),_func).toml
 ECO_TRIAL_SIGNOFF_CHECKS := frozen,placement,routing,antenna,corners,parasitics,slack,electrical,drc,lvs
 ECO_TRIAL_SIGNOFF_OUT := build/signoff/eco_trial
 

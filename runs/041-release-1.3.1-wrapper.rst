@@ -204,10 +204,12 @@ check-pins``), and the record within its bounds.
 0 cut into ``base_x[0]``, 3 nets routed with 27,927 held. Its signoff run
 passed frozen (12 of 12), placement, routing, corners, parasitics,
 electrical, DRC and LVS, and failed slack on one item alone: the trial's
-configuration times the 1.2 GHz grade's mode too, where this layout,
+configuration timed the 1.2 GHz grade's mode too, where this layout,
 closed in ``func`` alone, misses setup by 147.3 ps at SS, as the block's
 own grade run does. Its ``func`` and ``shift`` timing passed at every
-corner.
+corner. The trial now takes a configuration without the grade's mode when
+the layout closes ``func`` (``signoff/warp_engine_eco_trial_func.toml``);
+with it the same trial layout passed all nine checks, slack 36 of 36.
 
 Mutant survivor
 ---------------
