@@ -35,13 +35,17 @@ cluster must not do).
      - run 041: ``make signoff SIGNOFF_FLAGS=--record RUN=041`` in a fresh
        clone, given five times while global route and the route ECO were
        mended, with each stage's inputs equal at a993353 (run 041's
-       record); SIGNOFF PASS (28 checks), every project check passed
+       record); SIGNOFF PASS (28 checks), every project check passed.
+       Run 042, a single ``make signoff`` of a fresh clone of a993353 into
+       an empty build folder, built every view byte for byte equal, with
+       the same results, in 74 minutes on 8 threads
    * - Release bars
      - ``signoff run signoff/warp_engine.toml --release`` on run 041's
        build at commit a993353: SIGNOFF PASS, 30 checks passed, among them
        the release faults ``dropped_model_arc`` (caught by ``make
        check-model``) and ``moved_pin`` (caught by ``make check-pins``),
-       and the record within its bounds of ``runs/signoff.csv``
+       and the record within its bounds of ``runs/signoff.csv``; the same
+       on run 042's build at commit 787b6fb
    * - Metal-only trial
      - ``make eco-trial-signoff`` on run 041's final database: a spare
        BUFx8 of group 0 cut into a net with slack, 3 nets routed with

@@ -388,3 +388,13 @@ SRAMs.
      - 0
      - 0 (signoff router check and deck)
      - 3,857.6 um2 of cells, 51.0%
+   * - :doc:`042-release-1.3.1-clean`
+     - signoff and release run, one ``make signoff`` of a fresh clone of
+       commit a993353: every view equal to run 041's, SIGNOFF PASS, every
+       project check passes
+     - +15.8 (signoff)
+     - 0
+     - +1.93 fast (input port)
+     - 0
+     - 0 (signoff router check and deck)
+     - 3,857.6 um2 of cells, 51.0%

@@ -31,7 +31,10 @@ Run 041 is `make signoff SIGNOFF_FLAGS=--record RUN=041` in a fresh clone
 of commit af3844a, given five times in that clone while global route and
 the route ECO were mended (commits bb7d6d0 to a993353); the content
 stamps kept each stage whose inputs had not changed, so every stage's
-inputs are equal at a993353 (run 041's record).
+inputs are equal at a993353 (run 041's record). Run 042, the same
+command given once in a fresh clone of a993353, built every hand-off view
+byte for byte equal to run 041's in 74 minutes, with SIGNOFF PASS and
+every project check passing (run 042's record).
 
 **Release 1.4, a 1.2 GHz speed grade, is deferred and not signed off.**
 Its plan, constraints, sign-off configuration and flow changes have
@@ -48,9 +51,9 @@ make rules, scripts and sign-off configuration of release 1.2's change in
 metal only stay in `eco/release_1.2`, outside the build and CI; they run
 at commit 9db1134, where `make signoff` makes and signs off that change. Each is rebuilt by `make
 signoff` in a checkout of its commit, but signoff's lock check now fails
-at the commits of every release, 1.3's included, because the lock holds
-the bench with the configuration reset during a core reset, which no
-released commit has. The repository keeps no tags,
+at the commits of releases 1.0 to 1.3, because the lock holds the bench
+with the configuration reset during a core reset, which only release
+1.3.1's commit has. The repository keeps no tags,
 so releases are named by commit. The release notes
 (`doc/release_notes.rst`) list the hand-off views and the known limits.
 The SRAM figures rest on the kit's typical-only abstract (see Open).
