@@ -1,3 +1,4 @@
+# Metal-only trial of a layout closed in func
 include = ["signoff/warp_engine.limits.toml", "signoff/warp_engine_settings.toml"]
 design = "design.json"
 patience = 4
