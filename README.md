@@ -333,8 +333,8 @@ OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and gzip.
 | `make eco-trial-signoff` | the metal-only trial on the final database and its signoff run (`signoff/warp_engine_eco_trial_func.toml` for a layout closed in `func`, `signoff/warp_engine_eco_trial.toml`, which also times the grade's mode, with `TIMING_MODE=func_1g2`) |
 | `python3 model/warp_model.py cases` | regenerates `tests/cases/` |
 
-CI (`.ci/run`, which runs `make ci`) took 5.0 minutes (301 s) on this
-machine for commit ec3ddd7, from a fresh clone with an empty HOME, with no
+CI (`.ci/run`, which runs `make ci`) took 4.7 minutes (280 s) on this
+machine for commit 9dc937e, from a fresh clone with an empty HOME, with no
 other run beside it, within its aim of 20 minutes. It checks both sign-off configurations.
 
 `build/` holds every generated file and can be a link to a cache folder.
